@@ -1,0 +1,170 @@
+Moldavite-BCH specification
+===========================
+
+Moldavite-BCH is the read-path ECC decoder of one NAND channel. It takes 4 KB groups from
+the channel sequencer on the west edge, decodes the four BCH component words of each group,
+and when one or two words fail alone it corrects them through the group's shared nested
+parity. Corrected data and one status record per group leave on the east edge. The block is
+the flat level ``bch_decoder``, closed on ASAP7 with a seven-layer stack (M1 to M7) at
+900 MHz. The ports, packets, registers and reset behaviour seen from outside are given in
+the interface specification (doc/interface.rst). The contracts between the units inside are
+in doc/units.rst.
+
+Code
+----
+
+The field is GF(2^14) with the primitive polynomial x^14 + x^10 + x^6 + x + 1. A field
+element is held as 14 bits in the polynomial basis, bit i being the coefficient of alpha^i,
+where alpha is a root of the polynomial.
+
+Every component word is a shortened binary BCH word c(x) = sum c_k x^k of length n whose
+own parity makes S_j(c) = c(alpha^j) = 0 for j = 1..32. The generator is the product of the
+minimal polynomials of alpha, alpha^3, ..., alpha^31 (16 distinct polynomials of degree
+14, so 224 parity bits and t = 16). The coefficient of x^(n-1) is sent first. We call the
+index of a bit in sending order its position p, so the bit at position p is c_(n-1-p).
+
+=====  =========  ===========  ==========  ==========  =====
+word   data bits  nested bits  own parity  length n    bytes
+=====  =========  ===========  ==========  ==========  =====
+0      8192       0            224         8416        1052
+1      8192       0            224         8416        1052
+2      8192       56           224         8472        1059
+3      8192       112          224         8528        1066
+=====  =========  ===========  ==========  ==========  =====
+
+In each word the data bits come first (positions 0 to 8191), then the nested bits, then
+the own parity. Own parity is systematic: the parity bits are the remainder of the word's
+data and nested part, shifted up by 224, divided by the generator.
+
+The 168 nested bits are the group's shared parity. They make two layers of weighted sums
+of the words' syndromes vanish, for odd j only:
+
+- layer 0: S_j(c0) + S_j(c1) + S_j(c2) + S_j(c3) = 0 for j = 33, 35, ..., 47 (8 values,
+  112 equations over GF(2));
+- layer 1: S_j(c0) + a S_j(c1) + a^2 S_j(c2) + a^3 S_j(c3) = 0 for j = 33, 35, 37, 39
+  (4 values, 56 equations), where a = alpha.
+
+The encoder in the reference model solves the 168 nested bits of a group as a linear system
+over GF(2), with the own parity of words 2 and 3 following from the nested bits, and checks
+that the system has full rank. Even syndromes of any binary word follow from the odd ones,
+S_2j = (S_j)^2, so only odd ones are computed and stored.
+
+Decoding
+--------
+
+Syndromes
+  For each received word r, the syndrome unit computes the 24 odd syndromes S_1, S_3, ...,
+  S_47 at eight bits per cycle. For the group it also forms the layer sums
+  D0_j = sum_i S_j(r_i) for odd j = 33..47 and D1_j = sum_i a^i S_j(r_i) for odd
+  j = 33..39. Because the codewords' sums vanish, D0_j and D1_j are the same sums over the
+  words' error patterns.
+
+Berlekamp-Massey
+  The locator is found by the inversion-free binary Berlekamp-Massey iteration below, one
+  iteration per odd syndrome. The state is the locator Lambda(x), the correction polynomial
+  B(x), the scale gamma and the length L. It starts at Lambda = 1, B = 1, gamma = 1, L = 0.
+  Iteration r (r = 0, 1, 2, ...) does::
+
+      delta  = sum_(i=0..L) Lambda_i S_(2r+1-i)        (S_k = 0 for k < 1)
+      Lambda = gamma Lambda + delta x B
+      if delta != 0 and L <= r:   B = x Lambda_old,  gamma = delta,  L = 2r + 1 - L
+      else:                       B = x^2 B
+
+  A pass to t runs iterations 0 to t-1. The first pass of every word runs to t = 16 and its
+  state after iteration 15 is saved. A resume to t = 20 or 24 continues from the saved
+  t = 16 state with iterations 16 to t-1, using the word's nested syndromes S_33 to S_47.
+  The locator degree of a pass is L. A word fails the pass when L > t, or when the Chien
+  search does not find exactly L distinct roots among its n positions.
+
+  Note that Lambda_0 is the product of the scales and is not 1 in general. With one error
+  at X, the pass to 16 ends with Lambda = X^15 + X^16 x.
+
+Chien search
+  A root at position p is a position where Lambda(alpha^-(n-1-p)) = 0. Positions are
+  searched in sending order, P positions per cycle. Roots in the data part (p < 8192) are
+  stored as error positions. Roots in the nested and parity part count towards the root
+  total but are not stored, since only data leaves the block.
+
+Syndrome extension
+  For a word that decoded with locator Lambda of degree L, the syndromes of its error
+  pattern beyond the pass satisfy Lambda_0 S_j = sum_(k=1..L) Lambda_k S_(j-k). The
+  extension computes S_j for odd j beyond the pass in increasing order, taking even values
+  by squaring, and so needs one inversion of Lambda_0 per word. We call the result the
+  word's contribution E_j.
+
+Pass sequence
+  1. Every word gets the first pass to t = 16. Let F be the set of words that fail.
+  2. F empty: the group is done.
+  3. Three or four words in F, or nested decoding disabled by the DECODE_CTRL register:
+     the group is uncorrectable and the failed words leave as received.
+  4. One failed word f: its nested syndromes are
+     S_j(e_f) = D0_j + sum_(i not f) E_i,j for odd j = 33..47, where E_i are the
+     contributions of the decoded words from their t = 16 locators. Word f is resumed to
+     t = 24 and searched. If it fails, the group is uncorrectable.
+  5. Two failed words f < g: with X_j = D0_j + sum E_i,j (odd j = 33..47) and
+     Y_j = D1_j + sum a^i E_i,j (odd j = 33..39) over the two decoded words i, the layers
+     give S_j(e_f) = (Y_j + a^g X_j) / (a^f + a^g) and S_j(e_g) = X_j + S_j(e_f) for odd
+     j = 33..39. Both words are resumed to t = 20.
+
+     - A word whose t = 20 degree exceeds 20 is not tried at 20. If neither can be tried,
+       the group is uncorrectable.
+     - The word with the smaller t = 20 degree is tried first (the lower word index on a
+       tie). Call it A and the other B.
+     - If A decodes at 20, B gets S_j(e_B) = X_j + E_A,j for odd j = 41..47, where E_A is
+       A's contribution from its t = 20 locator. B is resumed from its t = 16 state to
+       t = 24 and searched. If B fails, the group is uncorrectable.
+     - If A fails at 20 and B can be tried, B is searched at 20. If B decodes, A gets
+       S_j(e_A) = X_j + E_B,j for odd j = 41..47, is resumed from its t = 16 state to 24
+       and searched. If A fails there, or B failed at 20, the group is uncorrectable.
+  6. In an uncorrectable group every word that was not decoded leaves as received, and the
+     words that did decode are corrected.
+
+  Addition and subtraction are the same in GF(2^14), so the sums above are XORs.
+
+Units
+-----
+
+All units but the channel half of the ingest stage run on the core clock. Words flow
+through the pipeline one at a time, and groups complete in arrival order.
+
+==============  ============  ==================================================================
+unit            instance      job
+==============  ============  ==================================================================
+ingest          u_ingest      channel input register, packet framer and 16-entry asynchronous
+                              FIFO; core-side parser, configuration registers, byte stream to
+                              the syndrome unit, and the word-buffer writer beside the banks
+syndrome        u_syndrome    24 odd syndromes per word at one byte per cycle, layer sums
+Berlekamp-      u_bm          serial inversion-free BM, one coefficient step per cycle; first
+Massey                        pass to 16 with state save, resume to 20 and 24
+nested          u_nested      syndrome extension with the Lambda_0 inversion, layer solves
+Chien           u_chien       P positions per cycle in sending order, 24 coefficient slots,
+                              24-entry root FIFO draining two positions per cycle
+output          u_output      word-buffer reads, error application, 64-bit output stream,
+                              status records in packet order
+scheduler       u_sched       group slots, word order and the pass sequence
+==============  ============  ==================================================================
+
+P is the parameter CHIEN_PAR of ``bch_decoder``, within 8 to 12.
+
+Once the oldest group needs a nested pass, the Chien unit stays with it until its nested
+sequence ends, and the Berlekamp-Massey unit serves it first.
+
+Memories
+--------
+
+All memories are ASAP7 fakeram macros, each behind a wrapper module that registers the read
+data right at the macro. A read issued in cycle c returns its data in cycle c + 2.
+
+===============  ================  =====  =================================================
+instance         macro             count  content
+===============  ================  =====  =================================================
+u_wbuf bank 0-7  fakeram_256x64    8      data of three groups, 64-bit word w in bank w mod 8
+u_synd_ram       fakeram7_256x32   1      odd syndromes, contributions, layer sums
+u_state_ram      fakeram7_128x64   1      saved BM states and resumed locators
+u_errpos_ram 0-1 fakeram7_64x28    2      error positions, two per row, one memory per group
+                                          in ping-pong
+===============  ================  =====  =================================================
+
+The word buffer is written once per eight cycles and read up to once per cycle. When a read
+and a write meet on one bank in one cycle, the read is served and the write waits one cycle.
+Parity and nested bits are not stored.
