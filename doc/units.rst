@@ -25,6 +25,27 @@ Conventions
 - Memories are reached through their wrappers. A read issued (granted) in cycle c returns
   data in cycle c + 2. Words are written whole (no bit mask).
 
+Memory ports
+------------
+
+A unit that shares the syndrome or the state memory has one client port on that memory's
+arbiter (``ram_arb``), with these signals (prefix ``synd_`` or ``state_``):
+
+================  ====  =======================================================================
+signal            dir   meaning
+================  ====  =======================================================================
+req               out   access wanted; held with its arguments until gnt
+we                out   write (else read)
+addr              out   row (8 bits for synd, 7 for state)
+wdata             out   row data (32 or 64 bits)
+gnt               in    the access is made in this cycle (combinational from req)
+rvalid            in    read data of this client's read granted two cycles earlier
+rdata             in    read data, shared by all clients; valid only with the own rvalid
+================  ====  =======================================================================
+
+A read-only client drives we and wdata to 0. The arbiter grants the lowest-numbered
+requesting port.
+
 Group slots and word numbering
 ------------------------------
 
