@@ -168,3 +168,73 @@ u_errpos_ram 0-1 fakeram7_64x28    2      error positions, two per row, one memo
 The word buffer is written once per eight cycles and read up to once per cycle. When a read
 and a write meet on one bank in one cycle, the read is served and the write waits one cycle.
 Parity and nested bits are not stored.
+
+Clocks, resets and test
+-----------------------
+
+==========  ========  ==========================  ==============================================
+clock       port      period                      domain
+==========  ========  ==========================  ==============================================
+clk_core    clk_core  1.111 ns (900 MHz)          everything but the channel side of u_ingest
+clk_ch      clk_ch    2.222 ns, asynchronous      input register, framer, FIFO write side and
+                                                  the channel-side reset logic
+==========  ========  ==========================  ==============================================
+
+In scan shift both clocks run at 10 ns. The sign-off modes are ``func`` and ``shift``.
+
+Each domain has an active-low reset (rst_core_n, rst_ch_n). Each is asserted
+asynchronously and released synchronously by two non-scan flip-flops in every domain that
+it reaches. The port handshake flip-flops (ch_ready, out_valid, stat_valid) are cleared at
+once by that copy: ch_ready by rst_ch_n only, out_valid and stat_valid by rst_core_n. All
+other logic uses a copy delayed by two more flip-flops, so that both of its edges are
+synchronous, because ASAP7 scan flip-flops have no asynchronous reset and an
+asynchronously asserted reset feeding synchronous logic would act on some flops one cycle
+before others.
+
+The two domains tell each other about resets only through two four-phase handshakes built
+from two-flop synchronizers. After a channel reset the core drains the FIFO, closes the
+packet that was cut and acknowledges; only then can ch_ready rise again. After a core reset
+the channel side stops writing and acknowledges, the core flushes the FIFO by moving its
+read pointer to the synchronized write pointer, and only then can ch_ready rise. The Gray
+pointers keep their values through a reset of one domain, so a synchronized pointer never
+moves by more than one bit. Both are zeroed only while both resets are asserted. The cycle
+behaviour seen at the ports is in doc/interface.rst.
+
+The synchronous reset is ORed into every clock-gate enable, so gated flops see it. Clock
+gates are ICG cells behind the ``clock_gate`` wrapper, one per unit and enable group, with
+the test enable tied to scan_en.
+
+Full scan: chains do not cross domains. There are eight core chains and one channel chain
+(scan_in[8] to scan_out[8]), stitched by location in the layout flow. No chain ends on the
+first stage of a synchronizer. scan_mode bypasses the reset synchronizers for test.
+
+Latency and throughput
+----------------------
+
+A group is 2116 channel beats, which take 4232 core cycles at the full input rate. Without
+nested passes every other step overlaps the input of the next group. The four Chien passes
+of a group take 4 (ceil(n/P) + 10) cycles, 3,440 at P = 10, so a group leaves every 4,232
+cycles plus the small gaps between packets, against the goal of 4,300.
+
+The latency goal is 4,500 core cycles from a group's last input beat to its last output
+beat with two words failing the first pass, without contention. The worst case is two failed
+words of which word 3 is one, where the failures are known only when word 3's own search
+ends, and the first try at t = 20 fails. With C = ceil(n/P) + 10 for word 3:
+
+====================================================================  ===========
+step                                                                  cycles
+====================================================================  ===========
+FIFO, last syndromes, memory write                                    30
+BM first pass of word 3                                               200
+Chien search of word 3 (its extension overlaps)                       C
+solve, both resumes to 20, locator load                               250
+Chien search of the first try at 20                                   C
+Chien search of the second try at 20 (extension, resume to 24 and
+load of the other word overlap)                                       C
+Chien search at 24                                                    C
+output of 512 beats, with stalls on beats that hold many errors       540
+====================================================================  ===========
+
+That is 1,020 + 4C: 4,472 at P = 10 (C = 863), 4,164 at P = 11 and 3,904 at P = 12. When
+both failures are known before word 3's search, the 250 cycles hide under it. P is set
+within 8 to 12 from the cell count after the first synthesis, and never below 10.
