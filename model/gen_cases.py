@@ -3,7 +3,7 @@ import argparse
 import random
 from pathlib import Path
 
-from model import bch, nested, packets
+from model import bch, decoder, nested, packets
 
 REPO = Path(__file__).resolve().parent.parent
 CASES = REPO / "tests" / "cases"
@@ -75,13 +75,97 @@ def workload(rng, tag):
         yield Group(tag + g, random_data(rng), [random_positions(rng, w, c) for w, c in enumerate(counts)])
 
 
+def others(rng, counts, low=0, high=16):
+    """Error counts with the given words fixed and random counts in the rest."""
+    return [counts[w] if w in counts else rng.randint(low, high) for w in range(4)]
+
+
+def make_group(rng, tag, counts, **outcome):
+    return Group(tag, random_data(rng), [random_positions(rng, w, c) for w, c in enumerate(counts)],
+                 **outcome)
+
+
+def nested_pairs(rng, tag):
+    plan = [((0, 3), (20, 24)), ((0, 3), (24, 20)), ((0, 3), (22, 20)), ((0, 3), (20, 22)),
+            ((1, 2), (22, 20)), ((1, 2), (24, 20)), ((0, 1), (20, 22)), ((0, 1), (20, 20))]
+    for g, (pair, pair_counts) in enumerate(plan):
+        counts = others(rng, dict(zip(pair, pair_counts)), low=1)
+        yield make_group(rng, tag + g, counts, nested_words=pair)
+
+
+def single24(rng, tag):
+    yield make_group(rng, tag, others(rng, {2: 24}), nested_words=(2,))
+    yield make_group(rng, tag + 1, others(rng, {0: 17}), nested_words=(0,))
+
+
+def uncorrectable(rng, tag):
+    yield make_group(rng, tag, others(rng, {0: 17, 1: 20, 3: 24}), fail=(0, 1, 3))
+    yield make_group(rng, tag + 1, others(rng, {1: 26, 2: 26}), fail=(1, 2))
+    yield make_group(rng, tag + 2, others(rng, {3: 26}), fail=(3,))
+
+
+def burst(rng, tag):
+    # one burst inside beat 37 of word 0, one across the boundary of beats 90 and 91 of word 3
+    for g, (word, start) in enumerate(((0, 64 * 37 + 20), (3, 64 * 90 + 50))):
+        counts = others(rng, {word: 0}, high=8)
+        errors = [random_positions(rng, w, c) for w, c in enumerate(counts)]
+        errors[word] = burst_positions(start)
+        yield Group(tag + g, random_data(rng), errors, nested_words=(word,))
+
+
+def parity(rng, tag):
+    # errors outside the data bits are counted by the decoder but never leave the block
+    def tail(word, count):
+        return sorted(rng.sample(range(bch.DATA_BITS, bch.WORD_LENGTHS[word]), count))
+    yield Group(tag, random_data(rng), [tail(0, 16), tail(1, 1), tail(2, 12), tail(3, 16)])
+    errors = [random_positions(rng, 0, 3), [], tail(2, 10) + random_positions(rng, 2, 10),
+              tail(3, 20) + random_positions(rng, 3, 4)]
+    errors = [sorted(set(e)) for e in errors]
+    yield Group(tag + 1, random_data(rng), errors, nested_words=(2, 3))
+
+
+def high_degree_pattern(rng, word, count=21):
+    """Error positions whose own t = 20 locator has degree above 20 (about one pattern in 2^14)."""
+    n = bch.WORD_LENGTHS[word]
+    while True:
+        positions = sorted(rng.sample(range(n), count))
+        odd = bch.syndromes_of_positions(positions, n, range(1, 2 * decoder.MIDDLE_T, 2))
+        state = decoder.iterate(decoder.State(), decoder.syndrome_table(odd), decoder.MIDDLE_T)
+        if state.length > decoder.MIDDLE_T:
+            return positions
+
+
+def not_tried(rng, tag):
+    # the t = 20 degree of a word depends only on its own pattern, so both groups share one
+    high = high_degree_pattern(rng, 1)
+    errors = [random_positions(rng, 0, 5), high, random_positions(rng, 2, 20), random_positions(rng, 3, 9)]
+    yield Group(tag, random_data(rng), errors, nested_words=(1, 2))
+    errors = [random_positions(rng, 0, 2), list(high), random_positions(rng, 2, 11), random_positions(rng, 3, 23)]
+    yield Group(tag + 1, random_data(rng), errors, fail=(1, 3))
+
+
 SETS = {
     "clean": (1, 0x101, clean),
     "workload": (2, 0x201, workload),
+    "nested": (3, 0x301, nested_pairs),
+    "single24": (4, 0x401, single24),
+    "uncorrectable": (5, 0x501, uncorrectable),
+    "burst": (6, 0x601, burst),
+    "parity": (7, 0x701, parity),
+    "nottried": (8, 0x801, not_tried),
 }
 
 
-def write_set(name, check=None):
+def check_group(group, words, out, record):
+    """The model must reach the outcome that the pattern was made for. Returns its nested passes."""
+    result = decoder.decode_group(words)
+    if result.record(group.tag) != record or packets.output_beats(result.data) != out:
+        raise AssertionError(f"group {group.tag:03x}: the model gives record "
+                             f"{result.record(group.tag):08x}, the pattern expects {record:08x}")
+    return [f"word {p.word} t {p.t} {p.outcome}" for p in result.passes if p.t > decoder.FIRST_T]
+
+
+def write_set(name, check=check_group):
     seed, tag, make = SETS[name]
     rng = random.Random(seed)
     lines = []
@@ -91,13 +175,13 @@ def write_set(name, check=None):
         words = group.received()
         record = group.record()
         out = packets.output_beats(group.expected_data())
-        if check is not None:
-            check(group, words, out, record)
+        trace = check(group, words, out, record)
         lines += packets.block_lines(packets.group_packet(group.tag, words), out, record)
         counts = " ".join(f"{len(e):2d}" for e in group.errors)
         fields = packets.unpack_record(record)
         flags = ", REFRESH" if fields["refresh"] else ""
-        notes.append(f"{group.tag:03x}  {counts}  {group.outcome()}, count {fields['count']}{flags}")
+        steps = f" ({', '.join(trace)})" if trace else ""
+        notes.append(f"{group.tag:03x}  {counts}  {group.outcome()}, count {fields['count']}{flags}{steps}")
     CASES.mkdir(parents=True, exist_ok=True)
     (CASES / f"{name}.hex").write_text("\n".join(lines) + "\n")
     (CASES / f"{name}.txt").write_text("\n".join(notes) + "\n")
