@@ -44,7 +44,8 @@ rdata             in    read data, shared by all clients; valid only with the ow
 ================  ====  =======================================================================
 
 A read-only client drives we and wdata to 0. The arbiter grants the lowest-numbered
-requesting port.
+requesting port. It drives its wrapper with mem_ce, mem_we, mem_addr and mem_wdata,
+and hands the wrapper's read data to every client.
 
 Group slots and word numbering
 ------------------------------
@@ -265,15 +266,80 @@ cycles plus the drain of the root FIFO.
 u_sched
 ~~~~~~~
 
-Holds the slot table (state, tag, settings, sequence bit, per-word results), starts the
-first passes in word order, runs the pass sequence of the specification for the oldest
-group that needs it, and gives u_output, for each slot, the words' error lists (memory, first
-row, count, applied or not) and the record fields. u_output frees the slot.
+The scheduler holds the slot table and starts every job of u_bm, u_nested and u_chien. It
+follows each unit's job from its own start pulse to the unit's done pulse, so the units'
+busy outputs are not used. Its start pulses and job arguments are registered.
+
+First passes run in arrival order, oldest group first and then by word. After synd_done a
+word gets a BM first pass. L > 16 fails the word, and L = 0 decodes it without a search.
+Any other word gets a Chien load of SS(s, w) and a pass. With NESTED_EN set, every word
+that reached L <= 16 also gets EXT16, which overlaps its search.
+
+The nested sequence of the specification runs for one group at a time, the oldest group
+that is still decoding, and uses the global rows (nested syndromes, SR(q), X rows) alone.
+It starts when every word's first pass has ended, all decoded words have their EXT16 and
+sums_done has come. When words 0 to 2 have ended and word 3 is still waiting for or in its
+search, it starts as if word 3 decodes. Before its first Chien pass, or before it closes
+the group, it waits for word 3. If word 3 failed, a single failed word becomes two and the
+sequence restarts at SOLVE2, and two become three and the group is closed as uncorrectable.
+
+Priorities between groups:
+
+- While a group is decoding, no younger group gets a Chien load or pass.
+- While it has a failed word and NESTED_EN set, no younger group gets a BM or EXT16 job.
+- Between the nested sequence and a first pass of its own group, the nested sequence is
+  started first.
+
+The Chien unit gets no load in the cycle in which a pass starts. A pass writes error
+positions only while its group is the oldest or second oldest in the block, which means
+that the group two places ahead has freed its slot. Rows are allocated per group from row 0.
+A pass writes from the group's next row. A pass that succeeds moves the next row on by
+ck_pass_rows, and a failed pass leaves it, so the next try reuses those rows.
+
+The corrected count is at most 76 (two words at 16, one at 20 and one at 24), so it needs
+no saturation in its 7 bits.
+
+=====================  ====  ==============================================================
+signal                 dir   meaning
+=====================  ====  ==============================================================
+look_slot[1:0]         in    slot that u_output asks about
+look_ready             out   the slot is decoded, or aborted with no job left in flight
+look_aborted           out   the slot was aborted
+look_seq               out   the slot's error-position memory
+look_record[31:0]      out   group record, or abort record when aborted
+look_apply[3:0]        out   word i decoded and PASS_THROUGH was 0
+look_row[3:0][5:0]     out   first row of word i's error list
+look_count[3:0][6:0]   out   number of positions in word i's list
+slot_release           in    one cycle: the slot's record has left, free it
+release_slot[1:0]      in    with slot_release
+=====================  ====  ==============================================================
 
 u_output
 ~~~~~~~~
 
-Pops the order queue. A record entry leaves at once on the status port. A group entry
-waits for its slot to be decoded (or aborted). A decoded group leaves as 512 beats, with the
-error positions read two per cycle ahead of the data, and then its record. An aborted group
-gives its abort record only. The order queue has eight entries.
+Pops the order queue (``status_queue``, eight entries) in order. A record entry leaves on
+the status port. A group entry waits for look_ready on its slot. An aborted group gives its
+abort record only. A decoded group leaves as 512 beats, and its record is offered in the
+cycle after its last beat has been taken. The slot is released when its record is loaded
+into the status port register.
+
+Word-buffer reads are issued one a cycle, four beats ahead at most. The error positions of
+the group's applied words are read ahead of the data, a row a cycle, into an eight-entry
+position queue. Up to two positions a cycle are XORed into the beat at the head of the
+data queue, and the beat leaves once the next position in the queue is known to belong to
+a later beat. A beat with k > 2 errors therefore holds the stream for ceil(k / 2) cycles.
+out_ready reaches only the port register and a skid register. The status port register is
+loaded only while stat_valid is low, so back-to-back records take two cycles each.
+
+=====================  ====  ==============================================================
+signal                 dir   meaning
+=====================  ====  ==============================================================
+ep_rd_req              out   error-position read
+ep_rd_buf              out   memory to read
+ep_rd_row[5:0]         out   row
+ep_rd_data0[27:0]      in    read data of memory 0, two cycles after the read
+ep_rd_data1[27:0]      in    read data of memory 1
+=====================  ====  ==============================================================
+
+The error-position memories have one port each. The top level gives memory i to the Chien
+unit when ep_we is high and ep_buf = i, and to u_output otherwise.
