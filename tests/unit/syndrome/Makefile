@@ -1,0 +1,31 @@
+# Syndrome unit bench: make run (from this folder or with make -C)
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/unit/syndrome
+PYTHON ?= python3
+SEED ?= 1
+GROUPS ?= 12
+
+RTL := $(ROOT)/rtl/bch_pkg.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/syndrome.sv
+MODELS := $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv
+BENCH := $(BUILD)/obj/Vtb_syndrome
+
+.PHONY: run lint clean
+
+run: $(BENCH) $(BUILD)/cases.txt
+	$(BENCH) +cases=$(BUILD)/cases.txt +verilator+seed+$(SEED)
+	$(BENCH) +cases=$(BUILD)/cases.txt +verilator+seed+$(SEED) +hold=40 +gap=20 +abort=40
+
+$(BUILD)/cases.txt: reference.py
+	mkdir -p $(BUILD)
+	$(PYTHON) reference.py --groups $(GROUPS) --seed $(SEED) --out $@
+
+$(BENCH): $(RTL) $(MODELS) tb_syndrome.sv
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal --top-module tb_syndrome \
+	  -Mdir $(BUILD)/obj $(RTL) $(MODELS) tb_syndrome.sv
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module syndrome $(RTL) $(MODELS)
+
+clean:
+	rm -rf $(BUILD)
