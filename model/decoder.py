@@ -242,8 +242,9 @@ def decode_group(words, settings=None):
                        count >= settings.refresh_limit)
 
 
-def check_file(path, out=sys.stdout):
+def check_file(path, out=None):
     """Decodes every block of a case file again. Returns the number of mismatching blocks."""
+    out = out or sys.stdout
     mismatches = 0
     blocks = packets.read_blocks(path)
     for index, (beats, expected_out, expected_record) in enumerate(blocks):

@@ -165,7 +165,7 @@ def check_group(group, words, out, record):
     return [f"word {p.word} t {p.t} {p.outcome}" for p in result.passes if p.t > decoder.FIRST_T]
 
 
-def write_set(name, check=check_group):
+def write_set(name, directory=CASES, check=check_group):
     seed, tag, make = SETS[name]
     rng = random.Random(seed)
     lines = []
@@ -182,9 +182,10 @@ def write_set(name, check=check_group):
         flags = ", REFRESH" if fields["refresh"] else ""
         steps = f" ({', '.join(trace)})" if trace else ""
         notes.append(f"{group.tag:03x}  {counts}  {group.outcome()}, count {fields['count']}{flags}{steps}")
-    CASES.mkdir(parents=True, exist_ok=True)
-    (CASES / f"{name}.hex").write_text("\n".join(lines) + "\n")
-    (CASES / f"{name}.txt").write_text("\n".join(notes) + "\n")
+    directory = Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    (directory / f"{name}.hex").write_text("\n".join(lines) + "\n")
+    (directory / f"{name}.txt").write_text("\n".join(notes) + "\n")
 
 
 def main():
