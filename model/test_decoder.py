@@ -99,6 +99,25 @@ def test_truncation_check_sees_a_short_b():
     assert (short.lam, short.length) != (full.lam, full.length)
 
 
+def fits_saved_block(state):
+    """Lambda in fields 0..L and B_j in field 33 - j never overlap in the saved block."""
+    deg_b = max((j for j, c in enumerate(state.b) if c), default=0)
+    return len(state.lam) - 1 <= state.length and deg_b <= 32 - state.length and state.gamma != 0
+
+
+def test_saved_state_fits_its_block():
+    rng = random.Random(15)
+    for count in range(0, 31, 2):
+        positions = sorted(rng.sample(range(8528), count))
+        assert fits_saved_block(first_pass(positions, 8528)), count
+
+
+def test_block_check_sees_a_long_b():
+    state = first_pass([5, 6, 7], 8416)
+    state.b = [0] * (33 - state.length) + [1]
+    assert not fits_saved_block(state)
+
+
 def test_resume_continues_the_saved_state():
     rng = random.Random(13)
     positions = sorted(rng.sample(range(8416), 22))
