@@ -1,0 +1,273 @@
+// Sixteen-beat FIFO from clk_ch to clk_core with Gray pointers, and the two reset handshakes.
+// After a channel reset the channel holds channel_down until the core has drained every beat
+// written before the reset and acknowledged. After a core reset the core holds stop_request
+// until the channel has stopped writing and acknowledged, then steps its read pointer up to
+// the synchronized write pointer and releases. The read pointer moves at most once every two
+// core cycles and the write pointer once per channel cycle, so each synchronized copy moves
+// by at most one Gray step per cycle of its clock.
+module async_fifo (
+  // channel side
+  input  logic        clk_ch,
+  input  logic        ch_srst,
+  input  logic        wr_en,
+  input  logic [15:0] wr_data,
+  output logic        wr_open,
+  output logic        wr_room,
+
+  // core side
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        rd_en,
+  output logic [15:0] rd_data,
+  output logic        rd_avail,
+  output logic        rd_empty,
+  output logic        drain,
+  input  logic        drain_done
+);
+
+  typedef enum logic [2:0] {
+    LINK_STOP,
+    LINK_FLUSH,
+    LINK_RELEASE,
+    LINK_REARM,
+    LINK_RUN
+  } link_t;
+
+  function automatic logic [4:0] to_gray(input logic [4:0] count);
+    return count ^ (count >> 1);
+  endfunction
+
+  function automatic logic [4:0] from_gray(input logic [4:0] gray);
+    logic [4:0] count;
+    count[4] = gray[4];
+    for (int i = 3; i >= 0; i--) begin
+      count[i] = count[i + 1] ^ gray[i];
+    end
+    return count;
+  endfunction
+
+  logic [15:0] mem [16];
+
+  // channel side
+  logic [4:0]  write_count;
+  logic [4:0]  write_gray;
+  logic [4:0]  read_gray_ch;
+  logic [4:0]  used;
+  logic        write;
+  logic        write_zero;
+  logic        channel_down;
+  logic        stop_ack;
+  logic        core_rst_ch;
+  logic        stop_request_ch;
+  logic        down_ack_ch;
+
+  // core side
+  logic [4:0]  read_count;
+  logic [4:0]  read_gray;
+  logic [4:0]  write_gray_core;
+  logic        read;
+  logic        read_gap;
+  logic        read_zero;
+  logic        flush_step;
+  logic        flush_end;
+  logic        stop_request;
+  logic        down_ack;
+  logic        down_core;
+  logic        stop_ack_core;
+  link_t       link_state;
+  link_t       link_next;
+
+  // synchronizers into clk_ch
+  sync_2ff u_sync_core_rst (
+    .clk (clk_ch),
+    .d   (rst),
+    .q   (core_rst_ch)
+  );
+
+  sync_2ff u_sync_stop_request (
+    .clk (clk_ch),
+    .d   (stop_request),
+    .q   (stop_request_ch)
+  );
+
+  sync_2ff u_sync_down_ack (
+    .clk (clk_ch),
+    .d   (down_ack),
+    .q   (down_ack_ch)
+  );
+
+  for (genvar i = 0; i < 5; i++) begin : g_sync_read
+    sync_2ff u_sync (
+      .clk (clk_ch),
+      .d   (read_gray[i]),
+      .q   (read_gray_ch[i])
+    );
+  end
+
+  // synchronizers into clk_core
+  sync_2ff u_sync_channel_down (
+    .clk (clk),
+    .d   (channel_down),
+    .q   (down_core)
+  );
+
+  sync_2ff u_sync_stop_ack (
+    .clk (clk),
+    .d   (stop_ack),
+    .q   (stop_ack_core)
+  );
+
+  for (genvar i = 0; i < 5; i++) begin : g_sync_write
+    sync_2ff u_sync (
+      .clk (clk),
+      .d   (write_gray[i]),
+      .q   (write_gray_core[i])
+    );
+  end
+
+  // channel handshakes
+  always_ff @(posedge clk_ch) begin
+    if (ch_srst) begin
+      channel_down <= 1'b1;
+      stop_ack <= 1'b0;
+    end else begin
+      channel_down <= channel_down && !down_ack_ch;
+      stop_ack <= stop_request_ch;
+    end
+  end
+
+  assign wr_open = !ch_srst && !channel_down && !down_ack_ch && !core_rst_ch && !stop_request_ch
+                   && !stop_ack;
+  assign write = wr_en && wr_open;
+
+  // Zero only while both resets are asserted. channel_down rose at least one cycle earlier,
+  // so the core sees it before it can see the pointer jump.
+  assign write_zero = ch_srst && channel_down && core_rst_ch && !stop_ack;
+
+  always_ff @(posedge clk_ch) begin
+    if (write_zero) begin
+      write_count <= '0;
+      write_gray <= '0;
+    end else if (write) begin
+      write_count <= write_count + 5'd1;
+      write_gray <= to_gray(write_count + 5'd1);
+    end
+  end
+
+  always_ff @(posedge clk_ch) begin
+    if (write) begin
+      mem[write_count[3:0]] <= wr_data;
+    end
+  end
+
+  // Room for the beat in the input register and one more taken at the next edge.
+  assign used = write_count + {4'd0, write} - from_gray(read_gray_ch);
+  assign wr_room = used <= 5'd14;
+
+  // core link
+  assign rd_empty = read_gray == write_gray_core;
+  assign flush_step = link_state == LINK_FLUSH && stop_ack_core && !rd_empty && !read_gap;
+  assign flush_end = link_state == LINK_FLUSH && stop_ack_core && rd_empty;
+
+  always_comb begin
+    link_next = link_state;
+    if (rst) begin
+      // A reset during the release must not raise the request again before the channel
+      // has answered the drop, or the core could act on the old acknowledgment.
+      if (stop_ack_core && (link_state == LINK_RELEASE || link_state == LINK_REARM)) begin
+        link_next = LINK_REARM;
+      end else begin
+        link_next = LINK_STOP;
+      end
+    end else begin
+      case (link_state)
+        LINK_STOP: begin
+          if (stop_ack_core) begin
+            link_next = LINK_FLUSH;
+          end
+        end
+        LINK_FLUSH: begin
+          if (flush_end) begin
+            link_next = LINK_RELEASE;
+          end
+        end
+        LINK_RELEASE: begin
+          if (!stop_ack_core) begin
+            link_next = LINK_RUN;
+          end
+        end
+        LINK_REARM: begin
+          if (!stop_ack_core) begin
+            link_next = LINK_STOP;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_state <= link_next;
+    stop_request <= link_next == LINK_STOP || link_next == LINK_FLUSH;
+  end
+
+  // channel reset acknowledgment
+  assign drain = link_state == LINK_RUN && down_core && !down_ack;
+
+  always_ff @(posedge clk) begin
+    if (rst || !down_core) begin
+      down_ack <= 1'b0;
+    end else if (drain_done || flush_end) begin
+      down_ack <= 1'b1;
+    end
+  end
+
+  // read pointer
+  assign rd_avail = link_state == LINK_RUN && !rd_empty && !read_gap;
+  assign read = !rst && ((rd_en && rd_avail) || flush_step);
+  assign read_zero = rst && stop_request && down_core;
+  assign rd_data = mem[read_count[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (read_zero) begin
+      read_count <= '0;
+      read_gray <= '0;
+    end else if (read) begin
+      read_count <= read_count + 5'd1;
+      read_gray <= to_gray(read_count + 5'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_gap <= read;
+  end
+
+  // Gray steps of the synchronized pointers
+  logic [4:0] write_gray_core_last;
+  logic       core_check;
+  logic       core_check_last;
+  logic [4:0] read_gray_ch_last;
+  logic       ch_check_last;
+
+  assign core_check = !rst && !down_core;
+
+  always_ff @(posedge clk) begin
+    write_gray_core_last <= write_gray_core;
+    core_check_last <= core_check;
+    if (core_check && core_check_last) begin
+      assert (write_gray_core == write_gray_core_last
+              || write_gray_core == to_gray(from_gray(write_gray_core_last) + 5'd1));
+    end
+  end
+
+  always_ff @(posedge clk_ch) begin
+    read_gray_ch_last <= read_gray_ch;
+    ch_check_last <= wr_open;
+    if (wr_open && ch_check_last) begin
+      assert (read_gray_ch == read_gray_ch_last
+              || read_gray_ch == to_gray(from_gray(read_gray_ch_last) + 5'd1));
+    end
+  end
+
+endmodule

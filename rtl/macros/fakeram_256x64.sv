@@ -1,0 +1,32 @@
+// Simulation model of the kit macro fakeram_256x64 for the project's own simulations
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output logic [63:0] rd_out;
+  input  logic [7:0]  addr_in;
+  input  logic        we_in;
+  input  logic [63:0] wd_in;
+  input  logic        clk;
+  input  logic        ce_in;
+
+  logic [63:0] mem [256];
+
+  // The kit's model ORs the write data into the row, which no memory does, so a write here
+  // stores wd_in. A read gives the row as it was before the edge, and rd_out holds while
+  // ce_in is low.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
