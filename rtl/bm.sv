@@ -140,14 +140,23 @@ module bm
   assign load_row = (state_received == 4'd0) ? 4'd8 : state_received - 4'd1;
   assign save_select = (phase == SAVE) ? save_row + 4'd1 : 4'd0;
 
-  // iteration engine
+  function automatic logic [24:0] one_hot(input logic [4:0] index);
+    logic [24:0] result;
+    result = '0;
+    for (int i = 0; i < 25; i++) begin
+      result[i] = (index == 5'(i));
+    end
+    return result;
+  endfunction
+
+  // iteration engine; step i is one-hot and uses S_(synd_base - i)
   logic [4:0] iteration;
   logic [5:0] synd_base;
-  logic [4:0] step;
+  logic [5:0] synd_index;
+  logic [24:0] step_hot;
   logic       step_zero;
   logic       prime;
   logic       fresh;
-  logic [4:0] top;
   logic [5:0] length;
   gf_t        gamma;
   gf_t        delta;
@@ -157,7 +166,6 @@ module bm
   logic       synd_ready;
   logic       advance;
   logic       real_step_zero;
-  logic [5:0] synd_index;
   gf_t        synd_value;
   gf_t        gamma_now;
   gf_t        lambda_read;
@@ -167,7 +175,6 @@ module bm
   assign synd_ready = last_iteration || (synd_base[5:2] < synd_received);
   assign advance = (phase == RUN) && (!step_zero || synd_ready);
   assign real_step_zero = step_zero && !prime;
-  assign synd_index = synd_base - {1'b0, step};
   assign gamma_now = (real_step_zero && !fresh && cond) ? delta : gamma;
 
   // discrepancy sum, one cycle behind the steps
@@ -181,14 +188,18 @@ module bm
   assign product = gf_mul(pipe_value, pipe_synd);
   assign discrepancy = pipe_first ? product : product ^ partial;
 
-  // iteration r closes at the Lambda_0 step of r + 1
+  // The discrepancy of iteration r is complete in its own Lambda_0 step, which then decides
+  // the update and the top index N = min(L, 24) of the remaining steps. The prime pass,
+  // which sums the first discrepancy, keeps L.
   logic       cond_next;
   logic [5:0] length_grown;
   logic [5:0] length_next;
+  logic       grow;
   logic [4:0] top_grown;
   logic [4:0] top_kept;
-  logic [4:0] top_next;
   logic [4:0] top_now;
+  logic [24:0] top_hot;
+  logic [5:0] top_index;
   logic       enter_iteration;
   logic       enter_finish;
 
@@ -197,9 +208,11 @@ module bm
   assign length_next = cond_next ? length_grown : length;
   assign top_grown = (length_grown > 6'd24) ? 5'd24 : length_grown[4:0];
   assign top_kept = (length > 6'd24) ? 5'd24 : length[4:0];
-  assign top_next = cond_next ? top_grown : top_kept;
-  assign top_now = prime ? top : top_next;
-  assign enter_iteration = step_zero ? (top_now == 5'd0) : (step == 5'd1);
+  assign grow = cond_next && !prime;
+  assign top_now = grow ? top_grown : top_kept;
+  assign top_hot = grow ? one_hot(top_grown) : one_hot(top_kept);
+  assign top_index = grow ? synd_base - {1'b0, top_grown} : synd_base - {1'b0, top_kept};
+  assign enter_iteration = step_zero ? (top_now == 5'd0) : step_hot[1];
   assign enter_finish = enter_iteration && (iteration + 5'd1 == t_target);
 
   always_ff @(posedge gated_clk) begin
@@ -233,7 +246,8 @@ module bm
             phase <= LOAD;
             iteration <= bm_resume ? 5'd15 : 5'd31;
             synd_base <= bm_resume ? 6'd33 : 6'd1;
-            step <= '0;
+            synd_index <= bm_resume ? 6'd33 : 6'd1;
+            step_hot <= 25'd1;
             step_zero <= 1'b1;
             prime <= 1'b1;
             fresh <= 1'b0;
@@ -264,7 +278,6 @@ module bm
           end
           if (!resume || state_received == 4'd9) begin
             phase <= RUN;
-            top <= (length > 6'd24) ? 5'd24 : length[4:0];
           end
         end
 
@@ -275,20 +288,22 @@ module bm
               delta <= discrepancy;
               cond <= cond_next;
               length <= length_next;
-              top <= top_next;
             end
             fresh <= enter_iteration && prime;
             if (enter_iteration) begin
               prime <= 1'b0;
               iteration <= iteration + 5'd1;
               synd_base <= synd_base + 6'd2;
-              step <= '0;
+              synd_index <= synd_base + 6'd2;
+              step_hot <= 25'd1;
               step_zero <= 1'b1;
             end else if (step_zero) begin
-              step <= top_now;
+              synd_index <= top_index;
+              step_hot <= top_hot;
               step_zero <= 1'b0;
             end else begin
-              step <= step - 5'd1;
+              synd_index <= synd_index + 6'd1;
+              step_hot <= step_hot >> 1;
             end
             if (enter_finish) begin
               phase <= FINISH;
@@ -350,7 +365,7 @@ module bm
     .load_row         (load_row),
     .load_data        (state_rdata),
     .length           (length),
-    .step             (step),
+    .step             (step_hot),
     .gamma            (gamma_now),
     .delta            (delta),
     .write_lambda     (advance && !prime),

@@ -13,8 +13,8 @@ module bm_locator
   input  logic [63:0] load_data,
   input  logic [5:0]  length,
 
-  // one coefficient step
-  input  logic [4:0]  step,
+  // one coefficient step, on the one-hot index i
+  input  logic [24:0] step,
   input  gf_t         gamma,
   input  gf_t         delta,
   input  logic        write_lambda,
@@ -41,12 +41,21 @@ module bm_locator
   // operands of step i: Lambda_i and B_(i-1)
   gf_t b_read;
 
-  assign lambda_read = lambda[step];
-  assign b_read = (step == 5'd0) ? '0 : b[step - 5'd1];
+  always_comb begin
+    lambda_read = '0;
+    b_read = '0;
+    for (int i = 0; i < 25; i++) begin
+      lambda_read = lambda_read | (lambda[i] & {GF_M{step[i]}});
+    end
+    for (int i = 1; i < 25; i++) begin
+      b_read = b_read | (b[i-1] & {GF_M{step[i]}});
+    end
+  end
+
   assign lambda_next = gf_mul(gamma, lambda_read) ^ gf_mul(delta, b_read);
 
   always_ff @(posedge clk) begin
-    if (write_lambda && step == 5'd0) begin
+    if (write_lambda && step[0]) begin
       lambda_zero_old <= lambda[0];
     end
   end
@@ -58,7 +67,7 @@ module bm_locator
         lambda[i] <= (i == 0) ? 14'd1 : 14'd0;
       end else if (load_valid && load_row == 4'(i / 4)) begin
         lambda[i] <= (6'(i) <= length) ? load_data[14*(i%4) +: 14] : 14'd0;
-      end else if (write_lambda && step == 5'(i)) begin
+      end else if (write_lambda && step[i]) begin
         lambda[i] <= lambda_next;
       end
     end
@@ -72,7 +81,7 @@ module bm_locator
         b[j] <= (j == 0) ? 14'd1 : 14'd0;
       end else if (load_valid && load_row == 4'((33 - j) / 4)) begin
         b[j] <= (j <= 1 || 6'(33 - j) > length) ? load_data[14*((33-j)%4) +: 14] : 14'd0;
-      end else if (copy_lambda && j >= 2 && step == 5'(j - 1)) begin
+      end else if (copy_lambda && j >= 2 && step[(j >= 2) ? j - 1 : 0]) begin
         b[j] <= lambda_read;
       end else if (finish_iteration && finish_copy) begin
         if (j == 0) begin

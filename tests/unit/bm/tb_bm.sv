@@ -173,6 +173,9 @@ module tb_bm;
   logic        held_state_we;
   logic [63:0] held_state_wdata;
   logic start_seen;
+  logic last_rst;
+  logic [5:0]  held_deg;
+  logic        held_fail;
 
   task automatic fail(input string message);
     errors++;
@@ -182,7 +185,7 @@ module tb_bm;
   endtask
 
   always @(posedge clk) begin
-    if (watch && !rst) begin
+    if (watch && !rst && !last_rst) begin
       if (synd_we || synd_wdata != '0) begin
         fail("syndrome port writes");
       end
@@ -217,6 +220,9 @@ module tb_bm;
       if (start_seen && !bm_busy) begin
         fail("bm_busy did not rise after bm_start");
       end
+      if (!bm_busy && !bm_done && !start_seen && (bm_deg != held_deg || bm_fail != held_fail)) begin
+        fail("bm_deg or bm_fail changed after bm_done");
+      end
     end
     held_synd <= synd_req && !synd_gnt;
     held_synd_addr <= synd_addr;
@@ -225,13 +231,18 @@ module tb_bm;
     held_state_we <= state_we;
     held_state_wdata <= state_wdata;
     last_busy <= bm_busy;
+    last_rst <= rst;
+    held_deg <= bm_deg;
+    held_fail <= bm_fail;
     start_seen <= bm_start && !bm_busy && !rst;
   end
 
   // one job, from the start pulse to bm_done
   task automatic run_job(input bit resume, input int slot, input int word, input int t, input int q,
-                         output int cycles);
-    @(negedge clk);
+                         input bit immediate, output int cycles);
+    if (!immediate) begin
+      @(negedge clk);
+    end
     while (bm_busy) begin
       @(negedge clk);
     end
@@ -404,11 +415,13 @@ module tb_bm;
       wait_cycles = $urandom_range(80, 1);
       repeat (wait_cycles) @(negedge clk);
       rst = 1'b1;
-      repeat (2) @(negedge clk);
+      wait_cycles = $urandom_range(3, 1);
+      repeat (wait_cycles) @(negedge clk);
       checks++;
       if (bm_busy || bm_done || synd_req || state_req) begin
         fail("busy, done or a request survives the reset");
       end
+      // the first pass below starts in the first cycle after the reset
       rst = 1'b0;
     end
 
@@ -449,7 +462,7 @@ module tb_bm;
         end
       end
       watch = 1'b1;
-      run_job(pass > 0, slot, word, targets[pass], q, cycles);
+      run_job(pass > 0, slot, word, targets[pass], q, cut && step == 0, cycles);
       repeat (3) @(negedge clk);
       watch = 1'b0;
       check_access(name);
