@@ -76,51 +76,6 @@ module nested
     logic [1:0] weight;
   } target_t;
 
-  typedef logic [GF_M-1:0][GF_M-1:0] matrix_t;
-
-  // columns of x -> x^(2^e), e = 0..5
-  function automatic matrix_t frobenius_columns(input int e);
-    for (int i = 0; i < GF_M; i++) begin
-      frobenius_columns[i] = alpha_pow(i * (1 << e));
-    end
-  endfunction
-
-  function automatic gf_t apply(input matrix_t columns, input gf_t value);
-    apply = '0;
-    for (int i = 0; i < GF_M; i++) begin
-      if (value[i]) begin
-        apply = apply ^ columns[i];
-      end
-    end
-  endfunction
-
-  // 1 / (a^f + a^g) for f != g
-  function automatic logic [3:0][3:0][GF_M-1:0] solve_constants();
-    for (int f = 0; f < 4; f++) begin
-      for (int g = 0; g < 4; g++) begin
-        solve_constants[f][g] = gf_inv_const(alpha_pow(f) ^ alpha_pow(g));
-      end
-    end
-  endfunction
-
-  localparam matrix_t SQUARE = frobenius_columns(1);
-  localparam matrix_t FROB2 = frobenius_columns(2);
-  localparam matrix_t FROB3 = frobenius_columns(3);
-  localparam matrix_t FROB4 = frobenius_columns(4);
-  localparam matrix_t FROB5 = frobenius_columns(5);
-  localparam logic [3:0][3:0][GF_M-1:0] SOLVE_INV = solve_constants();
-
-  function automatic gf_t power_of_two(input gf_t value, input logic [2:0] exponent);
-    case (exponent)
-      3'd0: return value;
-      3'd1: return apply(SQUARE, value);
-      3'd2: return apply(FROB2, value);
-      3'd3: return apply(FROB3, value);
-      3'd4: return apply(FROB4, value);
-      default: return apply(FROB5, value);
-    endcase
-  endfunction
-
   function automatic gf_t times_alpha_pow(input gf_t value, input logic [1:0] exponent);
     case (exponent)
       2'd0: return value;
@@ -219,6 +174,12 @@ module nested
   logic [2:0] fetch_exp;
   logic [4:0] fetch_dest;
 
+  gf_t        fetched;
+  gf_t [5:0]  fetched_pow;
+  gf_t [GF_M-1:0] square_terms;
+  gf_t        inv_square;
+  gf_t [15:0] solve_inverse;
+
   kind_t      mul_kind;
   gf_t        operand_a;
   gf_t        operand_b;
@@ -283,13 +244,21 @@ module nested
           end
           if (step == read_rows && state_step == state_rows && load_idle && !inv_wait) begin
             step <= '0;
-            phase <= (op == OP_SOLVE1) ? WRITE : COMPUTE;
+            if (op == OP_SOLVE1) begin
+              phase <= WRITE;
+            end else begin
+              phase <= COMPUTE;
+            end
           end
         end
 
         COMPUTE: begin
           if (!seq_run && fetch_kind == NONE && mul_kind == NONE) begin
-            phase <= (op == OP_EXT20) ? XLOAD : WRITE;
+            if (op == OP_EXT20) begin
+              phase <= XLOAD;
+            end else begin
+              phase <= WRITE;
+            end
           end
         end
 
@@ -492,7 +461,7 @@ module nested
       inv_base <= state_rdata[GF_M-1:0];
       inv_value <= 14'd1;
     end else if (inv_count != '0) begin
-      inv_base <= apply(SQUARE, inv_base);
+      inv_base <= inv_square;
       inv_value <= product;
     end
   end
@@ -540,6 +509,49 @@ module nested
     end
   end
 
+  // constant maps: x^(2^e) of the fetched syndrome, the square in the inversion, and
+  // 1 / (a^f + a^g) for the two-word solve
+  assign fetched = synd[fetch_synd];
+  assign fetched_pow[0] = fetched;
+
+  for (genvar e = 1; e < 6; e++) begin : g_frobenius
+    gf_t [GF_M-1:0] terms;
+    gf_t image;
+
+    for (genvar i = 0; i < GF_M; i++) begin : g_column
+      localparam gf_t COLUMN = alpha_pow(i * (1 << e));
+      assign terms[i] = fetched[i] ? COLUMN : '0;
+    end
+
+    always_comb begin
+      image = '0;
+      for (int i = 0; i < GF_M; i++) begin
+        image = image ^ terms[i];
+      end
+    end
+
+    assign fetched_pow[e] = image;
+  end
+
+  for (genvar i = 0; i < GF_M; i++) begin : g_square
+    localparam gf_t COLUMN = alpha_pow(2 * i);
+    assign square_terms[i] = inv_base[i] ? COLUMN : '0;
+  end
+
+  always_comb begin
+    inv_square = '0;
+    for (int i = 0; i < GF_M; i++) begin
+      inv_square = inv_square ^ square_terms[i];
+    end
+  end
+
+  for (genvar f = 0; f < 4; f++) begin : g_solve_f
+    for (genvar g = 0; g < 4; g++) begin : g_solve_g
+      localparam gf_t INVERSE = gf_inv_const(alpha_pow(f) ^ alpha_pow(g));
+      assign solve_inverse[4 * f + g] = INVERSE;
+    end
+  end
+
   // operand fetch
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -558,11 +570,11 @@ module nested
     fetch_dest <= seq_dest;
 
     if (fetch_kind == SOLVE) begin
-      operand_a <= lambda[fetch_lambda] ^ times_alpha_pow(synd[fetch_synd], word2);
-      operand_b <= SOLVE_INV[word][word2];
+      operand_a <= lambda[fetch_lambda] ^ times_alpha_pow(fetched, word2);
+      operand_b <= solve_inverse[{word, word2}];
     end else begin
       operand_a <= lambda[fetch_lambda];
-      operand_b <= power_of_two(synd[fetch_synd], fetch_exp);
+      operand_b <= fetched_pow[fetch_exp];
     end
     mul_dest <= fetch_dest;
   end
@@ -571,7 +583,7 @@ module nested
   always_comb begin
     if (inv_count != '0) begin
       mul_in_a = inv_value;
-      mul_in_b = apply(SQUARE, inv_base);
+      mul_in_b = inv_square;
     end else if (mul_kind == SCALE) begin
       mul_in_a = inv_value;
       mul_in_b = acc;

@@ -41,12 +41,6 @@ module syndrome
   // row gap from word 3's last syndrome row (SB + 47) to the first sum row (SB + 64)
   localparam int SUM_ROW_SKIP = 16;
 
-  function automatic logic [7:0][GF_M-1:0] bit_powers(input int j);
-    for (int b = 0; b < 8; b++) begin
-      bit_powers[b] = alpha_pow(j * b);
-    end
-  endfunction
-
   function automatic gf_t times_alpha_pow(input gf_t value, input logic [1:0] exponent);
     case (exponent)
       2'd0: return value;
@@ -95,16 +89,19 @@ module syndrome
   for (genvar i = 0; i < NUM_SYND; i++) begin : g_horner
     localparam int J = 2 * i + 1;
     localparam gf_t STEP = alpha_pow(8 * J);
-    localparam logic [7:0][GF_M-1:0] BIT_POW = bit_powers(J);
 
+    gf_t [7:0] bit_terms;
     gf_t byte_term;
+
+    for (genvar b = 0; b < 8; b++) begin : g_bit
+      localparam gf_t POWER = alpha_pow(J * b);
+      assign bit_terms[b] = bs_byte[b] ? POWER : '0;
+    end
 
     always_comb begin
       byte_term = '0;
       for (int b = 0; b < 8; b++) begin
-        if (bs_byte[b]) begin
-          byte_term = byte_term ^ BIT_POW[b];
-        end
+        byte_term = byte_term ^ bit_terms[b];
       end
     end
 

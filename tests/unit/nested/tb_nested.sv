@@ -75,6 +75,12 @@ module tb_nested;
     $display("FAIL cycle %0d: %s", cycle, what);
   endtask
 
+  // the reduction is x when any bit is x or z; the simulator's $isunknown is not used
+  // because it misreads concatenations
+  function automatic logic unknown(input logic [127:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
   // Behavioural memories: a granted read returns two cycles later, and the shared read
   // data carries noise whenever this client's rvalid is low.
   logic [31:0] synd_mem [256];
@@ -129,6 +135,18 @@ module tb_nested;
 
   always @(posedge clk) begin
     if (!rst) begin
+      if (unknown({nx_busy, nx_done, synd_req, state_req})) begin
+        fail("unknown control output");
+      end
+      if (synd_req && unknown({synd_we, synd_addr})) begin
+        fail("unknown syndrome request");
+      end
+      if (synd_req && synd_we && unknown(synd_wdata)) begin
+        fail("unknown syndrome write data");
+      end
+      if (state_req && unknown({state_we, state_addr, state_wdata})) begin
+        fail("unknown state request");
+      end
       // the write data of a read is free
       if (synd_held && {synd_we, synd_addr, synd_we ? synd_wdata : 32'd0} != synd_last) begin
         fail($sformatf("synd request changed before its grant: %h -> %h", synd_last, {synd_we, synd_addr, synd_wdata}));
@@ -161,9 +179,9 @@ module tb_nested;
   logic [31:0] expect_mem [256];
   logic [63:0] state_init [128];
 
-  int cycles_min [4] = '{default: 1_000_000};
-  int cycles_max [4] = '{default: 0};
-  int jobs_run [4] = '{default: 0};
+  int cycles_min [4];
+  int cycles_max [4];
+  int jobs_run [4];
   int rows_checked = 0;
   int cases_run = 0;
 
@@ -239,9 +257,23 @@ module tb_nested;
     end
   endtask
 
+  function automatic string op_name(input int op);
+    case (op)
+      0: return "EXT16";
+      1: return "SOLVE1";
+      2: return "SOLVE2";
+      default: return "EXT20";
+    endcase
+  endfunction
+
+  string path;
+
   initial begin
-    string path;
-    string names [4] = '{"EXT16", "SOLVE1", "SOLVE2", "EXT20"};
+    for (int op = 0; op < 4; op++) begin
+      cycles_min[op] = 1_000_000;
+      cycles_max[op] = 0;
+      jobs_run[op] = 0;
+    end
     void'($value$plusargs("hold=%d", hold_pct));
     if (!$value$plusargs("cases=%s", path)) begin
       $fatal(1, "FAIL no +cases= file given");
@@ -280,9 +312,9 @@ module tb_nested;
 
     for (int op = 0; op < 4; op++) begin
       if (jobs_run[op] == 0) begin
-        fail($sformatf("no %s job was run", names[op]));
+        fail($sformatf("no %s job was run", op_name(op)));
       end else begin
-        $display("%-6s %4d jobs, %4d to %4d cycles from start to done", names[op], jobs_run[op],
+        $display("%-6s %4d jobs, %4d to %4d cycles from start to done", op_name(op), jobs_run[op],
                  cycles_min[op], cycles_max[op]);
       end
     end

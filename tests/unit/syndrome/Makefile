@@ -9,7 +9,7 @@ RTL := $(ROOT)/rtl/bch_pkg.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/syndrome.sv
 MODELS := $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv
 BENCH := $(BUILD)/obj/Vtb_syndrome
 
-.PHONY: run lint clean
+.PHONY: run four-state lint clean
 
 run: $(BENCH) $(BUILD)/cases.txt
 	$(BENCH) +cases=$(BUILD)/cases.txt +verilator+seed+$(SEED)
@@ -23,6 +23,16 @@ $(BENCH): $(RTL) $(MODELS) tb_syndrome.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal --top-module tb_syndrome \
 	  -Mdir $(BUILD)/obj $(RTL) $(MODELS) tb_syndrome.sv
+
+four-state: $(BUILD)/cases_short.txt
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/tb_syndrome.vvp $(RTL) $(MODELS) tb_syndrome.sv
+	vvp -n $(BUILD)/tb_syndrome.vvp +cases=$(BUILD)/cases_short.txt +hold=30 +gap=10 +abort=30
+
+# the four-state simulator is slow, so it gets three groups
+$(BUILD)/cases_short.txt: reference.py
+	mkdir -p $(BUILD)
+	$(PYTHON) reference.py --groups 3 --seed $(SEED) --out $@
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module syndrome $(RTL) $(MODELS)

@@ -86,6 +86,12 @@ module tb_syndrome;
     $display("FAIL cycle %0d: %s", cycle, what);
   endtask
 
+  // the reduction is x when any bit is x or z; the simulator's $isunknown is not used
+  // because it misreads concatenations
+  function automatic logic unknown(input logic [127:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
   task automatic load_cases();
     string path;
     int fd;
@@ -104,8 +110,9 @@ module tb_syndrome;
     end
     for (int g = 0; g < num_groups; g++) begin
       for (int w = 0; w < 4; w++) begin
-        count = $fscanf(fd, "%h", word_bytes[g][w]);
-        if (count != 1 || word_bytes[g][w] != 1052 + (w == 2 ? 7 : 0) + (w == 3 ? 14 : 0)) begin
+        count = $fscanf(fd, "%h", value);
+        word_bytes[g][w] = value;
+        if (count != 1 || value != 1052 + (w == 2 ? 7 : 0) + (w == 3 ? 14 : 0)) begin
           $fatal(1, "FAIL bad byte count, group %0d word %0d", g, w);
         end
         for (int b = 0; b < word_bytes[g][w]; b++) begin
@@ -171,6 +178,8 @@ module tb_syndrome;
   logic [7:0]  hold_addr;
   logic [31:0] hold_wdata;
 
+  int          row;
+
   assign synd_gnt = synd_req & gnt_roll;
 
   always @(posedge clk) begin
@@ -180,6 +189,15 @@ module tb_syndrome;
 
   always @(posedge clk) begin
     if (!rst) begin
+      if (unknown({synd_req, synd_done, sums_done})) begin
+        fail("unknown control output");
+      end
+      if (synd_req && unknown({synd_we, synd_addr, synd_wdata})) begin
+        fail("unknown write request");
+      end
+      if ((synd_done || sums_done) && unknown({synd_slot, synd_word})) begin
+        fail("unknown slot or word with a done pulse");
+      end
       if (hold_req && !abort_last && (synd_addr != hold_addr || synd_wdata != hold_wdata || !synd_req)) begin
         fail("request changed before its grant");
       end
@@ -195,7 +213,7 @@ module tb_syndrome;
         if (!exp_active) begin
           fail($sformatf("write to row %0d with no word pending", synd_addr));
         end else begin
-          automatic int row = -1;
+          row = -1;
           for (int k = 0; k < exp_rows; k++) begin
             if (exp_addr[k] == synd_addr) begin
               row = k;
@@ -282,6 +300,7 @@ module tb_syndrome;
   endtask
 
   int cut_at;
+  logic [1:0] slot;
   int sent;
   int groups_cut = 0;
 
@@ -296,7 +315,7 @@ module tb_syndrome;
     repeat (2) @(negedge clk);
 
     for (int g = 0; g < num_groups; g++) begin
-      automatic logic [1:0] slot = 2'(g % 3);
+      slot = 2'(g % 3);
       cut_at = ($urandom_range(99) < abort_pct) ? $urandom_range(4228) : -1;
       if (cut_at >= 0 && $urandom_range(3) == 0) begin
         // cut right after a word's last byte, while its rows are being written
