@@ -1,0 +1,668 @@
+// Unit testbench of the Chien search
+//
+// We build locators from known root sets, write them into a behavioural state memory with
+// a two-cycle read latency and randomly withheld grants, and run loads and passes of all
+// four word lengths, with the next load placed before, inside or after the running pass.
+// Every pass is checked against the brute-force search in chien_ref: positions and rows
+// in the error-position memory, ok, npos, rows, and the pass and load cycle counts.
+
+module tb_chien;
+
+  import chien_ref::*;
+
+  parameter int CHIEN_PAR = 10;
+  parameter int JOBS = 160;
+
+  localparam int PASS_OVERHEAD_MAX = 10;
+  localparam int LOAD_CYCLES_MAX = 40;
+
+  logic        clk = 1'b0;
+  logic        rst = 1'b1;
+  logic        ck_load_start = 1'b0;
+  logic [6:0]  ck_load_base = '0;
+  logic [5:0]  ck_load_deg = '0;
+  logic [1:0]  ck_load_word = '0;
+  logic        ck_load_busy;
+  logic        ck_load_done;
+  logic        ck_pass_start = 1'b0;
+  logic        ck_pass_buf = 1'b0;
+  logic [5:0]  ck_pass_row = '0;
+  logic        ck_pass_busy;
+  logic        ck_pass_done;
+  logic        ck_pass_ok;
+  logic [6:0]  ck_pass_npos;
+  logic [5:0]  ck_pass_rows;
+  logic        state_req;
+  logic        state_we;
+  logic [6:0]  state_addr;
+  logic [63:0] state_wdata;
+  logic        state_gnt;
+  logic        state_rvalid = 1'b0;
+  logic [63:0] state_rdata = '0;
+  logic        ep_we;
+  logic        ep_buf;
+  logic [5:0]  ep_row;
+  logic [27:0] ep_wdata;
+
+  chien #(
+    .CHIEN_PAR (CHIEN_PAR)
+  ) dut (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (1'b0),
+    .ck_load_start (ck_load_start),
+    .ck_load_base  (ck_load_base),
+    .ck_load_deg   (ck_load_deg),
+    .ck_load_word  (ck_load_word),
+    .ck_load_busy  (ck_load_busy),
+    .ck_load_done  (ck_load_done),
+    .ck_pass_start (ck_pass_start),
+    .ck_pass_buf   (ck_pass_buf),
+    .ck_pass_row   (ck_pass_row),
+    .ck_pass_busy  (ck_pass_busy),
+    .ck_pass_done  (ck_pass_done),
+    .ck_pass_ok    (ck_pass_ok),
+    .ck_pass_npos  (ck_pass_npos),
+    .ck_pass_rows  (ck_pass_rows),
+    .state_req     (state_req),
+    .state_we      (state_we),
+    .state_addr    (state_addr),
+    .state_wdata   (state_wdata),
+    .state_gnt     (state_gnt),
+    .state_rvalid  (state_rvalid),
+    .state_rdata   (state_rdata),
+    .ep_we         (ep_we),
+    .ep_buf        (ep_buf),
+    .ep_row        (ep_row),
+    .ep_wdata      (ep_wdata)
+  );
+
+  always #0.5 clk = ~clk;
+
+  // random numbers
+  int unsigned seed = 1;
+
+  function automatic int unsigned random32();
+    seed = seed ^ (seed << 13);
+    seed = seed ^ (seed >> 17);
+    seed = seed ^ (seed << 5);
+    return seed;
+  endfunction
+
+  function automatic int below(int limit);
+    return int'(random32() % int'(limit));
+  endfunction
+
+  int errors = 0;
+  int cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors > 20) begin
+      $fatal(1, "FAIL too many errors");
+    end
+  endfunction
+
+  // state memory with withheld grants
+  logic [63:0] state_mem [128];
+  int          withhold_pct = 0;
+  logic        grant_allow = 1'b1;
+  logic        read1_valid = 1'b0;
+  logic [6:0]  read1_addr;
+  logic        read2_valid = 1'b0;
+  logic [6:0]  read2_addr;
+  logic        held_req = 1'b0;
+  logic [6:0]  held_addr;
+
+  assign state_gnt = state_req && grant_allow;
+
+  always @(negedge clk) begin
+    grant_allow <= below(100) >= withhold_pct;
+  end
+
+  always @(posedge clk) begin
+    read1_valid <= state_req && state_gnt;
+    read1_addr <= state_addr;
+    read2_valid <= read1_valid;
+    read2_addr <= read1_addr;
+    state_rvalid <= read2_valid;
+    state_rdata <= read2_valid ? state_mem[read2_addr] : {random32(), random32()};
+  end
+
+  // read data arrives in the second cycle after the grant
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (state_we || state_wdata != '0) begin
+        fail("state port write from a read-only client");
+      end
+      if (held_req && (!state_req || state_addr != held_addr)) begin
+        fail("state request dropped or changed before its grant");
+      end
+    end
+    held_req <= state_req && !state_gnt;
+    held_addr <= state_addr;
+  end
+
+  // error-position memories and write log
+  logic [27:0] ep_mem [2][64];
+  int          write_count = 0;
+  logic        write_buf [64];
+  int          write_row [64];
+  logic [27:0] write_data [64];
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (ep_we) begin
+      ep_mem[ep_buf][ep_row] <= ep_wdata;
+      if (!ck_pass_busy) begin
+        fail("error-position write outside a pass");
+      end
+      if (write_count < 64) begin
+        write_buf[write_count] = ep_buf;
+        write_row[write_count] = int'(ep_row);
+        write_data[write_count] = ep_wdata;
+      end
+      write_count++;
+    end
+  end
+
+  // handshake checks
+  logic last_pass_done = 1'b0;
+  logic last_load_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (ck_pass_done && (ck_pass_busy || last_pass_done)) begin
+        fail("ck_pass_done is not a pulse at the fall of ck_pass_busy");
+      end
+      if (ck_load_done && (ck_load_busy || last_load_done)) begin
+        fail("ck_load_done is not a pulse at the fall of ck_load_busy");
+      end
+    end
+    last_pass_done <= ck_pass_done;
+    last_load_done <= ck_load_done;
+  end
+
+  // jobs
+  typedef struct {
+    int word;
+    int n;
+    int base;
+    int deg;
+    int field [28];
+    int kind;
+    int roots;
+    int data_count;
+    int data_positions [FIFO_DEPTH];
+    logic buffer;
+    int row;
+  } job_t;
+
+  job_t jobs [2];
+  int   kind_count [10];
+  int   total_roots = 0;
+  int   total_data = 0;
+  int   passes = 0;
+  int   ok_passes = 0;
+  int   max_pass_overhead = 0;
+  int   max_load_cycles = 0;
+  int   loads_timed = 0;
+  int   overlap_same = 0;
+  int   overlap_inside = 0;
+  int   overlap_after = 0;
+  int   odd_rows = 0;
+  int   zero_done = 0;
+
+  function automatic int word_length(int word);
+    case (word)
+      0: return 8416;
+      1: return 8416;
+      2: return 8472;
+      default: return 8528;
+    endcase
+  endfunction
+
+  function automatic int eval_cycles(int n);
+    return (n + CHIEN_PAR - 1) / CHIEN_PAR;
+  endfunction
+
+  // Lambda = scale * product of (1 + X x) over the given exponents of X
+  function automatic void build_locator(inout int lambda [25], input int exponents [$],
+                                        input int scale);
+    for (int i = 0; i < 25; i++) begin
+      lambda[i] = 0;
+    end
+    lambda[0] = scale;
+    foreach (exponents[k]) begin
+      int x;
+      x = alpha(exponents[k]);
+      for (int i = 24; i >= 1; i--) begin
+        lambda[i] = lambda[i] ^ mul(lambda[i - 1], x);
+      end
+    end
+  endfunction
+
+  function automatic bit contains(int values [$], int value);
+    foreach (values[k]) begin
+      if (values[k] == value) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // distinct positions in [low, high)
+  function automatic void pick_positions(inout int positions [$], input int count,
+                                         input int low, input int high);
+    while (positions.size() < count) begin
+      int p;
+      p = low + below(high - low);
+      if (!contains(positions, p)) begin
+        positions.push_back(p);
+      end
+    end
+  endfunction
+
+  function automatic void make_job(inout job_t job, input int kind);
+    int lambda [25];
+    int positions [$];
+    int exponents [$];
+    int extra;
+    int count;
+    int start;
+    int found [FIFO_DEPTH];
+    int data_expected;
+
+    job.kind = kind;
+    job.word = below(4);
+    job.n = word_length(job.word);
+    job.base = below(7) == 0 ? 108 + 7 * below(2) : 9 * below(12);
+    job.buffer = 1'(below(2));
+    job.row = below(64);
+    extra = 0;
+
+    case (kind)
+      // no roots
+      0: begin
+      end
+      // roots anywhere
+      1: pick_positions(positions, 1 + below(24), 0, job.n);
+      // roots in the nested and parity bits only
+      2: pick_positions(positions, 1 + below(24), DATA_BITS, job.n);
+      // 24 adjacent data bits
+      3: begin
+        case (below(4))
+          0: start = 0;
+          1: start = DATA_BITS - 24;
+          2: start = CHIEN_PAR * below(DATA_BITS / CHIEN_PAR - 3);
+          default: start = below(DATA_BITS - 24);
+        endcase
+        for (int k = 0; k < 24; k++) begin
+          positions.push_back(start + k);
+        end
+      end
+      // a shorter burst across the end of the data, at the end of the word or anywhere
+      4: begin
+        count = 2 + below(23);
+        case (below(3))
+          0: start = DATA_BITS - below(count + 1);
+          1: start = job.n - count;
+          default: start = below(job.n - count);
+        endcase
+        for (int k = 0; k < count; k++) begin
+          positions.push_back(start + k);
+        end
+      end
+      // fewer roots than the degree: factors whose root lies past either end of the word,
+      // the first of them in the lanes past position n - 1, and often only that one
+      5: begin
+        count = below(23);
+        pick_positions(positions, count, 0, job.n);
+        extra = below(2) == 0 ? 1 : 1 + below(24 - count);
+        for (int k = 0; k < extra; k++) begin
+          int e;
+          do begin
+            case (k)
+              0: e = below(2) == 0 ? ORDER - 1 : ORDER - 1 - below(CHIEN_PAR);
+              1: e = job.n;
+              2: e = ORDER - 1 - below(CHIEN_PAR);
+              default: e = job.n + below(ORDER - job.n);
+            endcase
+          end while (contains(exponents, e));
+          exponents.push_back(e);
+        end
+      end
+      // degree above the true degree
+      6: begin
+        count = below(24);
+        pick_positions(positions, count, 0, job.n);
+        extra = 1 + below(24 - count);
+      end
+      // the first and last positions and those around the end of the data
+      7: begin
+        positions.push_back(0);
+        positions.push_back(job.n - 1);
+        positions.push_back(DATA_BITS - 1);
+        positions.push_back(DATA_BITS);
+        pick_positions(positions, 4 + below(21), 0, job.n);
+      end
+      // random coefficients
+      8: begin
+      end
+      // zero locator, all positions are roots
+      default: begin
+      end
+    endcase
+
+    foreach (positions[k]) begin
+      exponents.push_back(job.n - 1 - positions[k]);
+    end
+    build_locator(lambda, exponents, 1 + below(ORDER));
+
+    if (kind == 6) begin
+      job.deg = positions.size() + extra;
+    end else begin
+      job.deg = exponents.size();
+    end
+    if (kind == 8) begin
+      job.deg = 1 + below(24);
+      lambda[0] = 1 + below(ORDER);
+      for (int i = 1; i <= job.deg; i++) begin
+        lambda[i] = below(ORDER + 1);
+      end
+    end
+    if (kind == 9) begin
+      job.deg = below(25);
+      for (int i = 0; i < 25; i++) begin
+        lambda[i] = 0;
+      end
+    end
+
+    // the memory block, with unrelated values above the degree
+    for (int f = 0; f < 28; f++) begin
+      job.field[f] = (f <= job.deg && f < 25) ? lambda[f] : below(ORDER + 1);
+    end
+
+    search(lambda, job.deg, job.n, job.roots, job.data_count, job.data_positions);
+
+    // the root set of a built locator must be the one it was built from
+    if (kind <= 7) begin
+      positions.sort();
+      data_expected = 0;
+      foreach (positions[k]) begin
+        if (positions[k] < DATA_BITS) begin
+          data_expected++;
+        end
+      end
+      if (job.roots != positions.size() || job.data_count != data_expected) begin
+        fail($sformatf("testbench locator of kind %0d has %0d roots, built with %0d",
+                       kind, job.roots, positions.size()));
+      end
+    end
+  endfunction
+
+  task automatic write_block(job_t job);
+    for (int r = 0; r < 7; r++) begin
+      logic [63:0] row;
+      row = '0;
+      for (int f = 0; f < 4; f++) begin
+        row[14 * f +: 14] = 14'(job.field[4 * r + f]);
+      end
+      state_mem[job.base + r] = row;
+    end
+  endtask
+
+  // commands, driven on the falling edge
+  task automatic start_load(job_t job);
+    ck_load_start = 1'b1;
+    ck_load_base = 7'(job.base);
+    ck_load_deg = 6'(job.deg);
+    ck_load_word = 2'(job.word);
+  endtask
+
+  task automatic start_pass(job_t job);
+    ck_pass_start = 1'b1;
+    ck_pass_buf = job.buffer;
+    ck_pass_row = 6'(job.row);
+  endtask
+
+  task automatic end_commands();
+    ck_load_start = 1'b0;
+    ck_load_base = 7'(below(128));
+    ck_load_deg = 6'(below(64));
+    ck_load_word = 2'(below(4));
+    ck_pass_start = 1'b0;
+    ck_pass_buf = 1'(below(2));
+    ck_pass_row = 6'(below(64));
+  endtask
+
+  task automatic check_pass(job_t job, int cycles);
+    int rows;
+    int overhead;
+    logic [27:0] expected;
+
+    passes++;
+    total_roots += job.roots;
+    total_data += job.data_count;
+    kind_count[job.kind]++;
+    rows = (job.data_count + 1) / 2;
+    if (job.data_count % 2 == 1) begin
+      odd_rows++;
+    end
+    if (ck_pass_ok !== (job.roots == job.deg)) begin
+      fail($sformatf("kind %0d word %0d: ok %0d, %0d roots for degree %0d", job.kind,
+                     job.word, ck_pass_ok, job.roots, job.deg));
+    end
+    if (job.roots == job.deg) begin
+      ok_passes++;
+    end
+    if (ck_pass_npos !== 7'(job.data_count) || ck_pass_rows !== 6'(rows)) begin
+      fail($sformatf("kind %0d: npos %0d rows %0d, expected %0d and %0d", job.kind,
+                     ck_pass_npos, ck_pass_rows, job.data_count, rows));
+    end
+    if (write_count != rows) begin
+      fail($sformatf("kind %0d: %0d rows written, expected %0d", job.kind, write_count, rows));
+    end
+    for (int r = 0; r < rows && r < write_count; r++) begin
+      expected[13:0] = 14'(job.data_positions[2 * r]);
+      expected[27:14] = 14'(job.data_positions[2 * r + 1]);
+      if (write_buf[r] !== job.buffer || write_row[r] != (job.row + r) % 64
+          || write_data[r] !== expected) begin
+        fail($sformatf("kind %0d row %0d: wrote %0d/%0d %h, expected %0d/%0d %h", job.kind,
+                       r, write_buf[r], write_row[r], write_data[r], job.buffer,
+                       (job.row + r) % 64, expected));
+      end
+    end
+    overhead = cycles - eval_cycles(job.n);
+    if (overhead > max_pass_overhead) begin
+      max_pass_overhead = overhead;
+    end
+    if (overhead > PASS_OVERHEAD_MAX) begin
+      fail($sformatf("pass took %0d cycles, %0d over the evaluation", cycles, overhead));
+    end
+  endtask
+
+  task automatic wait_load(int started, bit timed);
+    while (!ck_load_done) begin
+      @(negedge clk);
+    end
+    if (timed) begin
+      loads_timed++;
+      if (cycle - started > max_load_cycles) begin
+        max_load_cycles = cycle - started;
+      end
+      if (cycle - started > LOAD_CYCLES_MAX) begin
+        fail($sformatf("load took %0d cycles", cycle - started));
+      end
+    end
+  endtask
+
+  task automatic load_alone(job_t job);
+    int started;
+    bit timed;
+    write_block(job);
+    timed = withhold_pct == 0;
+    start_load(job);
+    started = cycle;
+    @(negedge clk);
+    end_commands();
+    wait_load(started, timed);
+  endtask
+
+  // pass of job `current` with the load of job `next` in the same cycle, during or after it
+  task automatic pass_with_load(int current, int next, int mode);
+    int pass_started;
+    int load_started;
+    int delay;
+    bit load_timed;
+
+    write_block(jobs[next]);
+    write_count = 0;
+    load_timed = withhold_pct == 0;
+    delay = mode == 1 ? 1 + below(eval_cycles(jobs[current].n) + 3) : 0;
+
+    start_pass(jobs[current]);
+    if (mode == 0) begin
+      start_load(jobs[next]);
+      load_started = cycle;
+    end
+    pass_started = cycle;
+    @(negedge clk);
+    end_commands();
+
+    fork
+      begin
+        while (!ck_pass_done) begin
+          @(negedge clk);
+        end
+        check_pass(jobs[current], cycle - pass_started);
+      end
+      begin
+        if (mode == 1) begin
+          repeat (delay - 1) @(negedge clk);
+          if (!ck_pass_busy) begin
+            fail("pass ended before the overlapping load");
+          end
+          start_load(jobs[next]);
+          load_started = cycle;
+          @(negedge clk);
+          end_commands();
+        end
+        if (mode != 2) begin
+          wait_load(load_started, load_timed);
+        end
+      end
+    join
+
+    if (mode == 2) begin
+      start_load(jobs[next]);
+      load_started = cycle;
+      @(negedge clk);
+      end_commands();
+      wait_load(load_started, load_timed);
+    end
+  endtask
+
+  // reset while the root FIFO drains a burst and a load runs, then a load in the first cycle
+  // after it
+  task automatic reset_during_pass(int current, int next);
+    write_block(jobs[next]);
+    start_pass(jobs[current]);
+    start_load(jobs[next]);
+    @(negedge clk);
+    end_commands();
+    while (!ep_we) begin
+      @(negedge clk);
+    end
+    repeat (below(4)) @(negedge clk);
+    rst = 1'b1;
+    repeat (1 + below(3)) begin
+      @(negedge clk);
+      if (ck_pass_busy || ck_load_busy || ck_pass_done || ck_load_done || ep_we || state_req) begin
+        fail("unit active during reset");
+      end
+    end
+    rst = 1'b0;
+    write_count = 0;
+    start_load(jobs[next]);
+    @(negedge clk);
+    end_commands();
+    if (ck_pass_busy || ep_we) begin
+      fail("pass active after reset");
+    end
+    wait_load(0, 1'b0);
+  endtask
+
+  initial begin
+    int current;
+    int mode;
+
+    if ($value$plusargs("seed=%d", seed)) begin
+      $display("seed %0d", seed);
+    end
+    if (seed == 0) begin
+      seed = 1;
+    end
+    build();
+    for (int a = 0; a < 128; a++) begin
+      state_mem[a] = {random32(), random32()};
+    end
+    end_commands();
+
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+
+    current = 0;
+    make_job(jobs[current], 1);
+    load_alone(jobs[current]);
+
+    for (int k = 0; k < JOBS; k++) begin
+      int kind;
+      kind = k < 10 ? k : below(9);
+      if (k == JOBS / 2) begin
+        kind = 9;
+      end
+      if (k % 40 == 38) begin
+        kind = 3;
+      end
+      make_job(jobs[1 - current], kind);
+      withhold_pct = below(3) == 0 ? 0 : 10 + below(60);
+      repeat (below(4)) @(negedge clk);
+      if (k % 40 == 39) begin
+        reset_during_pass(current, 1 - current);
+      end else begin
+        mode = below(3);
+        case (mode)
+          0: overlap_same++;
+          1: overlap_inside++;
+          default: overlap_after++;
+        endcase
+        pass_with_load(current, 1 - current, mode);
+      end
+      current = 1 - current;
+    end
+
+    $display("par %0d: %0d passes (%0d ok), %0d roots, %0d data positions, %0d odd counts",
+             CHIEN_PAR, passes, ok_passes, total_roots, total_data, odd_rows);
+    $display("par %0d: loads same cycle %0d, inside %0d, after %0d", CHIEN_PAR, overlap_same,
+             overlap_inside, overlap_after);
+    for (int kind = 0; kind < 10; kind++) begin
+      $display("par %0d: kind %0d checked %0d times", CHIEN_PAR, kind, kind_count[kind]);
+    end
+    $display("par %0d: max pass overhead %0d cycles, max load %0d cycles over %0d timed loads",
+             CHIEN_PAR, max_pass_overhead, max_load_cycles, loads_timed);
+    if (errors != 0) begin
+      $fatal(1, "FAIL par %0d: %0d errors", CHIEN_PAR, errors);
+    end
+    $display("PASS par %0d", CHIEN_PAR);
+    $finish;
+  end
+
+  // time-out
+  initial begin
+    #(1.0 * (JOBS + 4) * 1300);
+    $fatal(1, "FAIL time-out at cycle %0d", cycle);
+  end
+
+endmodule
