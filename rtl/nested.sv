@@ -446,7 +446,7 @@ module nested
     end else if (phase == IDLE && nx_start) begin
       inv_count <= '0;
       inv_wait <= (nx_op == OP_EXT16 || nx_op == OP_EXT20);
-    end else if (state_rvalid && state_pipe2[2:0] == 3'd0) begin
+    end else if (state_rvalid && state_pipe2[3] && state_pipe2[2:0] == 3'd0) begin
       inv_count <= 4'(INV_STEPS);
     end else if (inv_count != '0) begin
       inv_count <= inv_count - 4'd1;
@@ -457,7 +457,7 @@ module nested
   end
 
   always_ff @(posedge gclk) begin
-    if (state_rvalid && state_pipe2[2:0] == 3'd0) begin
+    if (state_rvalid && state_pipe2[3] && state_pipe2[2:0] == 3'd0) begin
       inv_base <= state_rdata[GF_M-1:0];
       inv_value <= 14'd1;
     end else if (inv_count != '0) begin
@@ -467,6 +467,11 @@ module nested
   end
 
   // extension and solve sequence
+
+  // The terms of S_j run k = L..3, then k = 1, then k = 2. S_(j-2) is the previous
+  // result, which lands in the register file one cycle after its product, so its term goes
+  // last. For L >= 2 that is at least L - 1 cycles after the S_j sequence starts, which is late
+  // enough.
   assign term_k = (swap_last && seq_k == 5'd2) ? 5'd1 : (swap_last && seq_k == 5'd1) ? 5'd2 : seq_k;
   assign term_index = seq_j - 6'(term_k);
   assign seq_place = locate(term_index);
@@ -613,7 +618,7 @@ module nested
     end
 
     for (int e = 0; e < NUM_LAMBDA; e++) begin
-      if (state_rvalid && state_pipe2[2:0] == 3'(e / 4)) begin
+      if (state_rvalid && state_pipe2[3] && state_pipe2[2:0] == 3'(e / 4)) begin
         lambda[e] <= state_rdata[GF_M * (e % 4) +: GF_M];
       end else if (e < 4 && synd_rvalid && synd_pipe2.to_lambda && synd_pipe2.lambda_pair == 1'(e / 2)) begin
         lambda[e] <= (synd_pipe2.accumulate ? lambda[e] : '0)
