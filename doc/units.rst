@@ -279,9 +279,12 @@ The nested sequence of the specification runs for one group at a time, the oldes
 that is still decoding, and uses the global rows (nested syndromes, SR(q), X rows) alone.
 It starts when every word's first pass has ended, all decoded words have their EXT16 and
 sums_done has come. When words 0 to 2 have ended and word 3 is still waiting for or in its
-search, it starts as if word 3 decodes. Before its first Chien pass, or before it closes
-the group, it waits for word 3. If word 3 failed, a single failed word becomes two and the
-sequence restarts at SOLVE2, and two become three and the group is closed as uncorrectable.
+search, it starts as if word 3 decodes, and waits for word 3 before its first nested Chien
+pass and before it closes the group. With two failed words, a failure of word 3 makes three
+and closes the group as uncorrectable. With one failed word f, the sequence runs SOLVE1,
+the resume of f to 24 and its Chien load, and then also SOLVE2 and both resumes to 20 for
+the pair f and 3, so it goes on at once whichever way word 3 ends. SR(0) can be overwritten
+by then because f's locator at 24 is already in the shadow bank.
 
 Priorities between groups:
 

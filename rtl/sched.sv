@@ -124,6 +124,7 @@ module sched (
     N_LOADX_W,
     N_PASSX,
     N_WAITX,
+    N_DECIDE,
     N_FIN
   } nest_state_t;
 
@@ -176,6 +177,7 @@ module sched (
   nest_state_t       nest_state;
   logic [1:0]        nest_slot;
   logic              nest_spec;
+  logic              nest_alt;
   logic              nest_two;
   logic [1:0]        nest_f;
   logic [1:0]        nest_g;
@@ -193,6 +195,7 @@ module sched (
   logic [1:0]        word_x;
   logic              q_x;
   logic [5:0]        deg_x;
+  logic              fail_x;
   logic              gate_x;
   logic              nest_pass_done;
   logic              nest_pass_ok;
@@ -417,7 +420,7 @@ module sched (
     nest_bm_q = nest_state == N_R20F ? 1'b0 : (nest_state == N_R20G ? 1'b1 : q_x);
 
     nest_nx_req = nest_state inside {N_SOLVE, N_EXTA, N_EXTB};
-    nest_nx_op = nest_state == N_SOLVE ? (nest_two ? OP_SOLVE2 : OP_SOLVE1) : OP_EXT20;
+    nest_nx_op = nest_state == N_SOLVE ? (nest_two || nest_alt ? OP_SOLVE2 : OP_SOLVE1) : OP_EXT20;
     nest_nx_word = nest_state == N_SOLVE ? nest_f : (nest_state == N_EXTA ? word_a : word_b);
     nest_nx_deg = nest_state == N_EXTA ? deg_a : deg_b;
     nest_nx_q = nest_state == N_EXTA ? q_a : !q_a;
@@ -428,7 +431,7 @@ module sched (
     nest_load_deg = nest_state == N_LOADA ? deg_a : (nest_state == N_LOADB ? deg_b : deg_x);
 
     nest_pass_req = (nest_state == N_PASSA && !nest_spec) || nest_state == N_PASSB
-                    || (nest_state == N_PASSX && !nest_spec && !(gate_x && !nest_pass_ok));
+                    || (nest_state == N_PASSX && !(gate_x && !nest_pass_ok));
     nest_pass_word = nest_state == N_PASSA ? word_a : (nest_state == N_PASSB ? word_b : word_x);
     nest_pass_deg = nest_state == N_PASSA ? deg_a : (nest_state == N_PASSB ? deg_b : deg_x);
   end
@@ -697,6 +700,7 @@ module sched (
     if (rst) begin
       nest_state <= N_IDLE;
       nest_spec <= 1'b0;
+      nest_alt <= 1'b0;
       nest_pass_done <= 1'b0;
       nest_pass_ok <= 1'b0;
     end else begin
@@ -714,6 +718,7 @@ module sched (
           nest_g <= cand_g;
           nest_fmask <= cand_failed;
           nest_two <= cand_nfail == 3'd2;
+          nest_alt <= 1'b0;
           gate_x <= 1'b0;
           word_x <= cand_f;
           q_x <= 1'b0;
@@ -736,7 +741,7 @@ module sched (
         end
         N_SOLVE_W: begin
           if (nx_done) begin
-            nest_state <= nest_two ? N_R20F : N_R24;
+            nest_state <= nest_two || nest_alt ? N_R20F : N_R24;
           end
         end
 
@@ -762,7 +767,7 @@ module sched (
           if (bm_done) begin
             deg_g <= bm_deg;
             fail_g <= bm_fail;
-            nest_state <= N_PICK;
+            nest_state <= nest_alt ? N_DECIDE : N_PICK;
           end
         end
 
@@ -877,7 +882,17 @@ module sched (
         N_R24_W: begin
           if (bm_done) begin
             deg_x <= bm_deg;
-            nest_state <= bm_fail ? N_FIN : N_LOADX;
+            fail_x <= bm_fail;
+            if (!bm_fail) begin
+              nest_state <= N_LOADX;
+            end else if (nest_spec) begin
+              nest_alt <= 1'b1;
+              nest_g <= 2'd3;
+              nest_fmask[3] <= 1'b1;
+              nest_state <= N_SOLVE;
+            end else begin
+              nest_state <= N_FIN;
+            end
           end
         end
         N_LOADX: begin
@@ -885,25 +900,24 @@ module sched (
             nest_state <= N_LOADX_W;
           end
         end
+        // With one failed word and word 3 still in its search, the sequence also prepares
+        // the pair with word 3 up to t = 20. SR(0) may then be overwritten, because the
+        // locator at 24 is already in the shadow bank.
         N_LOADX_W: begin
           if (ck_load_done) begin
-            nest_state <= N_PASSX;
-          end
-        end
-
-        // with one failed word the guess on word 3 is settled here
-        N_PASSX: begin
-          if (nest_spec) begin
-            if (nest_w3 == W_DECODED) begin
-              nest_spec <= 1'b0;
-            end else if (nest_w3 == W_FAILED) begin
-              nest_spec <= 1'b0;
-              nest_two <= 1'b1;
+            if (nest_spec) begin
+              nest_alt <= 1'b1;
               nest_g <= 2'd3;
               nest_fmask[3] <= 1'b1;
               nest_state <= N_SOLVE;
+            end else begin
+              nest_state <= N_PASSX;
             end
-          end else if (gate_x && nest_pass_done && !nest_pass_ok) begin
+          end
+        end
+
+        N_PASSX: begin
+          if (gate_x && nest_pass_done && !nest_pass_ok) begin
             nest_state <= N_FIN;
           end else if (go_pass_nest) begin
             nest_state <= N_WAITX;
@@ -915,18 +929,23 @@ module sched (
           end
         end
 
+        // the guess on word 3 is settled once its search has ended
+        N_DECIDE: begin
+          if (nest_w3 == W_DECODED) begin
+            nest_spec <= 1'b0;
+            nest_alt <= 1'b0;
+            nest_state <= fail_x ? N_FIN : N_PASSX;
+          end else if (nest_w3 == W_FAILED) begin
+            nest_spec <= 1'b0;
+            nest_alt <= 1'b0;
+            nest_state <= N_PICK;
+          end
+        end
+
         N_FIN: begin
           if (nest_spec) begin
-            if (nest_w3 == W_DECODED) begin
+            if (nest_w3 inside {W_DECODED, W_FAILED}) begin
               nest_spec <= 1'b0;
-            end else if (nest_w3 == W_FAILED) begin
-              nest_spec <= 1'b0;
-              if (!nest_two) begin
-                nest_two <= 1'b1;
-                nest_g <= 2'd3;
-                nest_fmask[3] <= 1'b1;
-                nest_state <= N_SOLVE;
-              end
             end
           end else if (!pass_busy) begin
             nest_state <= N_IDLE;
