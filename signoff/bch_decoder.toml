@@ -1,0 +1,44 @@
+# Sign-off configuration of bch_decoder (flat)
+include = "signoff/bch_decoder.limits.toml"
+design = "design.json"
+
+# macros, with the project's simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ch_n"]
+reason = "asynchronous reset pins, asserted at once and released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.u_fifo.write_gray", "u_ingest.u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit per sync_2ff; each moves by at most one step per cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_core_sync.srst_stage2", "u_ingest.u_fifo.stop_request", "u_ingest.u_fifo.stop_ack",
+        "u_ingest.u_fifo.channel_down", "u_ingest.u_fifo.down_ack"]
+reason = "core reset state and the four-phase reset handshake flags between the domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.u_fifo.mem"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+# scan insertion ([[inserted]]) goes here once the flow stitches the chains
