@@ -57,6 +57,9 @@ module tb_top #(
   int          stall_percent;
   int          gap_beats;
   int          gap_left = 0;
+  int          pass_through;
+  int          prefix_left = 0;
+  logic        ack_seen = 1'b0;
   longint      cycle = 0;
   longint      last_in_cycle [MAX_GROUPS];
   longint      last_out_cycle [MAX_GROUPS];
@@ -89,7 +92,9 @@ module tb_top #(
     if (gap_left != 0) begin
       gap_left <= gap_left - 1;
     end
-    if (ch_valid && ch_ready) begin
+    if (ch_valid && ch_ready && prefix_left != 0) begin
+      prefix_left <= prefix_left - 1;
+    end else if (ch_valid && ch_ready) begin
       if (in_beat == INPUT_BEATS - 1) begin
         last_in_cycle[in_group] <= cycle;
         in_group <= in_group + 1;
@@ -104,6 +109,11 @@ module tb_top #(
   always_comb begin
     ch_valid = rst_ch_n && in_group < groups && gap_left == 0;
     ch_data = lines[in_group * GROUP_LINES + in_beat];
+    if (prefix_left == 2) begin
+      ch_data = 16'h2001;
+    end else if (prefix_left == 1) begin
+      ch_data = 16'h0003;
+    end
   end
 
   // host side
@@ -113,12 +123,26 @@ module tb_top #(
     end
   end
 
+  // data byte of a group as received: word w starts at byte 0, 1052, 2104 or 3163
+  function automatic logic [7:0] received_byte(int group, int word, int index);
+    int offset;
+    logic [15:0] beat;
+    offset = word * 1052 + (word == 3 ? 7 : 0) + index;
+    beat = lines[group * GROUP_LINES + 1 + offset / 2];
+    return offset % 2 == 0 ? beat[7:0] : beat[15:8];
+  endfunction
+
   always @(posedge clk_core) begin
     logic [63:0] expected;
     int base;
     if (out_valid && out_ready) begin
       base = out_group * GROUP_LINES + INPUT_BEATS + 4 * out_beat;
       expected = {lines[base + 3], lines[base + 2], lines[base + 1], lines[base]};
+      if (pass_through != 0) begin
+        for (int b = 0; b < 8; b++) begin
+          expected[8 * b +: 8] = received_byte(out_group, out_beat / 128, 8 * (out_beat % 128) + b);
+        end
+      end
       if (out_data !== expected) begin
         errors++;
         if (errors <= 10) begin
@@ -143,7 +167,15 @@ module tb_top #(
   always @(posedge clk_core) begin
     logic [31:0] expected;
     int base;
-    if (stat_valid && stat_ready) begin
+    if (stat_valid && stat_ready && pass_through != 0 && !ack_seen) begin
+      ack_seen <= 1'b1;
+      if (stat_data !== 32'h4001_0003) begin
+        errors++;
+        $display("ERROR register write acknowledgment: got %08h expected 40010003", stat_data);
+      end else begin
+        $display("acknowledgment %08h", stat_data);
+      end
+    end else if (stat_valid && stat_ready) begin
       base = stat_group * GROUP_LINES + GROUP_LINES - 2;
       expected = {lines[base + 1], lines[base]};
       if (stat_data !== expected) begin
@@ -175,6 +207,14 @@ module tb_top #(
     end
     if (!$value$plusargs("gap=%d", gap_beats)) begin
       gap_beats = 0;
+    end
+
+    // DECODE_CTRL write ahead of the groups: NESTED_EN and PASS_THROUGH
+    if (!$value$plusargs("passthrough=%d", pass_through)) begin
+      pass_through = 0;
+    end
+    if (pass_through != 0) begin
+      prefix_left = 2;
     end
     $readmemh(case_file, lines, 0, groups * GROUP_LINES - 1);
     repeat (4) @(posedge clk_ch);
