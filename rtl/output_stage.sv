@@ -81,6 +81,7 @@ module output_stage (
 
   logic [9:0]             read_beat;
   logic                   read_issue;
+  logic [2:0]             read_credit;
   logic                   read_stage1;
   logic                   read_stage2;
   logic [DATA_DEPTH-1:0][63:0] data_entry;
@@ -90,6 +91,7 @@ module output_stage (
   logic                   data_head;
 
   logic [2:0]             fetch_word;
+  logic [1:0]             fetch_next;
   logic [6:0]             fetch_left;
   logic [5:0]             fetch_row;
   logic                   fetch_issue;
@@ -106,6 +108,7 @@ module output_stage (
   logic [2:0]             pos_read;
   logic [3:0]             pos_count;
   logic [3:0]             pos_credit;
+  logic [3:0]             pos_added;
 
   logic [9:0]             apply_beat;
   logic [14:0]            cand0;
@@ -221,7 +224,8 @@ module output_stage (
   end
 
   // word-buffer reads
-  assign read_issue = state == STREAM && !read_beat[9] && data_count + {2'b00, read_stage1} + {2'b00, read_stage2} < 3'(DATA_DEPTH);
+  assign read_credit = data_count + {2'b00, read_stage1} + {2'b00, read_stage2};
+  assign read_issue = state == STREAM && !read_beat[9] && read_credit < 3'(DATA_DEPTH);
   assign rd_req = read_issue;
   assign rd_bank = read_beat[2:0];
   assign rd_row = {group_slot, read_beat[8:3]};
@@ -249,6 +253,7 @@ module output_stage (
   assign ep_rd_buf = group_seq;
   assign ep_rd_row = fetch_row;
   assign fetch_end = fetch_word[2] && !fetch_stage1 && !fetch_stage2;
+  assign fetch_next = fetch_word[1:0] + 2'd1;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -268,8 +273,8 @@ module output_stage (
       end else if (state == STREAM && fetch_left == '0 && !fetch_word[2]) begin
         fetch_word <= fetch_word + 1'b1;
         if (fetch_word != 3'd3) begin
-          fetch_left <= list_apply[fetch_word[1:0] + 1'b1] ? list_count[fetch_word[1:0] + 1'b1] : 7'd0;
-          fetch_row <= list_row[fetch_word[1:0] + 1'b1];
+          fetch_left <= list_apply[fetch_next] ? list_count[fetch_next] : 7'd0;
+          fetch_row <= list_row[fetch_next];
         end
       end
       fetch_stage1 <= fetch_issue;
@@ -283,15 +288,18 @@ module output_stage (
 
   // position queue: each entry is a beat number and the bit within the beat
   assign fetch_data = group_seq ? ep_rd_data1 : ep_rd_data0;
+  assign pos_added = fetch_stage2 ? (fetch_pair2 ? 4'd2 : 4'd1) : 4'd0;
   assign cand0 = pos_entry[pos_read];
   assign cand1 = pos_entry[pos_read + 3'd1];
   assign cand2 = pos_entry[pos_read + 3'd2];
 
   always_ff @(posedge gclk) begin
     if (fetch_stage2) begin
-      pos_entry[pos_write] <= {fetch_word2, fetch_data[12:6], fetch_data[5:3], ~fetch_data[2:0]};
+      pos_entry[pos_write] <= {fetch_word2, fetch_data[12:6], fetch_data[5:3],
+                               ~fetch_data[2:0]};
       if (fetch_pair2) begin
-        pos_entry[pos_write + 3'd1] <= {fetch_word2, fetch_data[26:20], fetch_data[19:17], ~fetch_data[16:14]};
+        pos_entry[pos_write + 3'd1] <= {fetch_word2, fetch_data[26:20], fetch_data[19:17],
+                                        ~fetch_data[16:14]};
       end
     end
   end
@@ -306,7 +314,7 @@ module output_stage (
         pos_write <= pos_write + (fetch_pair2 ? 3'd2 : 3'd1);
       end
       pos_read <= pos_read + {2'b00, hit0} + {2'b00, hit1};
-      pos_count <= pos_count + (fetch_stage2 ? (fetch_pair2 ? 4'd2 : 4'd1) : 4'd0) - {3'b000, hit0} - {3'b000, hit1};
+      pos_count <= pos_count + pos_added - {3'b000, hit0} - {3'b000, hit1};
     end
   end
 

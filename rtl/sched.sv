@@ -3,8 +3,8 @@
 // one or two failed words, the nested sequence of the specification. While that group is
 // still decoding, younger groups get no Chien search, and while it has a failed word they
 // get no BM or extension jobs either, so the nested sequence never waits for them. When only
-// word 3 is still in its search, the sequence starts on the guess that word 3 decodes and
-// is restarted from the solve if it does not.
+// word 3 is still in its search, the sequence starts on the guess that word 3 decodes, and
+// with one failed word it also prepares the pair with word 3, so it goes on either way.
 module sched (
   input  logic            clk,
   input  logic            rst,
@@ -133,6 +133,19 @@ module sched (
   localparam logic [1:0] OP_SOLVE2 = 2'd2;
   localparam logic [1:0] OP_EXT20 = 2'd3;
   localparam logic [6:0] SR_BASE = 7'd108;
+
+  function automatic logic slot_live(slot_state_t state);
+    return state == S_RECV || state == S_DEC;
+  endfunction
+
+  // BM done, Chien search still to come or running
+  function automatic logic word_searching(word_state_t state);
+    return state == W_WAIT || state == W_LOADING || state == W_LOADED || state == W_PASS;
+  endfunction
+
+  function automatic logic word_final(word_state_t state);
+    return state == W_DECODED || state == W_FAILED;
+  endfunction
 
   logic gclk;
 
@@ -277,7 +290,6 @@ module sched (
 
   // slot order and free slot
   always_comb begin
-    occupied_count = '0;
     slot_free = 1'b0;
     slot_next = 2'd0;
     for (int i = 2; i >= 0; i--) begin
@@ -332,7 +344,7 @@ module sched (
     block_chien = 1'b0;
     for (int k = 0; k < 3; k++) begin
       s = by_age[k];
-      if (by_age_valid[k] && slot_state[s] inside {S_RECV, S_DEC}) begin
+      if (by_age_valid[k] && slot_live(slot_state[s])) begin
         for (int w = 0; w < 4; w++) begin
           if (!block_jobs && !bm_cand && word_state[s][w] == W_SYND) begin
             bm_cand = 1'b1;
@@ -340,7 +352,7 @@ module sched (
             bm_cand_word = 2'(w);
           end
           if (!block_jobs && !ext_cand && slot_nested_en[s] && !word_ext[s][w] && !word_nested[s][w]
-              && word_state[s][w] inside {W_WAIT, W_LOADING, W_LOADED, W_PASS, W_DECODED}) begin
+              && (word_searching(word_state[s][w]) || word_state[s][w] == W_DECODED)) begin
             ext_cand = 1'b1;
             ext_cand_slot = s;
             ext_cand_word = 2'(w);
@@ -365,7 +377,8 @@ module sched (
 
       // the shadow bank holds at most one first-pass locator
       for (int w = 0; w < 4; w++) begin
-        if (by_age_valid[k] && word_state[s][w] inside {W_LOADING, W_LOADED}) begin
+        if (by_age_valid[k] && (word_state[s][w] == W_LOADING
+                                || word_state[s][w] == W_LOADED)) begin
           shadow_first = 1'b1;
         end
         if (by_age_valid[k] && word_state[s][w] == W_LOADED) begin
@@ -384,18 +397,17 @@ module sched (
     cand_valid = 1'b0;
     cand_slot = 2'd0;
     for (int k = 0; k < 3; k++) begin
-      if (!found && by_age_valid[k] && slot_state[by_age[k]] inside {S_RECV, S_DEC}) begin
+      if (!found && by_age_valid[k] && slot_live(slot_state[by_age[k]])) begin
         found = 1'b1;
         cand_valid = slot_state[by_age[k]] == S_DEC;
         cand_slot = by_age[k];
       end
     end
-    cand_nfail = '0;
     cand_f = 2'd0;
     cand_g = 2'd0;
     for (int w = 0; w < 4; w++) begin
       cand_failed[w] = word_state[cand_slot][w] == W_FAILED;
-      cand_final[w] = word_state[cand_slot][w] inside {W_DECODED, W_FAILED};
+      cand_final[w] = word_final(word_state[cand_slot][w]);
       cand_ext[w] = word_ext[cand_slot][w] || cand_failed[w];
     end
     for (int w = 3; w >= 0; w--) begin
@@ -405,27 +417,30 @@ module sched (
       end
     end
     cand_nfail = 3'(cand_failed[0]) + 3'(cand_failed[1]) + 3'(cand_failed[2]) + 3'(cand_failed[3]);
-    cand_pending3 = word_state[cand_slot][3] inside {W_WAIT, W_LOADING, W_LOADED, W_PASS};
+    cand_pending3 = word_searching(word_state[cand_slot][3]);
   end
 
   // requests of the nested sequence
   assign nest_w3 = word_state[nest_slot][3];
-  assign nest_own_wait = word_state[nest_slot][0] == W_WAIT || word_state[nest_slot][1] == W_WAIT
-                         || word_state[nest_slot][2] == W_WAIT || word_state[nest_slot][3] == W_WAIT;
+  assign nest_own_wait = word_state[nest_slot][0] == W_WAIT
+                         || word_state[nest_slot][1] == W_WAIT
+                         || word_state[nest_slot][2] == W_WAIT
+                         || word_state[nest_slot][3] == W_WAIT;
 
   always_comb begin
-    nest_bm_req = nest_state inside {N_R20F, N_R20G, N_R24};
+    nest_bm_req = nest_state == N_R20F || nest_state == N_R20G || nest_state == N_R24;
     nest_bm_word = nest_state == N_R20F ? nest_f : (nest_state == N_R20G ? nest_g : word_x);
     nest_bm_t = nest_state == N_R24 ? 5'd24 : 5'd20;
     nest_bm_q = nest_state == N_R20F ? 1'b0 : (nest_state == N_R20G ? 1'b1 : q_x);
 
-    nest_nx_req = nest_state inside {N_SOLVE, N_EXTA, N_EXTB};
+    nest_nx_req = nest_state == N_SOLVE || nest_state == N_EXTA || nest_state == N_EXTB;
     nest_nx_op = nest_state == N_SOLVE ? (nest_two || nest_alt ? OP_SOLVE2 : OP_SOLVE1) : OP_EXT20;
     nest_nx_word = nest_state == N_SOLVE ? nest_f : (nest_state == N_EXTA ? word_a : word_b);
     nest_nx_deg = nest_state == N_EXTA ? deg_a : deg_b;
     nest_nx_q = nest_state == N_EXTA ? q_a : !q_a;
 
-    nest_load_req = nest_state inside {N_LOADA, N_LOADB, N_LOADX} && !nest_own_wait;
+    nest_load_req = (nest_state == N_LOADA || nest_state == N_LOADB || nest_state == N_LOADX)
+                    && !nest_own_wait;
     nest_load_word = nest_state == N_LOADA ? word_a : (nest_state == N_LOADB ? word_b : word_x);
     nest_load_q = nest_state == N_LOADA ? q_a : (nest_state == N_LOADB ? !q_a : q_x);
     nest_load_deg = nest_state == N_LOADA ? deg_a : (nest_state == N_LOADB ? deg_b : deg_x);
@@ -621,10 +636,10 @@ module sched (
       end
 
       // syndromes in memory
-      if (synd_done && slot_state[synd_slot] inside {S_RECV, S_DEC}) begin
+      if (synd_done && slot_live(slot_state[synd_slot])) begin
         word_state[synd_slot][synd_word] <= W_SYND;
       end
-      if (sums_done && slot_state[synd_slot] inside {S_RECV, S_DEC}) begin
+      if (sums_done && slot_live(slot_state[synd_slot])) begin
         slot_sums[synd_slot] <= 1'b1;
       end
 
@@ -660,7 +675,11 @@ module sched (
       end
 
       if (ck_load_done && load_first) begin
-        word_state[load_slot][load_word] <= slot_state[load_slot] == S_ABORT ? W_IDLE : W_LOADED;
+        if (slot_state[load_slot] == S_ABORT) begin
+          word_state[load_slot][load_word] <= W_IDLE;
+        end else begin
+          word_state[load_slot][load_word] <= W_LOADED;
+        end
       end
 
       // a failed try leaves the row pointer, so the next try reuses its rows
@@ -687,7 +706,8 @@ module sched (
       if (grp_abort && slot_state[bs_slot] == S_RECV) begin
         slot_state[bs_slot] <= S_ABORT;
         for (int w = 0; w < 4; w++) begin
-          if (word_state[bs_slot][w] inside {W_SYND, W_WAIT, W_LOADED}) begin
+          if ((word_state[bs_slot][w] == W_SYND || word_state[bs_slot][w] == W_WAIT
+              || word_state[bs_slot][w] == W_LOADED)) begin
             word_state[bs_slot][w] <= W_IDLE;
           end
         end
@@ -741,7 +761,11 @@ module sched (
         end
         N_SOLVE_W: begin
           if (nx_done) begin
-            nest_state <= nest_two || nest_alt ? N_R20F : N_R24;
+            if (nest_two || nest_alt) begin
+              nest_state <= N_R20F;
+            end else begin
+              nest_state <= N_R24;
+            end
           end
         end
 
@@ -767,7 +791,11 @@ module sched (
           if (bm_done) begin
             deg_g <= bm_deg;
             fail_g <= bm_fail;
-            nest_state <= nest_alt ? N_DECIDE : N_PICK;
+            if (nest_alt) begin
+              nest_state <= N_DECIDE;
+            end else begin
+              nest_state <= N_PICK;
+            end
           end
         end
 
@@ -815,7 +843,11 @@ module sched (
               nest_state <= N_FIN;
             end
           end else if (go_pass_nest) begin
-            nest_state <= try_b ? N_LOADB : N_WAITA;
+            if (try_b) begin
+              nest_state <= N_LOADB;
+            end else begin
+              nest_state <= N_WAITA;
+            end
           end
         end
         N_LOADB: begin
@@ -934,7 +966,11 @@ module sched (
           if (nest_w3 == W_DECODED) begin
             nest_spec <= 1'b0;
             nest_alt <= 1'b0;
-            nest_state <= fail_x ? N_FIN : N_PASSX;
+            if (fail_x) begin
+              nest_state <= N_FIN;
+            end else begin
+              nest_state <= N_PASSX;
+            end
           end else if (nest_w3 == W_FAILED) begin
             nest_spec <= 1'b0;
             nest_alt <= 1'b0;
@@ -944,7 +980,7 @@ module sched (
 
         N_FIN: begin
           if (nest_spec) begin
-            if (nest_w3 inside {W_DECODED, W_FAILED}) begin
+            if (word_final(nest_w3)) begin
               nest_spec <= 1'b0;
             end
           end else if (!pass_busy) begin

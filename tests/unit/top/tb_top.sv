@@ -217,7 +217,8 @@ module tb_top #(
       prefix_left = 2;
     end
     $readmemh(case_file, lines, 0, groups * GROUP_LINES - 1);
-    repeat (4) @(posedge clk_ch);
+    // power-on: both resets long enough for the pointers to be zeroed
+    repeat (12) @(posedge clk_ch);
     rst_ch_n = 1'b1;
     rst_core_n = 1'b1;
   end
