@@ -1055,6 +1055,7 @@ module bch_decoder_tb;
     int pid;
     load_cases(0, "tests/cases/workload.hex");
     load_cases(1, "tests/cases/clean.hex");
+    load_cases(2, "tests/cases/nested.hex");
 
     // mid-input, long pulse; the registers return to their reset values
     void'(send_short(register_header(12'h002), 16'h000A));
@@ -1086,11 +1087,35 @@ module bch_decoder_tb;
     void'(send_group(0, 0));
     wait_idle();
 
+    // in the middle of a nested sequence, then groups in the same slot
+    pid = send_group(2, 1);
+    wait_beats_in(pid, INPUT_BEATS);
+    wait_core(2000);
+    core_reset(50000);
+    void'(send_group(1, 0));
+    void'(send_group(0, 5));
+    wait_idle();
+
     // idle, with the units gated off
     wait_core(3000);
     core_reset(20000);
     void'(send_group(1, 0));
     void'(send_group(0, 1));
+    wait_idle();
+
+    // both resets together mid-input, as at power-on
+    void'(send_group(0, 2));
+    pid = send_group(0, 3);
+    wait_beats_in(pid, 1500);
+    rst_ch_n = 1'b0;
+    #(1ns);
+    rst_core_n = 1'b0;
+    #(20ns);
+    rst_core_n = 1'b1;
+    #(3ns);
+    rst_ch_n = 1'b1;
+    void'(send_group(0, 4));
+    void'(send_group(1, 1));
     wait_idle();
   endtask
 
