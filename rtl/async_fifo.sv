@@ -55,11 +55,13 @@ module async_fifo (
   logic [4:0]  used;
   logic        write;
   logic        write_zero;
+  logic [7:0]  reset_history;
   logic        channel_down;
   logic        stop_ack;
   logic        core_rst_ch;
   logic        stop_request_ch;
   logic        down_ack_ch;
+  logic        rearm_ch;
 
   // core side
   logic [4:0]  read_count;
@@ -68,9 +70,11 @@ module async_fifo (
   logic        read;
   logic        read_gap;
   logic        read_zero;
+  logic [15:0] down_history;
   logic        flush_step;
   logic        flush_end;
   logic        stop_request;
+  logic        rearm;
   logic        down_ack;
   logic        down_core;
   logic        stop_ack_core;
@@ -88,6 +92,12 @@ module async_fifo (
     .clk (clk_ch),
     .d   (stop_request),
     .q   (stop_request_ch)
+  );
+
+  sync_2ff u_sync_rearm (
+    .clk (clk_ch),
+    .d   (rearm),
+    .q   (rearm_ch)
   );
 
   sync_2ff u_sync_down_ack (
@@ -136,13 +146,19 @@ module async_fifo (
     end
   end
 
-  assign wr_open = !ch_srst && !channel_down && !down_ack_ch && !core_rst_ch && !stop_request_ch
-                   && !stop_ack;
+  assign wr_open = !ch_srst && !channel_down && !down_ack_ch && !core_rst_ch && !rearm_ch
+                   && !stop_request_ch && !stop_ack;
   assign write = wr_en && wr_open;
 
-  // Zero only while both resets are asserted. channel_down rose at least one cycle earlier,
-  // so the core sees it before it can see the pointer jump.
-  assign write_zero = ch_srst && channel_down && core_rst_ch && !stop_ack;
+  // Zero only while both resets are asserted, and only after eight cycles in reset without
+  // an acknowledgment out. A core that left its reset just before could otherwise finish a
+  // flush on the old acknowledgment and then miss the jump. channel_down rose earlier, so the
+  // core sees it before the new pointer.
+  always_ff @(posedge clk_ch) begin
+    reset_history <= {reset_history[6:0], ch_srst && !stop_ack};
+  end
+
+  assign write_zero = &reset_history && channel_down && core_rst_ch;
 
   always_ff @(posedge clk_ch) begin
     if (write_zero) begin
@@ -166,14 +182,15 @@ module async_fifo (
 
   // core link
   assign rd_empty = read_gray == write_gray_core;
-  assign flush_step = link_state == LINK_FLUSH && stop_ack_core && !rd_empty && !read_gap;
-  assign flush_end = link_state == LINK_FLUSH && stop_ack_core && rd_empty;
+  assign flush_step = link_state == LINK_FLUSH && !rd_empty && !read_gap;
+  assign flush_end = link_state == LINK_FLUSH && rd_empty;
 
   always_comb begin
     link_next = link_state;
     if (rst) begin
       // A reset during the release must not raise the request again before the channel
-      // has answered the drop, or the core could act on the old acknowledgment.
+      // has answered the drop, or the core could act on the old acknowledgment. rearm keeps
+      // the channel closed meanwhile.
       if (stop_ack_core && (link_state == LINK_RELEASE || link_state == LINK_REARM)) begin
         link_next = LINK_REARM;
       end else begin
@@ -210,6 +227,7 @@ module async_fifo (
   always_ff @(posedge clk) begin
     link_state <= link_next;
     stop_request <= link_next == LINK_STOP || link_next == LINK_FLUSH;
+    rearm <= link_next == LINK_REARM;
   end
 
   // channel reset acknowledgment
@@ -226,7 +244,14 @@ module async_fifo (
   // read pointer
   assign rd_avail = link_state == LINK_RUN && !rd_empty && !read_gap;
   assign read = !rst && ((rd_en && rd_avail) || flush_step);
-  assign read_zero = rst && stop_request && down_core;
+  // Zero only while both resets are asserted, and only after sixteen cycles with the channel
+  // reset seen and not acknowledged. If the core had acknowledged just before its own reset,
+  // the channel may already be out of its handshake and must not see the pointer jump.
+  always_ff @(posedge clk) begin
+    down_history <= {down_history[14:0], down_core && !down_ack};
+  end
+
+  assign read_zero = rst && stop_request && &down_history;
   assign rd_data = mem[read_count[3:0]];
 
   always_ff @(posedge clk) begin
@@ -248,6 +273,7 @@ module async_fifo (
   logic       core_check;
   logic       core_check_last;
   logic [4:0] read_gray_ch_last;
+  logic       ch_check;
   logic       ch_check_last;
 
   assign core_check = !rst && !down_core;
@@ -261,10 +287,12 @@ module async_fifo (
     end
   end
 
+  assign ch_check = !ch_srst && !channel_down;
+
   always_ff @(posedge clk_ch) begin
     read_gray_ch_last <= read_gray_ch;
-    ch_check_last <= wr_open;
-    if (wr_open && ch_check_last) begin
+    ch_check_last <= ch_check;
+    if (ch_check && ch_check_last) begin
       assert (read_gray_ch == read_gray_ch_last
               || read_gray_ch == to_gray(from_gray(read_gray_ch_last) + 5'd1));
     end

@@ -1,6 +1,6 @@
 #!/bin/sh
-# Unit tests of the ingest stage and the word buffer: the bench at two clock ratios and the
-# synthesis check. Usage: run.sh [build folder]
+# Unit tests of the ingest stage and the word buffer: the synthesis check and the bench at
+# several clock ratios. Usage: run.sh [build folder]
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -9,6 +9,18 @@ build=${1:-$repo/build/unit_ingest}
 lib=$FLOW_HOME/platforms/asap7/lib/NLDM
 mkdir -p "$build"
 cd "$build"
+
+# lint
+rtl=${RTL_DIR:-$repo/rtl}
+sources="ingest ch_framer async_fifo core_parser cfg_regs wbuf_writer reset_sync sync_2ff
+  clock_gate wbuf sram_256x64 sram_256x32 sram_128x64 sram_64x28"
+files=$(for name in $sources; do echo "$rtl/$name.sv"; done)
+for top in ingest wbuf sram_256x64 sram_256x32 sram_128x64 sram_64x28; do
+  # the reserved bits of a register write are not stored
+  verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module $top $files "$rtl"/macros/*.sv \
+    "$repo/tests/models/ICGx1_ASAP7_75t_R.sv" > lint_$top.log 2>&1 \
+    || { head -20 lint_$top.log; echo "FAIL lint of $top"; exit 1; }
+done
 
 # synthesis
 for macro in fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_64x28; do
@@ -25,7 +37,6 @@ grep -H "Chip area" stat_*.txt
 fi
 
 # bench
-rtl=$repo/rtl
 verilator --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-ZERODLY \
   -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND --top-module tb_ingest -Mdir obj_tb -o tb_ingest \
   "$rtl/ingest.sv" "$rtl/ch_framer.sv" "$rtl/async_fifo.sv" "$rtl/core_parser.sv" \
@@ -35,7 +46,8 @@ verilator --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-ZE
   || { tail -20 build.log; echo "FAIL bench build"; exit 1; }
 
 status=0
-for run in "2222 377 1" "2222 1000 2" "2100 500 3"; do
+# nominal 2:1 at two phases, a faster and a slower channel (RTL assertions off above 2222 ps)
+for run in "2222 377 1" "2222 1000 2" "2100 500 3" "2600 700 4"; do
   set -- $run
   log=run_$1_$3.log
   if ./obj_tb/tb_ingest +ch_period=$1 +ch_phase=$2 +seed=$3 > "$log" 2>&1 && grep -q '^PASS' "$log"; then

@@ -10,6 +10,9 @@ set sources {
   sram_256x64.sv sram_256x32.sv sram_128x64.sv sram_64x28.sv
 }
 set rtl [file normalize [file join [file dirname [info script]] ../../../rtl]]
+if {[info exists ::env(RTL_DIR)]} {
+  set rtl $::env(RTL_DIR)
+}
 
 set abc_libs {}
 foreach lib $libs {
@@ -26,6 +29,7 @@ foreach top {ingest wbuf sram_256x64 sram_256x32 sram_128x64 sram_64x28} {
   hierarchy -check -top $top
   yosys proc
   select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr
+  check -assert
   synth -flatten -top $top
   select -assert-none t:\$_DLATCH_* t:\$_SR_*
   dfflibmap -liberty seq.lib
