@@ -9,6 +9,12 @@ package chien_ref;
   int exp_table [ORDER];
   int log_table [ORDER + 1];
 
+  // search input and results
+  int lambda [25];
+  int roots;
+  int data_count;
+  int data_positions [FIFO_DEPTH];
+
   function automatic void build();
     int value;
     value = 1;
@@ -38,8 +44,8 @@ package chien_ref;
     return exp_table[(log_table[a] + log_table[b]) % ORDER];
   endfunction
 
-  // Lambda at x by Horner's rule, coefficients above deg ignored
-  function automatic int evaluate(int lambda [25], int deg, int x);
+  // lambda at x by Horner's rule, coefficients above deg ignored
+  function automatic int evaluate(int deg, int x);
     int acc;
     int top;
     top = deg > 24 ? 24 : deg;
@@ -50,18 +56,16 @@ package chien_ref;
     return acc;
   endfunction
 
-  // Position p is a root when Lambda(alpha^-(n-1-p)) = 0. Only the first FIFO_DEPTH data
+  // Position p is a root when lambda(alpha^-(n-1-p)) = 0. Only the first FIFO_DEPTH data
   // roots are kept, as the unit writes at most that many.
-  function automatic void search(input int lambda [25], input int deg, input int n,
-                                 output int roots, output int data_count,
-                                 output int data_positions [FIFO_DEPTH]);
+  function automatic void search(int deg, int n);
     roots = 0;
     data_count = 0;
     for (int k = 0; k < FIFO_DEPTH; k++) begin
       data_positions[k] = 'h3FFF;
     end
     for (int p = 0; p < n; p++) begin
-      if (evaluate(lambda, deg, alpha(-(n - 1 - p))) == 0) begin
+      if (evaluate(deg, alpha(-(n - 1 - p))) == 0) begin
         roots++;
         if (p < DATA_BITS && data_count < FIFO_DEPTH) begin
           data_positions[data_count] = p;

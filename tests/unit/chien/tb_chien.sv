@@ -1,10 +1,4 @@
-// Unit testbench of the Chien search
-//
-// We build locators from known root sets, write them into a behavioural state memory with
-// a two-cycle read latency and randomly withheld grants, and run loads and passes of all
-// four word lengths, with the next load placed before, inside or after the running pass.
-// Every pass is checked against the brute-force search in chien_ref: positions and rows
-// in the error-position memory, ok, npos, rows, and the pass and load cycle counts.
+// Unit testbench of the Chien search against the brute-force search in chien_ref
 
 module tb_chien;
 
@@ -77,7 +71,7 @@ module tb_chien;
     .ep_wdata      (ep_wdata)
   );
 
-  always #0.5 clk = ~clk;
+  always #1 clk = ~clk;
 
   // random numbers
   int unsigned seed = 1;
@@ -144,8 +138,7 @@ module tb_chien;
     held_addr <= state_addr;
   end
 
-  // error-position memories and write log
-  logic [27:0] ep_mem [2][64];
+  // error-position write log
   int          write_count = 0;
   logic        write_buf [64];
   int          write_row [64];
@@ -154,7 +147,6 @@ module tb_chien;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (ep_we) begin
-      ep_mem[ep_buf][ep_row] <= ep_wdata;
       if (!ck_pass_busy) begin
         fail("error-position write outside a pass");
       end
@@ -164,6 +156,30 @@ module tb_chien;
         write_data[write_count] = ep_wdata;
       end
       write_count++;
+    end
+  end
+
+  // no unknown control output after reset, in the four-state run
+  function automatic bit unknown(logic [63:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (unknown({ck_load_busy, ck_load_done, ck_pass_busy, ck_pass_done, ep_we, state_req,
+                      state_we})) begin
+        fail($sformatf("unknown control output %b", {ck_load_busy, ck_load_done, ck_pass_busy,
+                       ck_pass_done, ep_we, state_req, state_we}));
+      end
+      if (state_req && unknown(state_addr)) begin
+        fail("unknown state address");
+      end
+      if (ep_we && unknown({ep_buf, ep_row, ep_wdata})) begin
+        fail("unknown error-position write");
+      end
+      if (ck_pass_done && unknown({ck_pass_ok, ck_pass_npos, ck_pass_rows})) begin
+        fail("unknown pass result");
+      end
     end
   end
 
@@ -184,35 +200,37 @@ module tb_chien;
     last_load_done <= ck_load_done;
   end
 
-  // jobs
-  typedef struct {
-    int word;
-    int n;
-    int base;
-    int deg;
-    int field [28];
-    int kind;
-    int roots;
-    int data_count;
-    int data_positions [FIFO_DEPTH];
-    logic buffer;
-    int row;
-  } job_t;
+  // jobs, two in flight
+  int   job_kind [2];
+  int   job_word [2];
+  int   job_n [2];
+  int   job_base [2];
+  int   job_deg [2];
+  logic job_buffer [2];
+  int   job_row [2];
+  int   job_field [2][28];
+  int   job_roots [2];
+  int   job_data_count [2];
+  int   job_positions [2][FIFO_DEPTH];
 
-  job_t jobs [2];
-  int   kind_count [10];
-  int   total_roots = 0;
-  int   total_data = 0;
-  int   passes = 0;
-  int   ok_passes = 0;
-  int   max_pass_overhead = 0;
-  int   max_load_cycles = 0;
-  int   loads_timed = 0;
-  int   overlap_same = 0;
-  int   overlap_inside = 0;
-  int   overlap_after = 0;
-  int   odd_rows = 0;
-  int   zero_done = 0;
+  int kind_count [10];
+  int total_roots = 0;
+  int total_data = 0;
+  int passes = 0;
+  int ok_passes = 0;
+  int max_pass_overhead = 0;
+  int max_load_cycles = 0;
+  int loads_timed = 0;
+  int overlap_same = 0;
+  int overlap_inside = 0;
+  int overlap_after = 0;
+  int odd_rows = 0;
+
+  // results of the last pass, held until the next start
+  bit         results_held = 1'b0;
+  logic       held_ok;
+  logic [6:0] held_npos;
+  logic [5:0] held_rows;
 
   function automatic int word_length(int word);
     case (word)
@@ -227,59 +245,82 @@ module tb_chien;
     return (n + CHIEN_PAR - 1) / CHIEN_PAR;
   endfunction
 
-  // Lambda = scale * product of (1 + X x) over the given exponents of X
-  function automatic void build_locator(inout int lambda [25], input int exponents [$],
-                                        input int scale);
-    for (int i = 0; i < 25; i++) begin
-      lambda[i] = 0;
-    end
-    lambda[0] = scale;
-    foreach (exponents[k]) begin
-      int x;
-      x = alpha(exponents[k]);
-      for (int i = 24; i >= 1; i--) begin
-        lambda[i] = lambda[i] ^ mul(lambda[i - 1], x);
-      end
-    end
-  endfunction
+  // root positions and extra factors of the locator being built
+  int built_positions [48];
+  int built_count;
+  int factor_exponents [48];
+  int factor_count;
 
-  function automatic bit contains(int values [$], int value);
-    foreach (values[k]) begin
-      if (values[k] == value) begin
+  function automatic bit built(int p);
+    for (int k = 0; k < built_count; k++) begin
+      if (built_positions[k] == p) begin
         return 1'b1;
       end
     end
     return 1'b0;
   endfunction
 
-  // distinct positions in [low, high)
-  function automatic void pick_positions(inout int positions [$], input int count,
-                                         input int low, input int high);
-    while (positions.size() < count) begin
-      int p;
+  function automatic bit factored(int e);
+    for (int k = 0; k < factor_count; k++) begin
+      if (factor_exponents[k] == e) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // distinct positions in [low, high) up to count in all
+  function automatic void pick_positions(int count, int low, int high);
+    int p;
+    while (built_count < count) begin
       p = low + below(high - low);
-      if (!contains(positions, p)) begin
-        positions.push_back(p);
+      if (!built(p)) begin
+        built_positions[built_count] = p;
+        built_count++;
       end
     end
   endfunction
 
-  function automatic void make_job(inout job_t job, input int kind);
-    int lambda [25];
-    int positions [$];
-    int exponents [$];
+  function automatic void add_burst(int start, int count);
+    for (int k = 0; k < count; k++) begin
+      built_positions[built_count] = start + k;
+      built_count++;
+    end
+  endfunction
+
+  // lambda = scale * product of (1 + X x) over the roots and the extra factors
+  function automatic void build_locator(int n, int scale);
+    int x;
+    for (int i = 0; i < 25; i++) begin
+      lambda[i] = 0;
+    end
+    lambda[0] = scale;
+    for (int k = 0; k < built_count + factor_count; k++) begin
+      x = k < built_count ? alpha(n - 1 - built_positions[k])
+                          : alpha(factor_exponents[k - built_count]);
+      for (int i = 24; i >= 1; i--) begin
+        lambda[i] = lambda[i] ^ mul(lambda[i - 1], x);
+      end
+    end
+  endfunction
+
+  function automatic void make_job(int j, int kind, int word);
+    int n;
     int extra;
     int count;
     int start;
-    int found [FIFO_DEPTH];
+    int e;
     int data_expected;
 
-    job.kind = kind;
-    job.word = below(4);
-    job.n = word_length(job.word);
-    job.base = below(7) == 0 ? 108 + 7 * below(2) : 9 * below(12);
-    job.buffer = 1'(below(2));
-    job.row = below(64);
+    job_kind[j] = kind;
+    job_word[j] = word;
+    n = word_length(job_word[j]);
+    job_n[j] = n;
+    job_base[j] = below(7) == 0 ? 108 + 7 * below(2) : 9 * below(12);
+    job_buffer[j] = 1'(below(2));
+    job_row[j] = below(64);
+    built_count = 0;
+    factor_count = 0;
     extra = 0;
 
     case (kind)
@@ -287,9 +328,9 @@ module tb_chien;
       0: begin
       end
       // roots anywhere
-      1: pick_positions(positions, 1 + below(24), 0, job.n);
+      1: pick_positions(1 + below(24), 0, n);
       // roots in the nested and parity bits only
-      2: pick_positions(positions, 1 + below(24), DATA_BITS, job.n);
+      2: pick_positions(1 + below(24), DATA_BITS, n);
       // 24 adjacent data bits
       3: begin
         case (below(4))
@@ -298,82 +339,72 @@ module tb_chien;
           2: start = CHIEN_PAR * below(DATA_BITS / CHIEN_PAR - 3);
           default: start = below(DATA_BITS - 24);
         endcase
-        for (int k = 0; k < 24; k++) begin
-          positions.push_back(start + k);
-        end
+        add_burst(start, 24);
       end
       // a shorter burst across the end of the data, at the end of the word or anywhere
       4: begin
         count = 2 + below(23);
         case (below(3))
           0: start = DATA_BITS - below(count + 1);
-          1: start = job.n - count;
-          default: start = below(job.n - count);
+          1: start = n - count;
+          default: start = below(n - count);
         endcase
-        for (int k = 0; k < count; k++) begin
-          positions.push_back(start + k);
-        end
+        add_burst(start, count);
       end
       // fewer roots than the degree: factors whose root lies past either end of the word,
       // the first of them in the lanes past position n - 1, and often only that one
       5: begin
-        count = below(23);
-        pick_positions(positions, count, 0, job.n);
-        extra = below(2) == 0 ? 1 : 1 + below(24 - count);
-        for (int k = 0; k < extra; k++) begin
-          int e;
-          do begin
-            case (k)
-              0: e = below(2) == 0 ? ORDER - 1 : ORDER - 1 - below(CHIEN_PAR);
-              1: e = job.n;
-              2: e = ORDER - 1 - below(CHIEN_PAR);
-              default: e = job.n + below(ORDER - job.n);
-            endcase
-          end while (contains(exponents, e));
-          exponents.push_back(e);
+        pick_positions(below(23), 0, n);
+        extra = below(2) == 0 ? 1 : 1 + below(24 - built_count);
+        while (factor_count < extra) begin
+          case (factor_count)
+            0: e = below(2) == 0 ? ORDER - 1 : ORDER - 1 - below(CHIEN_PAR);
+            1: e = n;
+            2: e = ORDER - 1 - below(CHIEN_PAR);
+            default: e = n + below(ORDER - n);
+          endcase
+          if (!factored(e)) begin
+            factor_exponents[factor_count] = e;
+            factor_count++;
+          end
         end
       end
       // degree above the true degree
       6: begin
-        count = below(24);
-        pick_positions(positions, count, 0, job.n);
-        extra = 1 + below(24 - count);
+        pick_positions(below(24), 0, n);
+        extra = 1 + below(24 - built_count);
       end
       // the first and last positions and those around the end of the data
       7: begin
-        positions.push_back(0);
-        positions.push_back(job.n - 1);
-        positions.push_back(DATA_BITS - 1);
-        positions.push_back(DATA_BITS);
-        pick_positions(positions, 4 + below(21), 0, job.n);
+        built_positions[0] = 0;
+        built_positions[1] = n - 1;
+        built_positions[2] = DATA_BITS - 1;
+        built_positions[3] = DATA_BITS;
+        built_count = 4;
+        pick_positions(4 + below(21), 0, n);
       end
-      // random coefficients
-      8: begin
-      end
-      // zero locator, all positions are roots
       default: begin
       end
     endcase
 
-    foreach (positions[k]) begin
-      exponents.push_back(job.n - 1 - positions[k]);
-    end
-    build_locator(lambda, exponents, 1 + below(ORDER));
-
+    build_locator(n, 1 + below(ORDER));
+    job_deg[j] = built_count + factor_count;
     if (kind == 6) begin
-      job.deg = positions.size() + extra;
-    end else begin
-      job.deg = exponents.size();
+      job_deg[j] = built_count + extra;
     end
+
+    // random coefficients
     if (kind == 8) begin
-      job.deg = 1 + below(24);
+      job_deg[j] = 1 + below(24);
       lambda[0] = 1 + below(ORDER);
-      for (int i = 1; i <= job.deg; i++) begin
+      for (int i = 1; i <= job_deg[j]; i++) begin
         lambda[i] = below(ORDER + 1);
       end
     end
+
+    // zero locator, every position is a root
     if (kind == 9) begin
-      job.deg = below(25);
+      job_deg[j] = below(25);
       for (int i = 0; i < 25; i++) begin
         lambda[i] = 0;
       end
@@ -381,50 +412,64 @@ module tb_chien;
 
     // the memory block, with unrelated values above the degree
     for (int f = 0; f < 28; f++) begin
-      job.field[f] = (f <= job.deg && f < 25) ? lambda[f] : below(ORDER + 1);
+      job_field[j][f] = (f <= job_deg[j] && f < 25) ? lambda[f] : below(ORDER + 1);
     end
 
-    search(lambda, job.deg, job.n, job.roots, job.data_count, job.data_positions);
+    search(job_deg[j], n);
+    job_roots[j] = roots;
+    job_data_count[j] = data_count;
+    for (int k = 0; k < FIFO_DEPTH; k++) begin
+      job_positions[j][k] = data_positions[k];
+    end
 
-    // the root set of a built locator must be the one it was built from
+    // a built locator must have exactly the roots it was built from
     if (kind <= 7) begin
-      positions.sort();
       data_expected = 0;
-      foreach (positions[k]) begin
-        if (positions[k] < DATA_BITS) begin
+      for (int k = 0; k < built_count; k++) begin
+        if (built_positions[k] < DATA_BITS) begin
           data_expected++;
         end
       end
-      if (job.roots != positions.size() || job.data_count != data_expected) begin
-        fail($sformatf("testbench locator of kind %0d has %0d roots, built with %0d",
-                       kind, job.roots, positions.size()));
+      if (roots != built_count || data_count != data_expected) begin
+        fail($sformatf("testbench locator of kind %0d has %0d roots, built with %0d", kind,
+                       roots, built_count));
+      end
+      for (int k = 0; k < data_count; k++) begin
+        if (!built(data_positions[k])) begin
+          fail($sformatf("testbench locator of kind %0d has a root at %0d", kind,
+                         data_positions[k]));
+        end
       end
     end
   endfunction
 
-  task automatic write_block(job_t job);
+  task automatic write_block(int j);
+    logic [63:0] row;
     for (int r = 0; r < 7; r++) begin
-      logic [63:0] row;
       row = '0;
       for (int f = 0; f < 4; f++) begin
-        row[14 * f +: 14] = 14'(job.field[4 * r + f]);
+        row[14 * f +: 14] = 14'(job_field[j][4 * r + f]);
       end
-      state_mem[job.base + r] = row;
+      state_mem[job_base[j] + r] = row;
     end
   endtask
 
   // commands, driven on the falling edge
-  task automatic start_load(job_t job);
+  task automatic start_load(int j);
     ck_load_start = 1'b1;
-    ck_load_base = 7'(job.base);
-    ck_load_deg = 6'(job.deg);
-    ck_load_word = 2'(job.word);
+    ck_load_base = 7'(job_base[j]);
+    ck_load_deg = 6'(job_deg[j]);
+    ck_load_word = 2'(job_word[j]);
   endtask
 
-  task automatic start_pass(job_t job);
+  task automatic start_pass(int j);
+    if (results_held && (ck_pass_ok !== held_ok || ck_pass_npos !== held_npos
+                         || ck_pass_rows !== held_rows)) begin
+      fail("pass results not held until the next start");
+    end
     ck_pass_start = 1'b1;
-    ck_pass_buf = job.buffer;
-    ck_pass_row = 6'(job.row);
+    ck_pass_buf = job_buffer[j];
+    ck_pass_row = 6'(job_row[j]);
   endtask
 
   task automatic end_commands();
@@ -437,44 +482,48 @@ module tb_chien;
     ck_pass_row = 6'(below(64));
   endtask
 
-  task automatic check_pass(job_t job, int cycles);
+  task automatic check_pass(int j, int cycles);
     int rows;
     int overhead;
     logic [27:0] expected;
 
     passes++;
-    total_roots += job.roots;
-    total_data += job.data_count;
-    kind_count[job.kind]++;
-    rows = (job.data_count + 1) / 2;
-    if (job.data_count % 2 == 1) begin
+    total_roots += job_roots[j];
+    total_data += job_data_count[j];
+    kind_count[job_kind[j]]++;
+    rows = (job_data_count[j] + 1) / 2;
+    if (job_data_count[j] % 2 == 1) begin
       odd_rows++;
     end
-    if (ck_pass_ok !== (job.roots == job.deg)) begin
-      fail($sformatf("kind %0d word %0d: ok %0d, %0d roots for degree %0d", job.kind,
-                     job.word, ck_pass_ok, job.roots, job.deg));
+    if (ck_pass_ok !== (job_roots[j] == job_deg[j])) begin
+      fail($sformatf("kind %0d word %0d: ok %0d, %0d roots for degree %0d", job_kind[j],
+                     job_word[j], ck_pass_ok, job_roots[j], job_deg[j]));
     end
-    if (job.roots == job.deg) begin
+    if (job_roots[j] == job_deg[j]) begin
       ok_passes++;
     end
-    if (ck_pass_npos !== 7'(job.data_count) || ck_pass_rows !== 6'(rows)) begin
-      fail($sformatf("kind %0d: npos %0d rows %0d, expected %0d and %0d", job.kind,
-                     ck_pass_npos, ck_pass_rows, job.data_count, rows));
+    if (ck_pass_npos !== 7'(job_data_count[j]) || ck_pass_rows !== 6'(rows)) begin
+      fail($sformatf("kind %0d: npos %0d rows %0d, expected %0d and %0d", job_kind[j],
+                     ck_pass_npos, ck_pass_rows, job_data_count[j], rows));
     end
     if (write_count != rows) begin
-      fail($sformatf("kind %0d: %0d rows written, expected %0d", job.kind, write_count, rows));
+      fail($sformatf("kind %0d: %0d rows written, expected %0d", job_kind[j], write_count, rows));
     end
     for (int r = 0; r < rows && r < write_count; r++) begin
-      expected[13:0] = 14'(job.data_positions[2 * r]);
-      expected[27:14] = 14'(job.data_positions[2 * r + 1]);
-      if (write_buf[r] !== job.buffer || write_row[r] != (job.row + r) % 64
+      expected[13:0] = 14'(job_positions[j][2 * r]);
+      expected[27:14] = 14'(job_positions[j][2 * r + 1]);
+      if (write_buf[r] !== job_buffer[j] || write_row[r] != (job_row[j] + r) % 64
           || write_data[r] !== expected) begin
-        fail($sformatf("kind %0d row %0d: wrote %0d/%0d %h, expected %0d/%0d %h", job.kind,
-                       r, write_buf[r], write_row[r], write_data[r], job.buffer,
-                       (job.row + r) % 64, expected));
+        fail($sformatf("kind %0d row %0d: wrote %0d/%0d %h, expected %0d/%0d %h", job_kind[j],
+                       r, write_buf[r], write_row[r], write_data[r], job_buffer[j],
+                       (job_row[j] + r) % 64, expected));
       end
     end
-    overhead = cycles - eval_cycles(job.n);
+    results_held = 1'b1;
+    held_ok = ck_pass_ok;
+    held_npos = ck_pass_npos;
+    held_rows = ck_pass_rows;
+    overhead = cycles - eval_cycles(job_n[j]);
     if (overhead > max_pass_overhead) begin
       max_pass_overhead = overhead;
     end
@@ -498,12 +547,12 @@ module tb_chien;
     end
   endtask
 
-  task automatic load_alone(job_t job);
+  task automatic load_alone(int j);
     int started;
     bit timed;
-    write_block(job);
+    write_block(j);
     timed = withhold_pct == 0;
-    start_load(job);
+    start_load(j);
     started = cycle;
     @(negedge clk);
     end_commands();
@@ -517,14 +566,14 @@ module tb_chien;
     int delay;
     bit load_timed;
 
-    write_block(jobs[next]);
+    write_block(next);
     write_count = 0;
     load_timed = withhold_pct == 0;
-    delay = mode == 1 ? 1 + below(eval_cycles(jobs[current].n) + 3) : 0;
+    delay = mode == 1 ? 1 + below(eval_cycles(job_n[current]) + 3) : 0;
 
-    start_pass(jobs[current]);
+    start_pass(current);
     if (mode == 0) begin
-      start_load(jobs[next]);
+      start_load(next);
       load_started = cycle;
     end
     pass_started = cycle;
@@ -536,7 +585,7 @@ module tb_chien;
         while (!ck_pass_done) begin
           @(negedge clk);
         end
-        check_pass(jobs[current], cycle - pass_started);
+        check_pass(current, cycle - pass_started);
       end
       begin
         if (mode == 1) begin
@@ -544,7 +593,7 @@ module tb_chien;
           if (!ck_pass_busy) begin
             fail("pass ended before the overlapping load");
           end
-          start_load(jobs[next]);
+          start_load(next);
           load_started = cycle;
           @(negedge clk);
           end_commands();
@@ -556,7 +605,7 @@ module tb_chien;
     join
 
     if (mode == 2) begin
-      start_load(jobs[next]);
+      start_load(next);
       load_started = cycle;
       @(negedge clk);
       end_commands();
@@ -567,9 +616,9 @@ module tb_chien;
   // reset while the root FIFO drains a burst and a load runs, then a load in the first cycle
   // after it
   task automatic reset_during_pass(int current, int next);
-    write_block(jobs[next]);
-    start_pass(jobs[current]);
-    start_load(jobs[next]);
+    write_block(next);
+    start_pass(current);
+    start_load(next);
     @(negedge clk);
     end_commands();
     while (!ep_we) begin
@@ -577,6 +626,7 @@ module tb_chien;
     end
     repeat (below(4)) @(negedge clk);
     rst = 1'b1;
+    results_held = 1'b0;
     repeat (1 + below(3)) begin
       @(negedge clk);
       if (ck_pass_busy || ck_load_busy || ck_pass_done || ck_load_done || ep_we || state_req) begin
@@ -585,7 +635,7 @@ module tb_chien;
     end
     rst = 1'b0;
     write_count = 0;
-    start_load(jobs[next]);
+    start_load(next);
     @(negedge clk);
     end_commands();
     if (ck_pass_busy || ep_we) begin
@@ -614,19 +664,21 @@ module tb_chien;
     rst = 1'b0;
 
     current = 0;
-    make_job(jobs[current], 1);
-    load_alone(jobs[current]);
+    make_job(current, 1, 0);
+    load_alone(current);
 
     for (int k = 0; k < JOBS; k++) begin
       int kind;
-      kind = k < 10 ? k : below(9);
+      int word;
+      kind = k < 40 ? k % 10 : below(9);
+      word = k < 40 ? (k % 10 + k / 10) % 4 : below(4);
       if (k == JOBS / 2) begin
         kind = 9;
       end
       if (k % 40 == 38) begin
         kind = 3;
       end
-      make_job(jobs[1 - current], kind);
+      make_job(1 - current, kind, word);
       withhold_pct = below(3) == 0 ? 0 : 10 + below(60);
       repeat (below(4)) @(negedge clk);
       if (k % 40 == 39) begin
@@ -661,7 +713,7 @@ module tb_chien;
 
   // time-out
   initial begin
-    #(1.0 * (JOBS + 4) * 1300);
+    #(2 * (JOBS + 4) * 1300);
     $fatal(1, "FAIL time-out at cycle %0d", cycle);
   end
 
