@@ -2,9 +2,11 @@
 // After a channel reset the channel holds channel_down until the core has drained every beat
 // written before the reset and acknowledged. After a core reset the core holds stop_request
 // until the channel has stopped writing and acknowledged, then steps its read pointer up to
-// the synchronized write pointer and releases. The read pointer moves at most once every two
-// core cycles and the write pointer once per channel cycle, so each synchronized copy moves
-// by at most one Gray step per cycle of its clock.
+// the synchronized write pointer and releases. The write pointer moves at most once per
+// channel cycle. The channel sees the read pointer in pairs of beats, and the core reads at
+// most once every two cycles, so that copy moves at most once every four core cycles. Each
+// synchronized copy therefore moves by at most one Gray step per cycle of its clock, for any
+// channel period from one to four core periods.
 module async_fifo (
   // channel side
   input  logic        clk_ch,
@@ -46,12 +48,26 @@ module async_fifo (
     return count;
   endfunction
 
+  function automatic logic [3:0] pairs_to_gray(input logic [3:0] pairs);
+    return pairs ^ (pairs >> 1);
+  endfunction
+
+  function automatic logic [3:0] pairs_from_gray(input logic [3:0] gray);
+    logic [3:0] pairs;
+    pairs[3] = gray[3];
+    for (int i = 2; i >= 0; i--) begin
+      pairs[i] = pairs[i + 1] ^ gray[i];
+    end
+    return pairs;
+  endfunction
+
   logic [15:0] mem [16];
 
   // channel side
   logic [4:0]  write_count;
   logic [4:0]  write_gray;
-  logic [4:0]  read_gray_ch;
+  logic [3:0]  read_pairs_ch;
+  logic [3:0]  read_pairs_count_ch;
   logic [4:0]  used;
   logic        write;
   logic        write_zero;
@@ -65,7 +81,8 @@ module async_fifo (
 
   // core side
   logic [4:0]  read_count;
-  logic [4:0]  read_gray;
+  logic [3:0]  read_pairs_gray;
+  logic [4:0]  read_next;
   logic [4:0]  write_gray_core;
   logic        read;
   logic        read_gap;
@@ -106,11 +123,11 @@ module async_fifo (
     .q   (down_ack_ch)
   );
 
-  for (genvar i = 0; i < 5; i++) begin : g_sync_read
+  for (genvar i = 0; i < 4; i++) begin : g_sync_read
     sync_2ff u_sync (
       .clk (clk_ch),
-      .d   (read_gray[i]),
-      .q   (read_gray_ch[i])
+      .d   (read_pairs_gray[i]),
+      .q   (read_pairs_ch[i])
     );
   end
 
@@ -176,12 +193,14 @@ module async_fifo (
     end
   end
 
-  // Room for the beat in the input register and one more taken at the next edge.
-  assign used = write_count + {4'd0, write} - from_gray(read_gray_ch);
+  // Room for the beat in the input register and one more taken at the next edge. The count
+  // of pairs can leave one beat read but not yet seen, which only adds margin.
+  assign read_pairs_count_ch = pairs_from_gray(read_pairs_ch);
+  assign used = write_count + {4'd0, write} - {read_pairs_count_ch, 1'b0};
   assign wr_room = used <= 5'd14;
 
   // core link
-  assign rd_empty = read_gray == write_gray_core;
+  assign rd_empty = read_count == from_gray(write_gray_core);
   assign flush_step = link_state == LINK_FLUSH && !rd_empty && !read_gap;
   assign flush_end = link_state == LINK_FLUSH && rd_empty;
 
@@ -254,13 +273,15 @@ module async_fifo (
   assign read_zero = rst && stop_request && &down_history;
   assign rd_data = mem[read_count[3:0]];
 
+  assign read_next = read_count + 5'd1;
+
   always_ff @(posedge clk) begin
     if (read_zero) begin
       read_count <= '0;
-      read_gray <= '0;
+      read_pairs_gray <= '0;
     end else if (read) begin
-      read_count <= read_count + 5'd1;
-      read_gray <= to_gray(read_count + 5'd1);
+      read_count <= read_next;
+      read_pairs_gray <= pairs_to_gray(read_next[4:1]);
     end
   end
 
@@ -272,7 +293,8 @@ module async_fifo (
   logic [4:0] write_gray_core_last;
   logic       core_check;
   logic       core_check_last;
-  logic [4:0] read_gray_ch_last;
+  logic [3:0] read_pairs_ch_last;
+  logic [3:0] read_pairs_step;
   logic       ch_check;
   logic       ch_check_last;
 
@@ -288,13 +310,13 @@ module async_fifo (
   end
 
   assign ch_check = !ch_srst && !channel_down;
+  assign read_pairs_step = pairs_to_gray(pairs_from_gray(read_pairs_ch_last) + 4'd1);
 
   always_ff @(posedge clk_ch) begin
-    read_gray_ch_last <= read_gray_ch;
+    read_pairs_ch_last <= read_pairs_ch;
     ch_check_last <= ch_check;
     if (ch_check && ch_check_last) begin
-      assert (read_gray_ch == read_gray_ch_last
-              || read_gray_ch == to_gray(from_gray(read_gray_ch_last) + 5'd1));
+      assert (read_pairs_ch == read_pairs_ch_last || read_pairs_ch == read_pairs_step);
     end
   end
 

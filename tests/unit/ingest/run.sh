@@ -46,8 +46,8 @@ verilator --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-ZE
   || { tail -20 build.log; echo "FAIL bench build"; exit 1; }
 
 status=0
-# nominal 2:1 at two phases, a faster and a slower channel (RTL assertions off above 2222 ps)
-for run in "2222 377 1" "2222 1000 2" "2100 500 3" "2600 700 4"; do
+# nominal 2:1 at two phases, a faster channel, and slower ones
+for run in "2222 377 1" "2222 1000 2" "2100 500 3" "2223 900 5" "2600 700 4" "4000 1300 6"; do
   set -- $run
   log=run_$1_$3.log
   if ./obj_tb/tb_ingest +ch_period=$1 +ch_phase=$2 +seed=$3 > "$log" 2>&1 && grep -q '^PASS' "$log"; then

@@ -18,11 +18,6 @@ module tb_ingest;
     void'($value$plusargs("ch_period=%d", ch_period));
     void'($value$plusargs("ch_phase=%d", ch_phase));
     void'($value$plusargs("seed=%d", seed));
-    // The Gray step rule of the FIFO holds only for a channel period of at most two core
-    // periods, so a run with a slower channel turns the RTL assertions off.
-    if (ch_period > 2222) begin
-      $assertoff;
-    end
   end
 
   always begin
