@@ -91,12 +91,17 @@ module bm
     end
   end
 
-  // syndrome reads: rows 0..7 of the word, then nested rows 240 + 4q + m
+  // syndrome rows 0..7 of the word, then nested rows 240 + 4q + m
   logic [3:0] synd_issued;
   logic [3:0] synd_received;
   logic [3:0] synd_next;
   logic [7:0] synd_next_addr;
 
+  // A read granted in the cycle of a reset can still return after it, into the next job.
+  // Data is taken only while this job has a read outstanding.
+  logic synd_accept;
+
+  assign synd_accept = synd_rvalid && (synd_received != synd_issued);
   assign synd_we = 1'b0;
   assign synd_wdata = '0;
   assign synd_next = synd_issued + 4'd1;
@@ -120,23 +125,25 @@ module bm
           synd_addr <= synd_next_addr;
         end
       end
-      if (synd_rvalid) begin
+      if (synd_accept) begin
         synd_received <= synd_received + 4'd1;
       end
     end
   end
 
-  // state port: a resume reads row 8 of SS first, for L, then rows 0..7; every job ends
-  // by writing its block
+  // State port. A resume reads row 8 of SS first, since it holds L, and then rows 0 to 7.
+  // Every job ends by writing its block.
   logic [3:0] state_issued;
   logic [3:0] state_received;
   logic [3:0] state_next;
+  logic       state_accept;
   logic [3:0] load_row;
   logic [3:0] save_row;
   logic [3:0] save_select;
   logic [63:0] save_data;
 
   assign state_next = state_issued + 4'd1;
+  assign state_accept = state_rvalid && (state_received != state_issued);
   assign load_row = (state_received == 4'd0) ? 4'd8 : state_received - 4'd1;
   assign save_select = (phase == SAVE) ? save_row + 4'd1 : 4'd0;
 
@@ -171,7 +178,7 @@ module bm
   gf_t        lambda_read;
   gf_t        lambda_next;
 
-  assign last_iteration = !prime && (iteration == t_target - 5'd1);
+  assign last_iteration = (iteration == t_target - 5'd1);
   assign synd_ready = last_iteration || (synd_base[5:2] < synd_received);
   assign advance = (phase == RUN) && (!step_zero || synd_ready);
   assign real_step_zero = step_zero && !prime;
@@ -236,7 +243,7 @@ module bm
     end else begin
       done <= 1'b0;
 
-      if (state_rvalid) begin
+      if (state_accept) begin
         state_received <= state_received + 4'd1;
       end
 
@@ -272,7 +279,7 @@ module bm
               state_addr <= saved_base + {3'b0, state_issued};
             end
           end
-          if (state_rvalid && state_received == 4'd0) begin
+          if (state_accept && state_received == 4'd0) begin
             gamma <= state_rdata[41:28];
             length <= state_rdata[47:42];
           end
@@ -351,7 +358,7 @@ module bm
 
   bm_syndromes u_syndromes (
     .clk        (gated_clk),
-    .load_valid (synd_rvalid && bm_busy),
+    .load_valid (synd_accept),
     .load_row   (synd_received),
     .load_data  (synd_rdata),
     .index      (synd_index),
@@ -361,7 +368,7 @@ module bm
   bm_locator u_locator (
     .clk              (gated_clk),
     .clear            (bm_start && !bm_busy && !bm_resume),
-    .load_valid       (state_rvalid && phase == LOAD),
+    .load_valid       (state_accept),
     .load_row         (load_row),
     .load_data        (state_rdata),
     .length           (length),

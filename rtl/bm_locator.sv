@@ -74,7 +74,8 @@ module bm_locator
   end
 
   // B, field 33 - j of the block. Steps run from the top down, so B_(i+1) takes
-  // Lambda_i only after B_(i+1) itself was read at step i + 2.
+  // Lambda_i only after B_(i+1) itself was read at step i + 2. B_1 and B_0 arrive in
+  // row 8 together with L, and fields 32 and 33 are always B since L <= 31 at t = 16.
   always_ff @(posedge clk) begin
     for (int j = 0; j < 24; j++) begin
       if (clear) begin
@@ -96,7 +97,7 @@ module bm_locator
   end
 
   // SS(s, w): Lambda_i in field i up to L, B_j in field 33 - j, gamma in 34, L in 35.
-  // SR(q): Lambda_0..24 with 0 above L, L in field 27.
+  // SR(q): Lambda_0..24, L in field 27. Lambda above L is already 0 in the registers.
   assign save_data[63:56] = '0;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -129,7 +130,7 @@ module bm_locator
       if (save_result) begin
         if (field_index == 6'd27) begin
           field_value = {8'b0, length};
-        end else if (field_index <= 6'd24 && field_index <= length) begin
+        end else if (field_index <= 6'd24) begin
           field_value = lambda_pick;
         end else begin
           field_value = '0;

@@ -186,7 +186,7 @@ module tb_bm;
 
   always @(posedge clk) begin
     if (watch && !rst && !last_rst) begin
-      if (synd_we || synd_wdata != '0) begin
+      if (synd_we !== 1'b0 || synd_wdata !== '0) begin
         fail("syndrome port writes");
       end
       if (synd_req && synd_gnt) begin
@@ -207,20 +207,20 @@ module tb_bm;
         end
         state_writes[state_addr]++;
       end
-      if (held_synd && (!synd_req || synd_addr != held_synd_addr)) begin
+      if (held_synd && (synd_req !== 1'b1 || synd_addr !== held_synd_addr)) begin
         fail("syndrome request dropped or changed before its grant");
       end
-      if (held_state && (!state_req || state_addr != held_state_addr || state_we != held_state_we
-                         || (state_we && state_wdata != held_state_wdata))) begin
+      if (held_state && (state_req !== 1'b1 || state_addr !== held_state_addr || state_we !== held_state_we
+                         || (state_we && state_wdata !== held_state_wdata))) begin
         fail("state request dropped or changed before its grant");
       end
-      if (bm_done != (last_busy && !bm_busy)) begin
+      if (bm_done !== (last_busy && !bm_busy)) begin
         fail("bm_done is not the cycle in which bm_busy falls");
       end
-      if (start_seen && !bm_busy) begin
+      if (start_seen && bm_busy !== 1'b1) begin
         fail("bm_busy did not rise after bm_start");
       end
-      if (!bm_busy && !bm_done && !start_seen && (bm_deg != held_deg || bm_fail != held_fail)) begin
+      if (!bm_busy && !bm_done && !start_seen && (bm_deg !== held_deg || bm_fail !== held_fail)) begin
         fail("bm_deg or bm_fail changed after bm_done");
       end
     end
@@ -279,8 +279,10 @@ module tb_bm;
   endfunction
 
   // a located pattern: L = v and Lambda(X^-1) = 0 at every error
+  int positions [30];
+
   task automatic check_roots(input string name, input int base, input int length, input int n,
-                             input int count, input int positions [30]);
+                             input int count);
     logic [13:0] lambda [33];
     for (int i = 0; i < 33; i++) begin
       lambda[i] = (i <= length) ? field_of(state_mem[base + i / 4], i % 4) : 14'd0;
@@ -298,7 +300,7 @@ module tb_bm;
       for (int i = 32; i >= 0; i--) begin
         acc = field_mul(acc, x) ^ lambda[i];
       end
-      if (acc != '0) begin
+      if (acc !== '0) begin
         fail($sformatf("%s: position %0d is not a root", name, positions[e]));
       end
     end
@@ -352,6 +354,58 @@ module tb_bm;
 
   longint token [TOKENS];
 
+  // A resume that ends with L = 47 on another word and the other q: all syndromes 0 up to
+  // S_45 and S_47 = 1 from the t = 16 state Lambda = B = 1. The next resume then starts
+  // with L above 31 left in the unit.
+  task automatic run_long_resume(input int index, input int slot, input int word, input int q);
+    int other_slot;
+    int other_q;
+    int base;
+    int ss;
+    int sr;
+    int cycles;
+    other_slot = (slot + 1) % 3;
+    other_q = 1 - q;
+    base = 80 * other_slot + 12 * word;
+    ss = saved_row(other_slot, word);
+    sr = 108 + 7 * other_q;
+    for (int k = 0; k < 8; k++) begin
+      synd_mem[base + k] = '0;
+    end
+    for (int m = 0; m < 4; m++) begin
+      synd_mem[240 + 4 * other_q + m] = (m == 3) ? 32'h0001_0000 : 32'h0;
+    end
+    for (int r = 0; r < 9; r++) begin
+      state_mem[ss + r] = '0;
+    end
+    state_mem[ss] = 64'd1;
+    state_mem[ss + 8] = {8'h00, 14'd0, 14'd1, 14'd1, 14'd0};
+
+    clear_access();
+    for (int k = 0; k < 8; k++) begin
+      synd_allowed[base + k] = 1'b1;
+    end
+    for (int m = 0; m < 4; m++) begin
+      synd_allowed[240 + 4 * other_q + m] = 1'b1;
+    end
+    for (int r = 0; r < 9; r++) begin
+      state_read_allowed[ss + r] = 1'b1;
+    end
+    for (int r = 0; r < 7; r++) begin
+      state_write_allowed[sr + r] = 1'b1;
+    end
+    watch = 1'b1;
+    run_job(1'b1, other_slot, word, 24, other_q, 1'b0, cycles);
+    repeat (3) @(negedge clk);
+    watch = 1'b0;
+    check_access($sformatf("case %0d long resume", index));
+    checks++;
+    if (bm_deg !== 6'd47 || bm_fail !== 1'b1 || state_mem[sr + 6][55:42] !== 14'd47) begin
+      fail($sformatf("case %0d long resume: degree %0d fail %0d", index, bm_deg, bm_fail));
+    end
+    state_mem[sr] = {$urandom, $urandom};
+  endtask
+
   task automatic run_case(input int index, input bit cut);
     int word;
     int slot;
@@ -359,13 +413,13 @@ module tb_bm;
     int kind;
     int count;
     int n;
-    int positions [30];
     int synd_base;
     int ss;
     int sr;
     int cycles;
     int targets [3];
     int order [3];
+    int cut_step;
     string name;
 
     word = int'(token[0]);
@@ -399,31 +453,7 @@ module tb_bm;
       state_mem[i] = {$urandom, $urandom};
     end
 
-    // a reset in the middle of a first pass, then the case from the start
-    if (cut) begin
-      int wait_cycles;
-      clear_access();
-      watch = 1'b0;
-      @(negedge clk);
-      bm_start = 1'b1;
-      bm_resume = 1'b0;
-      bm_slot = 2'(slot);
-      bm_word = 2'(word);
-      bm_t = 5'd16;
-      @(negedge clk);
-      bm_start = 1'b0;
-      wait_cycles = $urandom_range(80, 1);
-      repeat (wait_cycles) @(negedge clk);
-      rst = 1'b1;
-      wait_cycles = $urandom_range(3, 1);
-      repeat (wait_cycles) @(negedge clk);
-      checks++;
-      if (bm_busy || bm_done || synd_req || state_req) begin
-        fail("busy, done or a request survives the reset");
-      end
-      // the first pass below starts in the first cycle after the reset
-      rst = 1'b0;
-    end
+    cut_step = $urandom_range(2, 0);
 
     // the resumes run in either order, so that one starts after a job that ended with any L
     order = '{0, 1, 2};
@@ -440,6 +470,35 @@ module tb_bm;
 
       pass = order[step];
       name = $sformatf("case %0d pass %0d", index, targets[pass]);
+      if (step == 1 && index % 3 != 0) begin
+        run_long_resume(index, slot, word, q);
+      end
+
+      // a reset in the middle of this job, which then starts in the first cycle after it
+      if (cut && step == cut_step) begin
+        int wait_cycles;
+        clear_access();
+        watch = 1'b0;
+        @(negedge clk);
+        bm_start = 1'b1;
+        bm_resume = (pass > 0);
+        bm_slot = 2'(slot);
+        bm_word = 2'(word);
+        bm_t = 5'(targets[pass]);
+        bm_q = q[0];
+        @(negedge clk);
+        bm_start = 1'b0;
+        wait_cycles = (pass > 0) ? $urandom_range(14, 1) : $urandom_range(80, 1);
+        repeat (wait_cycles) @(negedge clk);
+        rst = 1'b1;
+        wait_cycles = $urandom_range(3, 1);
+        repeat (wait_cycles) @(negedge clk);
+        checks++;
+        if (bm_busy !== 1'b0 || bm_done !== 1'b0 || synd_req !== 1'b0 || state_req !== 1'b0) begin
+          fail("busy, done or a request survives the reset");
+        end
+        rst = 1'b0;
+      end
       first_token = (pass == 0) ? 67 : (pass == 1) ? 78 : 87;
       expected_length = int'(token[first_token]);
       exact = int'(token[first_token + 1]);
@@ -462,14 +521,14 @@ module tb_bm;
         end
       end
       watch = 1'b1;
-      run_job(pass > 0, slot, word, targets[pass], q, cut && step == 0, cycles);
+      run_job(pass > 0, slot, word, targets[pass], q, cut && step == cut_step, cycles);
       repeat (3) @(negedge clk);
       watch = 1'b0;
       check_access(name);
       count_cycles(pass, cycles);
 
       checks++;
-      if (bm_deg != 6'(expected_length) || bm_fail != (expected_length > targets[pass])) begin
+      if (bm_deg !== 6'(expected_length) || bm_fail !== (expected_length > targets[pass])) begin
         fail($sformatf("%s: degree %0d fail %0d, expected %0d", name, bm_deg, bm_fail, expected_length));
       end
       for (int r = 0; r < rows; r++) begin
@@ -483,13 +542,13 @@ module tb_bm;
                  (pass > 0 && r == 6) ? {8'h00, 14'h3FFF, 42'h0} : 64'h0;
         end
         checks++;
-        if ((state_mem[base + r] & mask) != (expected & mask)) begin
+        if ((state_mem[base + r] & mask) !== (expected & mask)) begin
           fail($sformatf("%s: row %0d is %016h, expected %016h", name, r, state_mem[base + r], expected));
         end
       end
       // kind 2 carries nested syndromes that do not belong to its pattern
       if ((kind == 0 || (kind == 2 && pass == 0)) && count <= targets[pass]) begin
-        check_roots(name, base, expected_length, n, count, positions);
+        check_roots(name, base, expected_length, n, count);
       end
     end
   endtask
@@ -537,6 +596,12 @@ module tb_bm;
     rst = 1'b1;
     repeat (4) @(negedge clk);
     rst = 1'b0;
+    checks++;
+    // an unknown bit makes the parity unknown
+    if ((^{bm_busy, bm_done, bm_deg, bm_fail, synd_req, synd_we, synd_addr, synd_wdata,
+           state_req, state_we, state_addr}) === 1'bx) begin
+      fail($sformatf("an output other than state_wdata is unknown after reset: %b %b %b %b %b %b %h %h %b %b %h", bm_busy, bm_done, bm_deg, bm_fail, synd_req, synd_we, synd_addr, synd_wdata, state_req, state_we, state_addr));
+    end
 
     for (int c = 0; c < case_count; c++) begin
       for (int k = 0; k < TOKENS; k++) begin
@@ -547,7 +612,7 @@ module tb_bm;
         end
         token[k] = value;
       end
-      run_case(c, c % 97 == 5);
+      run_case(c, c % 13 == 5);
       done_cases++;
     end
     $fclose(handle);
