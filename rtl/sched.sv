@@ -162,6 +162,7 @@ module sched (
   word_state_t       word_state [3][4];
   logic [5:0]        word_deg [3][4];
   logic              word_nested [3][4];
+  logic              word_ext_start [3][4];
   logic              word_ext [3][4];
   logic [5:0]        word_row [3][4];
   logic [6:0]        word_count [3][4];
@@ -170,12 +171,8 @@ module sched (
   // unit jobs in flight
   logic              bm_busy_q;
   logic              bm_first;
-  logic [1:0]        bm_job_slot;
-  logic [1:0]        bm_job_word;
   logic              nx_busy_q;
   logic              nx_first;
-  logic [1:0]        nx_job_slot;
-  logic [1:0]        nx_job_word;
   logic              load_busy;
   logic              load_first;
   logic [1:0]        load_slot;
@@ -212,6 +209,7 @@ module sched (
   logic              gate_x;
   logic              nest_pass_done;
   logic              nest_pass_ok;
+  logic              nest_age_ok;
 
   // slot order
   logic [1:0]        by_age [3];
@@ -234,6 +232,20 @@ module sched (
   logic [1:0]        pass_cand_slot;
   logic [1:0]        pass_cand_word;
   logic              shadow_first;
+  logic              bm_cand_now;
+  logic [1:0]        bm_cand_slot_now;
+  logic [1:0]        bm_cand_word_now;
+  logic              ext_cand_now;
+  logic [1:0]        ext_cand_slot_now;
+  logic [1:0]        ext_cand_word_now;
+  logic              load_cand_now;
+  logic [1:0]        load_cand_slot_now;
+  logic [1:0]        load_cand_word_now;
+  logic              pass_cand_now;
+  logic [1:0]        pass_cand_slot_now;
+  logic [1:0]        pass_cand_word_now;
+  logic              shadow_first_now;
+  logic              result_seen;
 
   // nested sequence requests
   logic              nest_bm_req;
@@ -266,6 +278,7 @@ module sched (
 
   // nested start check on the oldest decoding group
   logic              cand_valid;
+  logic              cand_live;
   logic [1:0]        cand_slot;
   logic [3:0]        cand_failed;
   logic [3:0]        cand_final;
@@ -275,11 +288,22 @@ module sched (
   logic [1:0]        cand_f;
   logic [1:0]        cand_g;
   word_state_t       nest_w3;
+  logic              cand_valid_now;
+  logic [1:0]        cand_slot_now;
+  logic [3:0]        cand_failed_now;
+  logic [3:0]        cand_final_now;
+  logic [3:0]        cand_ext_now;
+  logic [2:0]        cand_nfail_now;
+  logic              cand_pending3_now;
+  logic [1:0]        cand_f_now;
+  logic [1:0]        cand_g_now;
 
   // record of the looked-up slot
   logic [3:0]        rec_decoded;
   logic [3:0]        rec_nested;
-  logic [6:0]        rec_count;
+  logic [6:0]        fin_count;
+  logic [6:0]        slot_count [3];
+  logic              slot_refresh [3];
 
   clock_gate u_gate (
     .clk_in  (clk),
@@ -288,7 +312,7 @@ module sched (
     .clk_out (gclk)
   );
 
-  // slot order and free slot
+  // free slot
   always_comb begin
     slot_free = 1'b0;
     slot_next = 2'd0;
@@ -300,13 +324,18 @@ module sched (
       end
     end
     occupied_count = 2'(occupied[0]) + 2'(occupied[1]) + 2'(occupied[2]);
+  end
+
+  // Slot order, registered: it changes only when a group arrives or leaves, a freed slot
+  // fails the live checks below, and a new group joins one cycle later.
+  always_ff @(posedge gclk) begin
     for (int k = 0; k < 3; k++) begin
-      by_age[k] = 2'd0;
-      by_age_valid[k] = 1'b0;
+      by_age[k] <= 2'd0;
+      by_age_valid[k] <= 1'b0;
       for (int i = 0; i < 3; i++) begin
-        if (occupied[i] && slot_age[i] == 2'(k)) begin
-          by_age[k] = 2'(i);
-          by_age_valid[k] = 1'b1;
+        if (!rst && occupied[i] && slot_age[i] == 2'(k)) begin
+          by_age[k] <= 2'(i);
+          by_age_valid[k] <= 1'b1;
         end
       end
     end
@@ -315,8 +344,8 @@ module sched (
   // a slot is quiet when no unit works on it any more
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      slot_quiet[i] = !(bm_busy_q && bm_first && bm_job_slot == 2'(i))
-                      && !(nx_busy_q && nx_first && nx_job_slot == 2'(i))
+      slot_quiet[i] = !(bm_busy_q && bm_first && bm_slot == 2'(i))
+                      && !(nx_busy_q && nx_first && nx_slot == 2'(i))
                       && !(load_busy && load_first && load_slot == 2'(i))
                       && !(pass_busy && pass_first && pass_slot == 2'(i));
     end
@@ -327,40 +356,41 @@ module sched (
     logic block_jobs;
     logic block_chien;
     logic [1:0] s;
-    bm_cand = 1'b0;
-    bm_cand_slot = 2'd0;
-    bm_cand_word = 2'd0;
-    ext_cand = 1'b0;
-    ext_cand_slot = 2'd0;
-    ext_cand_word = 2'd0;
-    load_cand = 1'b0;
-    load_cand_slot = 2'd0;
-    load_cand_word = 2'd0;
-    pass_cand = 1'b0;
-    pass_cand_slot = 2'd0;
-    pass_cand_word = 2'd0;
-    shadow_first = 1'b0;
+    bm_cand_now = 1'b0;
+    bm_cand_slot_now = 2'd0;
+    bm_cand_word_now = 2'd0;
+    ext_cand_now = 1'b0;
+    ext_cand_slot_now = 2'd0;
+    ext_cand_word_now = 2'd0;
+    load_cand_now = 1'b0;
+    load_cand_slot_now = 2'd0;
+    load_cand_word_now = 2'd0;
+    pass_cand_now = 1'b0;
+    pass_cand_slot_now = 2'd0;
+    pass_cand_word_now = 2'd0;
+    shadow_first_now = 1'b0;
     block_jobs = 1'b0;
     block_chien = 1'b0;
     for (int k = 0; k < 3; k++) begin
       s = by_age[k];
       if (by_age_valid[k] && slot_live(slot_state[s])) begin
         for (int w = 0; w < 4; w++) begin
-          if (!block_jobs && !bm_cand && word_state[s][w] == W_SYND) begin
-            bm_cand = 1'b1;
-            bm_cand_slot = s;
-            bm_cand_word = 2'(w);
+          if (!block_jobs && !bm_cand_now && word_state[s][w] == W_SYND) begin
+            bm_cand_now = 1'b1;
+            bm_cand_slot_now = s;
+            bm_cand_word_now = 2'(w);
           end
-          if (!block_jobs && !ext_cand && slot_nested_en[s] && !word_ext[s][w] && !word_nested[s][w]
+          if (!block_jobs && !ext_cand_now && slot_nested_en[s] && !word_ext_start[s][w]
+              && !word_nested[s][w]
               && (word_searching(word_state[s][w]) || word_state[s][w] == W_DECODED)) begin
-            ext_cand = 1'b1;
-            ext_cand_slot = s;
-            ext_cand_word = 2'(w);
+            ext_cand_now = 1'b1;
+            ext_cand_slot_now = s;
+            ext_cand_word_now = 2'(w);
           end
-          if (!block_chien && !load_cand && word_state[s][w] == W_WAIT) begin
-            load_cand = 1'b1;
-            load_cand_slot = s;
-            load_cand_word = 2'(w);
+          if (!block_chien && !load_cand_now && word_state[s][w] == W_WAIT) begin
+            load_cand_now = 1'b1;
+            load_cand_slot_now = s;
+            load_cand_word_now = 2'(w);
           end
         end
 
@@ -379,45 +409,111 @@ module sched (
       for (int w = 0; w < 4; w++) begin
         if (by_age_valid[k] && (word_state[s][w] == W_LOADING
                                 || word_state[s][w] == W_LOADED)) begin
-          shadow_first = 1'b1;
+          shadow_first_now = 1'b1;
         end
         if (by_age_valid[k] && word_state[s][w] == W_LOADED) begin
-          pass_cand = k < 2;
-          pass_cand_slot = s;
-          pass_cand_word = 2'(w);
+          pass_cand_now = k < 2;
+          pass_cand_slot_now = s;
+          pass_cand_word_now = 2'(w);
         end
       end
     end
   end
 
-  // oldest group still decoding, for the nested sequence
+  // oldest group still decoding, for the nested sequence; every slot is summed first
   always_comb begin
     logic found;
+    logic [3:0] failed [3];
+    logic [3:0] final_words [3];
+    logic [3:0] ext_ready [3];
+    logic [2:0] nfail [3];
+    logic [1:0] first_fail [3];
+    logic [1:0] second_fail [3];
+    logic       pending3 [3];
+    for (int i = 0; i < 3; i++) begin
+      first_fail[i] = 2'd0;
+      second_fail[i] = 2'd0;
+      for (int w = 0; w < 4; w++) begin
+        failed[i][w] = word_state[i][w] == W_FAILED;
+        final_words[i][w] = word_final(word_state[i][w]);
+        ext_ready[i][w] = word_ext[i][w] || failed[i][w];
+      end
+      for (int w = 3; w >= 0; w--) begin
+        if (failed[i][w]) begin
+          second_fail[i] = first_fail[i];
+          first_fail[i] = 2'(w);
+        end
+      end
+      nfail[i] = 3'(failed[i][0]) + 3'(failed[i][1]) + 3'(failed[i][2]) + 3'(failed[i][3]);
+      pending3[i] = word_searching(word_state[i][3]);
+    end
+
     found = 1'b0;
-    cand_valid = 1'b0;
-    cand_slot = 2'd0;
+    cand_valid_now = 1'b0;
+    cand_slot_now = 2'd0;
     for (int k = 0; k < 3; k++) begin
       if (!found && by_age_valid[k] && slot_live(slot_state[by_age[k]])) begin
         found = 1'b1;
-        cand_valid = slot_state[by_age[k]] == S_DEC;
-        cand_slot = by_age[k];
+        cand_valid_now = slot_state[by_age[k]] == S_DEC;
+        cand_slot_now = by_age[k];
       end
     end
-    cand_f = 2'd0;
-    cand_g = 2'd0;
-    for (int w = 0; w < 4; w++) begin
-      cand_failed[w] = word_state[cand_slot][w] == W_FAILED;
-      cand_final[w] = word_final(word_state[cand_slot][w]);
-      cand_ext[w] = word_ext[cand_slot][w] || cand_failed[w];
+    cand_failed_now = failed[cand_slot_now];
+    cand_final_now = final_words[cand_slot_now];
+    cand_ext_now = ext_ready[cand_slot_now];
+    cand_nfail_now = nfail[cand_slot_now];
+    cand_pending3_now = pending3[cand_slot_now];
+    cand_f_now = first_fail[cand_slot_now];
+    cand_g_now = second_fail[cand_slot_now];
+  end
+
+  // The candidates are registered to keep the age search out of the grant path. A unit's
+  // busy flag is set in the same edge as its start pulse, so a candidate one cycle old never
+  // starts a second job, and the nested sequence checks that its slot is still decoding.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      bm_cand <= 1'b0;
+      ext_cand <= 1'b0;
+      load_cand <= 1'b0;
+      pass_cand <= 1'b0;
+      shadow_first <= 1'b0;
+      cand_valid <= 1'b0;
+      result_seen <= 1'b0;
+    end else begin
+      bm_cand <= bm_cand_now;
+      ext_cand <= ext_cand_now;
+      load_cand <= load_cand_now;
+      pass_cand <= pass_cand_now;
+      shadow_first <= shadow_first_now;
+      cand_valid <= cand_valid_now;
+      result_seen <= bm_done || ck_pass_done;
     end
-    for (int w = 3; w >= 0; w--) begin
-      if (cand_failed[w]) begin
-        cand_g = cand_f;
-        cand_f = 2'(w);
-      end
-    end
-    cand_nfail = 3'(cand_failed[0]) + 3'(cand_failed[1]) + 3'(cand_failed[2]) + 3'(cand_failed[3]);
-    cand_pending3 = word_searching(word_state[cand_slot][3]);
+  end
+
+  always_ff @(posedge gclk) begin
+    bm_cand_slot <= bm_cand_slot_now;
+    bm_cand_word <= bm_cand_word_now;
+    ext_cand_slot <= ext_cand_slot_now;
+    ext_cand_word <= ext_cand_word_now;
+    load_cand_slot <= load_cand_slot_now;
+    load_cand_word <= load_cand_word_now;
+    pass_cand_slot <= pass_cand_slot_now;
+    pass_cand_word <= pass_cand_word_now;
+    cand_slot <= cand_slot_now;
+    cand_failed <= cand_failed_now;
+    cand_final <= cand_final_now;
+    cand_ext <= cand_ext_now;
+    cand_nfail <= cand_nfail_now;
+    cand_pending3 <= cand_pending3_now;
+    cand_f <= cand_f_now;
+    cand_g <= cand_g_now;
+  end
+
+  assign cand_live = cand_valid && slot_state[cand_slot] == S_DEC;
+
+  // a slot's age only falls, so the registered interlock can only be late
+  always_ff @(posedge gclk) begin
+    nest_age_ok <= slot_age[nest_slot] != 2'd2;
   end
 
   // requests of the nested sequence
@@ -451,13 +547,15 @@ module sched (
     nest_pass_deg = nest_state == N_PASSA ? deg_a : (nest_state == N_PASSB ? deg_b : deg_x);
   end
 
-  // grants: the nested sequence first, and no load in the cycle a pass starts
+  // Grants: the nested sequence first, and no load in the cycle a pass starts. BM and
+  // extension jobs also skip the cycle after a result, because the candidates do not yet
+  // show a word that has just failed and so blocks younger groups.
   always_comb begin
     go_bm_nest = !bm_busy_q && nest_bm_req;
-    go_bm_first = !bm_busy_q && !nest_bm_req && bm_cand;
+    go_bm_first = !bm_busy_q && !nest_bm_req && bm_cand && !result_seen;
     go_nx_nest = !nx_busy_q && nest_nx_req;
-    go_nx_first = !nx_busy_q && !nest_nx_req && ext_cand;
-    go_pass_nest = !pass_busy && nest_pass_req && slot_age[nest_slot] != 2'd2;
+    go_nx_first = !nx_busy_q && !nest_nx_req && ext_cand && !result_seen;
+    go_pass_nest = !pass_busy && nest_pass_req && nest_age_ok;
     go_pass_first = !pass_busy && !nest_pass_req && pass_cand;
     go_load_nest = !load_busy && !go_pass_nest && !go_pass_first && !shadow_first && nest_load_req;
     go_load_first = !load_busy && !go_pass_nest && !go_pass_first && !shadow_first && !nest_load_req
@@ -479,55 +577,59 @@ module sched (
     end
   end
 
+  // Job arguments follow the requests while a unit is idle, so that the grants drive only
+  // the start pulses. They are frozen from the start until the unit is done.
   always_ff @(posedge gclk) begin
-    if (go_bm_nest) begin
-      bm_resume <= 1'b1;
-      bm_slot <= nest_slot;
-      bm_word <= nest_bm_word;
-      bm_t <= nest_bm_t;
-      bm_q <= nest_bm_q;
-    end else if (go_bm_first) begin
-      bm_resume <= 1'b0;
-      bm_slot <= bm_cand_slot;
-      bm_word <= bm_cand_word;
-      bm_t <= 5'd16;
-      bm_q <= 1'b0;
+    if (!bm_busy_q) begin
+      bm_resume <= nest_bm_req;
+      bm_slot <= nest_bm_req ? nest_slot : bm_cand_slot;
+      bm_word <= nest_bm_req ? nest_bm_word : bm_cand_word;
+      bm_t <= nest_bm_req ? nest_bm_t : 5'd16;
+      bm_q <= nest_bm_req && nest_bm_q;
+      bm_first <= !nest_bm_req;
     end
 
-    if (go_nx_nest) begin
-      nx_op <= nest_nx_op;
-      nx_slot <= nest_slot;
-      nx_word <= nest_nx_word;
+    if (!nx_busy_q) begin
+      nx_op <= nest_nx_req ? nest_nx_op : OP_EXT16;
+      nx_slot <= nest_nx_req ? nest_slot : ext_cand_slot;
+      nx_word <= nest_nx_req ? nest_nx_word : ext_cand_word;
       nx_word2 <= nest_g;
       nx_dec_mask <= ~nest_fmask;
-      nx_deg <= nest_nx_deg;
+      nx_deg <= nest_nx_req ? nest_nx_deg : word_deg[ext_cand_slot][ext_cand_word];
       nx_q <= nest_nx_q;
-    end else if (go_nx_first) begin
-      nx_op <= OP_EXT16;
-      nx_slot <= ext_cand_slot;
-      nx_word <= ext_cand_word;
-      nx_word2 <= 2'd0;
-      nx_dec_mask <= 4'd0;
-      nx_deg <= word_deg[ext_cand_slot][ext_cand_word];
-      nx_q <= 1'b0;
+      nx_first <= !nest_nx_req;
     end
 
-    if (go_load_nest) begin
-      ck_load_base <= SR_BASE + (nest_load_q ? 7'd7 : 7'd0);
-      ck_load_deg <= nest_load_deg;
-      ck_load_word <= nest_load_word;
-    end else if (go_load_first) begin
-      ck_load_base <= 7'd36 * {5'd0, load_cand_slot} + 7'd9 * {5'd0, load_cand_word};
-      ck_load_deg <= word_deg[load_cand_slot][load_cand_word];
-      ck_load_word <= load_cand_word;
+    if (!load_busy) begin
+      if (nest_load_req) begin
+        ck_load_base <= SR_BASE + (nest_load_q ? 7'd7 : 7'd0);
+        ck_load_deg <= nest_load_deg;
+        ck_load_word <= nest_load_word;
+      end else begin
+        ck_load_base <= 7'd36 * {5'd0, load_cand_slot} + 7'd9 * {5'd0, load_cand_word};
+        ck_load_deg <= word_deg[load_cand_slot][load_cand_word];
+        ck_load_word <= load_cand_word;
+      end
+      load_first <= !nest_load_req;
+      load_slot <= nest_load_req ? nest_slot : load_cand_slot;
+      load_word <= load_cand_word;
     end
 
-    if (go_pass_nest) begin
-      ck_pass_buf <= slot_seq[nest_slot];
-      ck_pass_row <= slot_row[nest_slot];
-    end else if (go_pass_first) begin
-      ck_pass_buf <= slot_seq[pass_cand_slot];
-      ck_pass_row <= slot_row[pass_cand_slot];
+    if (!pass_busy) begin
+      if (nest_pass_req) begin
+        ck_pass_buf <= slot_seq[nest_slot];
+        ck_pass_row <= slot_row[nest_slot];
+        pass_slot <= nest_slot;
+        pass_word <= nest_pass_word;
+        pass_deg <= nest_pass_deg;
+      end else begin
+        ck_pass_buf <= slot_seq[pass_cand_slot];
+        ck_pass_row <= slot_row[pass_cand_slot];
+        pass_slot <= pass_cand_slot;
+        pass_word <= pass_cand_word;
+        pass_deg <= word_deg[pass_cand_slot][pass_cand_word];
+      end
+      pass_first <= !nest_pass_req;
     end
   end
 
@@ -559,35 +661,6 @@ module sched (
       end else if (ck_pass_done) begin
         pass_busy <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (go_bm_nest || go_bm_first) begin
-      bm_first <= go_bm_first;
-      bm_job_slot <= go_bm_nest ? nest_slot : bm_cand_slot;
-      bm_job_word <= bm_cand_word;
-    end
-    if (go_nx_nest || go_nx_first) begin
-      nx_first <= go_nx_first;
-      nx_job_slot <= go_nx_nest ? nest_slot : ext_cand_slot;
-      nx_job_word <= ext_cand_word;
-    end
-    if (go_load_nest || go_load_first) begin
-      load_first <= go_load_first;
-      load_slot <= go_load_nest ? nest_slot : load_cand_slot;
-      load_word <= load_cand_word;
-    end
-    if (go_pass_nest) begin
-      pass_first <= 1'b0;
-      pass_slot <= nest_slot;
-      pass_word <= nest_pass_word;
-      pass_deg <= nest_pass_deg;
-    end else if (go_pass_first) begin
-      pass_first <= 1'b1;
-      pass_slot <= pass_cand_slot;
-      pass_word <= pass_cand_word;
-      pass_deg <= word_deg[pass_cand_slot][pass_cand_word];
     end
   end
 
@@ -626,6 +699,7 @@ module sched (
         next_seq <= !next_seq;
         for (int w = 0; w < 4; w++) begin
           word_state[slot_next][w] <= W_IDLE;
+          word_ext_start[slot_next][w] <= 1'b0;
           word_ext[slot_next][w] <= 1'b0;
           word_nested[slot_next][w] <= 1'b0;
         end
@@ -656,22 +730,25 @@ module sched (
 
       // job ends
       if (bm_done && bm_first) begin
-        word_deg[bm_job_slot][bm_job_word] <= bm_deg;
-        word_row[bm_job_slot][bm_job_word] <= '0;
-        word_count[bm_job_slot][bm_job_word] <= '0;
-        if (slot_state[bm_job_slot] == S_ABORT) begin
-          word_state[bm_job_slot][bm_job_word] <= W_IDLE;
+        word_deg[bm_slot][bm_word] <= bm_deg;
+        word_row[bm_slot][bm_word] <= '0;
+        word_count[bm_slot][bm_word] <= '0;
+        if (slot_state[bm_slot] == S_ABORT) begin
+          word_state[bm_slot][bm_word] <= W_IDLE;
         end else if (bm_fail) begin
-          word_state[bm_job_slot][bm_job_word] <= W_FAILED;
+          word_state[bm_slot][bm_word] <= W_FAILED;
         end else if (bm_deg == '0) begin
-          word_state[bm_job_slot][bm_job_word] <= W_DECODED;
+          word_state[bm_slot][bm_word] <= W_DECODED;
         end else begin
-          word_state[bm_job_slot][bm_job_word] <= W_WAIT;
+          word_state[bm_slot][bm_word] <= W_WAIT;
         end
       end
 
+      if (go_nx_first) begin
+        word_ext_start[ext_cand_slot][ext_cand_word] <= 1'b1;
+      end
       if (nx_done && nx_first) begin
-        word_ext[nx_job_slot][nx_job_word] <= 1'b1;
+        word_ext[nx_slot][nx_word] <= 1'b1;
       end
 
       if (ck_load_done && load_first) begin
@@ -698,8 +775,11 @@ module sched (
         end
       end
 
+      // the record's count is kept, so that the output stage's look-up is only a multiplexer
       if (nest_state == N_FIN && !pass_busy && !nest_spec) begin
         slot_state[nest_slot] <= S_READY;
+        slot_count[nest_slot] <= fin_count;
+        slot_refresh[nest_slot] <= fin_count >= slot_limit[nest_slot];
       end
 
       // a cut group keeps no pending work; jobs in flight end on their own
@@ -742,11 +822,11 @@ module sched (
           gate_x <= 1'b0;
           word_x <= cand_f;
           q_x <= 1'b0;
-          if (cand_valid && &cand_final
+          if (cand_live && &cand_final
               && (cand_nfail == 3'd0 || cand_nfail > 3'd2 || !slot_nested_en[cand_slot])) begin
             nest_spec <= 1'b0;
             nest_state <= N_FIN;
-          end else if (cand_valid && slot_nested_en[cand_slot] && slot_sums[cand_slot] && &cand_ext
+          end else if (cand_live && slot_nested_en[cand_slot] && slot_sums[cand_slot] && &cand_ext
                        && (cand_nfail == 3'd1 || cand_nfail == 3'd2)
                        && (&cand_final || (&cand_final[2:0] && cand_pending3))) begin
             nest_spec <= !cand_final[3];
@@ -995,15 +1075,21 @@ module sched (
     end
   end
 
+  // corrected count of the group being closed
+  always_comb begin
+    fin_count = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (word_state[nest_slot][w] == W_DECODED) begin
+        fin_count = fin_count + {1'b0, word_deg[nest_slot][w]};
+      end
+    end
+  end
+
   // output stage view of a slot
   always_comb begin
-    rec_count = '0;
     for (int w = 0; w < 4; w++) begin
       rec_decoded[w] = word_state[look_slot][w] == W_DECODED;
       rec_nested[w] = rec_decoded[w] && word_nested[look_slot][w];
-      if (rec_decoded[w]) begin
-        rec_count = rec_count + {1'b0, word_deg[look_slot][w]};
-      end
       look_apply[w] = rec_decoded[w] && !slot_pass_through[look_slot];
       look_row[w] = word_row[look_slot][w];
       look_count[w] = word_count[look_slot][w];
@@ -1015,7 +1101,7 @@ module sched (
       look_record = {2'b10, slot_tag[look_slot], 18'd0};
     end else begin
       look_record = {2'b00, slot_tag[look_slot], ~rec_decoded, rec_nested, ~&rec_decoded,
-                     rec_count >= slot_limit[look_slot], 1'b0, rec_count};
+                     slot_refresh[look_slot], 1'b0, slot_count[look_slot]};
     end
   end
 
