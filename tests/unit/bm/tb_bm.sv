@@ -1,5 +1,4 @@
-// Unit testbench of bm: behavioural syndrome and state memories with 2-cycle reads and
-// withheld grants, cases and expected blocks from bm_reference.py
+// Unit testbench of bm, with cases and expected blocks from bm_reference.py
 `timescale 1ns / 1ps
 
 module tb_bm;
@@ -114,7 +113,8 @@ module tb_bm;
     forever #1 clk = ~clk;
   end
 
-  // memories; inputs to the DUT change on the falling edge
+  // Behavioural memories with 2-cycle reads and randomly withheld grants. Inputs to the
+  // DUT change on the falling edge, because its flops run on a gated copy of clk.
   logic [31:0] synd_mem [256];
   logic [63:0] state_mem [128];
   int          grant_percent;
