@@ -92,7 +92,7 @@ module bm
   end
 
   // syndrome rows 0..7 of the word, then nested rows 240 + 4q + m
-  logic [3:0] synd_issued;
+  logic [3:0] synd_granted;
   logic [3:0] synd_received;
   logic [3:0] synd_next;
   logic [7:0] synd_next_addr;
@@ -101,10 +101,10 @@ module bm
   // Data is taken only while this job has a read outstanding.
   logic synd_accept;
 
-  assign synd_accept = synd_rvalid && (synd_received != synd_issued);
+  assign synd_accept = synd_rvalid && (synd_received != synd_granted);
   assign synd_we = 1'b0;
   assign synd_wdata = '0;
-  assign synd_next = synd_issued + 4'd1;
+  assign synd_next = synd_granted + 4'd1;
   assign synd_next_addr = synd_next[3] ? {5'b11110, nested_q, synd_next[1:0]} : synd_row_base + {5'b0, synd_next[2:0]};
 
   always_ff @(posedge gated_clk) begin
@@ -114,11 +114,11 @@ module bm
     end else if (bm_start && !bm_busy) begin
       synd_req <= 1'b1;
       synd_addr <= start_synd_base;
-      synd_issued <= '0;
+      synd_granted <= '0;
       synd_received <= '0;
     end else begin
       if (synd_req && synd_gnt) begin
-        synd_issued <= synd_next;
+        synd_granted <= synd_next;
         if (synd_next == synd_rows) begin
           synd_req <= 1'b0;
         end else begin
@@ -133,7 +133,7 @@ module bm
 
   // State port. A resume reads row 8 of SS first, since it holds L, and then rows 0 to 7.
   // Every job ends by writing its block.
-  logic [3:0] state_issued;
+  logic [3:0] state_granted;
   logic [3:0] state_received;
   logic [3:0] state_next;
   logic       state_accept;
@@ -142,8 +142,8 @@ module bm
   logic [3:0] save_select;
   logic [63:0] save_data;
 
-  assign state_next = state_issued + 4'd1;
-  assign state_accept = state_rvalid && (state_received != state_issued);
+  assign state_next = state_granted + 4'd1;
+  assign state_accept = state_rvalid && (state_received != state_granted);
   assign load_row = (state_received == 4'd0) ? 4'd8 : state_received - 4'd1;
   assign save_select = (phase == SAVE) ? save_row + 4'd1 : 4'd0;
 
@@ -258,7 +258,7 @@ module bm
             step_zero <= 1'b1;
             prime <= 1'b1;
             fresh <= 1'b0;
-            state_issued <= '0;
+            state_granted <= '0;
             state_received <= '0;
             state_req <= bm_resume;
             state_we <= 1'b0;
@@ -272,11 +272,11 @@ module bm
 
         LOAD: begin
           if (state_req && state_gnt) begin
-            state_issued <= state_next;
+            state_granted <= state_next;
             if (state_next == 4'd9) begin
               state_req <= 1'b0;
             end else begin
-              state_addr <= saved_base + {3'b0, state_issued};
+              state_addr <= saved_base + {3'b0, state_granted};
             end
           end
           if (state_accept && state_received == 4'd0) begin
