@@ -223,6 +223,14 @@ module tb_top #(
     rst_core_n = 1'b1;
   end
 
+  // the Chien unit and the output stage never meet on one error-position memory
+  always @(posedge clk_core) begin
+    if (dut.ep_we && dut.ep_rd_req && dut.ep_buf == dut.ep_rd_buf) begin
+      errors++;
+      $display("ERROR cycle %0d: write and read of error-position memory %0d", cycle, dut.ep_buf);
+    end
+  end
+
   // end of run and figures
   always @(posedge clk_core) begin
     longint latency;
