@@ -81,7 +81,7 @@ module async_fifo (
 
   // core side
   logic [4:0]  read_count;
-  logic [3:0]  read_pairs_gray;
+  logic [3:0]  read_gray;
   logic [4:0]  read_next;
   logic [4:0]  write_gray_core;
   logic        read;
@@ -126,7 +126,7 @@ module async_fifo (
   for (genvar i = 0; i < 4; i++) begin : g_sync_read
     sync_2ff u_sync (
       .clk (clk_ch),
-      .d   (read_pairs_gray[i]),
+      .d   (read_gray[i]),
       .q   (read_pairs_ch[i])
     );
   end
@@ -263,6 +263,7 @@ module async_fifo (
   // read pointer
   assign rd_avail = link_state == LINK_RUN && !rd_empty && !read_gap;
   assign read = !rst && ((rd_en && rd_avail) || flush_step);
+
   // Zero only while both resets are asserted, and only after sixteen cycles with the channel
   // reset seen and not acknowledged. If the core had acknowledged just before its own reset,
   // the channel may already be out of its handshake and must not see the pointer jump.
@@ -273,15 +274,16 @@ module async_fifo (
   assign read_zero = rst && stop_request && &down_history;
   assign rd_data = mem[read_count[3:0]];
 
+  // read_gray counts pairs of beats, for the channel's view
   assign read_next = read_count + 5'd1;
 
   always_ff @(posedge clk) begin
     if (read_zero) begin
       read_count <= '0;
-      read_pairs_gray <= '0;
+      read_gray <= '0;
     end else if (read) begin
       read_count <= read_next;
-      read_pairs_gray <= pairs_to_gray(read_next[4:1]);
+      read_gray <= pairs_to_gray(read_next[4:1]);
     end
   end
 

@@ -901,6 +901,19 @@ module tb_ingest;
     wait_packets(3);
     settle();
 
+    $display("%0t phase: FIFO full of two-beat packets released at once", $time);
+    oq_pop_percent = 0;
+    set_mix(0);
+    oq_count = 8;
+    while (fifo_level() < 15) begin
+      @(posedge clk);
+    end
+    core_cycles(100);
+    oq_pop_percent = 100;
+    set_mix(50);
+    wait_packets(4);
+    settle();
+
     $display("%0t phase: channel reset right after the one before", $time);
     set_mix(50);
     for (int delay = 0; delay < 6; delay++) begin
