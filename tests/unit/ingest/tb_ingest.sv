@@ -146,9 +146,7 @@ module tb_ingest;
     end
   endfunction
 
-  // ---------------------------------------------------------------------------------------
   // reference model: expectations built from the beats taken at the port
-  // ---------------------------------------------------------------------------------------
 
   typedef enum {E_GROUP, E_RECORD, E_ABORT} event_t;
 
@@ -310,9 +308,7 @@ module tb_ingest;
     model_refresh_limit = 7'd40;
   endfunction
 
-  // ---------------------------------------------------------------------------------------
   // channel sequencer
-  // ---------------------------------------------------------------------------------------
 
   // traffic controls set by the scenario
   int  gap_percent = 0;
@@ -485,9 +481,7 @@ module tb_ingest;
     end
   end
 
-  // ---------------------------------------------------------------------------------------
   // scheduler, order queue and output reads
-  // ---------------------------------------------------------------------------------------
 
   bit  slot_busy[3];
   int  slot_release_at[3];
@@ -718,9 +712,7 @@ module tb_ingest;
     end
   end
 
-  // ---------------------------------------------------------------------------------------
   // scenario
-  // ---------------------------------------------------------------------------------------
 
   // the mix applies from the next packet that has not started
   task automatic set_mix(input int percent);
