@@ -3,7 +3,7 @@ import argparse
 import random
 from pathlib import Path
 
-from model import bch, decoder, nested, packets
+from model import bch, decoder, gf, nested, packets
 
 REPO = Path(__file__).resolve().parent.parent
 CASES = REPO / "tests" / "cases"
@@ -124,14 +124,15 @@ def parity(rng, tag):
     yield Group(tag + 1, random_data(rng), errors, nested_words=(2, 3))
 
 
-def high_degree_pattern(rng, word, count=21):
-    """Error positions whose own t = 20 locator has degree above 20 (about one pattern in 2^14)."""
+def high_degree_pattern(rng, word, count=21, t=decoder.MIDDLE_T):
+    """Error positions whose own locator at t has degree above t (21 errors at t = 20: about
+    one pattern in 2^14; 28 or more errors: about every other one)."""
     n = bch.WORD_LENGTHS[word]
     while True:
         positions = sorted(rng.sample(range(n), count))
-        odd = bch.syndromes_of_positions(positions, n, range(1, 2 * decoder.MIDDLE_T, 2))
-        state = decoder.iterate(decoder.State(), decoder.syndrome_table(odd), decoder.MIDDLE_T)
-        if state.length > decoder.MIDDLE_T:
+        odd = bch.syndromes_of_positions(positions, n, range(1, 2 * t, 2))
+        state = decoder.iterate(decoder.State(), decoder.syndrome_table(odd), t)
+        if state.length > t:
             return positions
 
 
@@ -144,6 +145,53 @@ def not_tried(rng, tag):
     yield Group(tag + 1, random_data(rng), errors, fail=(1, 3))
 
 
+def past_end(word):
+    """Own-parity positions whose syndromes S_1..S_32 are those of one error at position n,
+    just past the end of the word: the remainder of x^(2^14 - 2) by the generator."""
+    n = bch.WORD_LENGTHS[word]
+    remainder = bch.poly_mod(1 << (gf.ORDER - 1), bch.generator())
+    return [n - 1 - d for d in range(bch.PARITY_BITS) if remainder >> d & 1]
+
+
+def beyond(rng, tag):
+    # the t = 16 locator has count roots in the data and one at position n, which the
+    # search must not count, so the word fails and its resume to 24 fails too
+    for g, (word, count) in enumerate(((2, 9), (0, 15), (3, 5))):
+        errors = [random_positions(rng, w, c) for w, c in enumerate(others(rng, {word: 0}))]
+        errors[word] = sorted(rng.sample(range(bch.DATA_BITS), count)) + past_end(word)
+        yield Group(tag + g, random_data(rng), errors, fail=(word,))
+
+
+def small_code_pattern(rng, word):
+    """Data positions of a shifted generator of the t = 12 code: S_1..S_23 vanish, so the
+    first pass jumps to L = 25 at iteration 12."""
+    g12 = 1
+    for i in range(1, 24, 2):
+        g12 = bch.poly_mul(g12, bch.minimal_polynomial(i))
+    n = bch.WORD_LENGTHS[word]
+    shift = rng.randrange(bch.PARITY_BITS + bch.NESTED_BITS[word], n - g12.bit_length())
+    return sorted(n - 1 - (d + shift) for d in range(g12.bit_length()) if g12 >> d & 1)
+
+
+def overload(rng, tag):
+    # word 1 fails the resume to 24 (L > 24) while word 3 is still searched
+    errors = [random_positions(rng, 0, 6), high_degree_pattern(rng, 1, 30, decoder.LAST_T),
+              random_positions(rng, 2, 12), random_positions(rng, 3, 8)]
+    yield Group(tag, random_data(rng), errors, fail=(1,))
+    # word 3 alone fails the resume to 24
+    errors = [random_positions(rng, 0, 3), random_positions(rng, 1, 16), [],
+              high_degree_pattern(rng, 3, 30, decoder.LAST_T)]
+    yield Group(tag + 1, random_data(rng), errors, fail=(3,))
+    # neither of words 0 and 2 can be tried at 20 while word 3 is still searched
+    errors = [high_degree_pattern(rng, 0, 28), random_positions(rng, 1, 4),
+              high_degree_pattern(rng, 2, 28), random_positions(rng, 3, 6)]
+    yield Group(tag + 2, random_data(rng), errors, fail=(0, 2))
+    # word 1 reaches L = 25 in the first pass and keeps it in the resume
+    errors = [random_positions(rng, 0, 10), small_code_pattern(rng, 1), random_positions(rng, 2, 2),
+              random_positions(rng, 3, 14)]
+    yield Group(tag + 3, random_data(rng), errors, fail=(1,))
+
+
 SETS = {
     "clean": (1, 0x101, clean),
     "workload": (2, 0x201, workload),
@@ -153,6 +201,8 @@ SETS = {
     "burst": (6, 0x601, burst),
     "parity": (7, 0x701, parity),
     "nottried": (8, 0x801, not_tried),
+    "beyond": (9, 0x901, beyond),
+    "overload": (10, 0xA01, overload),
 }
 
 

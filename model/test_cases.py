@@ -3,10 +3,10 @@ import re
 
 import pytest
 
-from model import decoder, gen_cases, packets
+from model import bch, decoder, gen_cases, gf, packets
 
 GROUPS = {"clean": 2, "workload": 6, "nested": 8, "single24": 2, "uncorrectable": 3,
-          "burst": 2, "parity": 2, "nottried": 2}
+          "burst": 2, "parity": 2, "nottried": 2, "beyond": 3, "overload": 4}
 
 
 def test_every_set_has_its_files():
@@ -96,3 +96,43 @@ def test_reproduction_check_sees_a_changed_file(tmp_path):
     text = (tmp_path / "clean.hex").read_text()
     (tmp_path / "clean.hex").write_text(text.replace("1101", "1102", 1))
     assert (tmp_path / "clean.hex").read_bytes() != (gen_cases.CASES / "clean.hex").read_bytes()
+
+
+def first_pass(bits):
+    odd = bch.syndromes(bits)
+    return decoder.iterate(decoder.State(), decoder.syndrome_table(decoder._own(odd)), decoder.FIRST_T)
+
+
+def root_at_end(state):
+    """Lambda(alpha) = 0: a root at position n, one past the last bit of the word."""
+    value = 0
+    for i, c in enumerate(state.lam):
+        value ^= gf.mul(c, gf.alpha(i))
+    return value == 0
+
+
+def test_beyond_words_have_one_root_past_the_end():
+    groups = list(gen_cases.beyond(random.Random(gen_cases.SETS["beyond"][0]), 0))
+    assert sorted(w for group in groups for w in group.fail) == [0, 2, 3]
+    for group in groups:
+        (word,) = group.fail
+        state = first_pass(group.received()[word])
+        assert state.length <= decoder.FIRST_T
+        assert root_at_end(state)
+        assert len(decoder.chien(state.lam, bch.WORD_LENGTHS[word])) == state.length - 1
+
+
+def test_root_past_the_end_is_told_from_an_ordinary_failure():
+    group = gen_cases.make_group(random.Random(3), 0x7FE, (0, 0, 18, 0))
+    assert not root_at_end(first_pass(group.received()[2]))
+
+
+def test_small_code_pattern_reaches_degree_25():
+    positions = gen_cases.small_code_pattern(random.Random(5), 1)
+    assert max(positions) < bch.DATA_BITS
+    bits = [0] * bch.WORD_LENGTHS[1]
+    for p in positions:
+        bits[p] = 1
+    assert first_pass(bits).length == 25
+    bits[positions[0]] = 0
+    assert first_pass(bits).length != 25
