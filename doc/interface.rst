@@ -176,9 +176,11 @@ Resets
 Each reset is asserted asynchronously and released synchronously in every domain it
 reaches, through two non-scan flip-flops. scan_mode bypasses the synchronizers.
 
-Power-on: both resets asserted together. Both FIFO pointers are zeroed only while both
-resets are asserted. After both are released, ch_ready rises once both domains have
-completed their handshakes (about 8 channel cycles).
+Power-on: both resets are asserted together for at least 16 channel cycles, with both
+clocks running. Both FIFO pointers are zeroed only while both resets are asserted, and the
+zeroing waits for a settled window of several cycles in each domain, so a shorter
+power-on reset can leave them unknown. After both are released, ch_ready rises once both
+domains have completed their handshakes (about 8 channel cycles).
 
 Channel reset alone (rst_ch_n low, rst_core_n high):
 
