@@ -50,7 +50,6 @@ module syndrome
     endcase
   endfunction
 
-  logic byte_taken;
   logic word_end;
   logic abort_own;
 
@@ -73,7 +72,7 @@ module syndrome
   logic gclk;
 
   // clock gate
-  assign gate_en = rst | bs_valid | bs_abort | out_busy | fold_pending | synd_done | sums_done;
+  assign gate_en = rst | bs_valid | out_busy | synd_done | sums_done;
 
   clock_gate u_gate (
     .clk_in  (clk),
@@ -83,8 +82,7 @@ module syndrome
   );
 
   // Horner steps
-  assign byte_taken = bs_valid & ~bs_abort;
-  assign word_end = byte_taken & bs_last;
+  assign word_end = bs_valid & bs_last;
 
   for (genvar i = 0; i < NUM_SYND; i++) begin : g_horner
     localparam int J = 2 * i + 1;
@@ -109,7 +107,7 @@ module syndrome
   end
 
   always_ff @(posedge gclk) begin
-    if (byte_taken) begin
+    if (bs_valid) begin
       horner <= horner_next;
     end
     if (word_end) begin
@@ -134,36 +132,33 @@ module syndrome
     end else begin
       synd_done <= 1'b0;
       sums_done <= 1'b0;
+      fold_pending <= word_end;
 
       if (word_end) begin
         out_busy <= 1'b1;
-        fold_pending <= 1'b1;
         out_slot <= bs_slot;
         out_word <= bs_word;
         out_base <= 8'd80 * 8'(bs_slot) + 8'd12 * 8'(bs_word);
         out_row <= '0;
       end else if (abort_own) begin
         out_busy <= 1'b0;
-        fold_pending <= 1'b0;
-      end else begin
-        fold_pending <= 1'b0;
-        if (out_busy && synd_gnt) begin
-          out_row <= out_row + 5'd1;
-          if (out_row == 5'(WORD_ROWS - 1)) begin
-            synd_done <= 1'b1;
-          end
-          if (out_row == out_last_row) begin
-            out_busy <= 1'b0;
-            sums_done <= (out_word == 2'd3);
-          end
+      end else if (out_busy && synd_gnt) begin
+        out_row <= out_row + 5'd1;
+        if (out_row == 5'(WORD_ROWS - 1)) begin
+          synd_done <= 1'b1;
+        end
+        if (out_row == out_last_row) begin
+          out_busy <= 1'b0;
+          sums_done <= (out_word == 2'd3);
         end
       end
     end
   end
 
-  // layer sums, folded in the cycle after the word ends
+  // Layer sums, folded in the cycle after the word ends. A cut group may leave partial sums
+  // behind, which is harmless because word 0 of the next group starts them afresh.
   always_ff @(posedge gclk) begin
-    if (fold_pending && !abort_own) begin
+    if (fold_pending) begin
       for (int m = 0; m < NUM_D0; m++) begin
         sum0[m] <= ((out_word == 2'd0) ? '0 : sum0[m]) ^ held[16 + m];
       end

@@ -3,7 +3,7 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/unit/syndrome
 PYTHON ?= python3
 SEED ?= 1
-GROUPS ?= 12
+GROUPS ?= 16
 
 RTL := $(ROOT)/rtl/bch_pkg.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/syndrome.sv
 MODELS := $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv
@@ -14,6 +14,7 @@ BENCH := $(BUILD)/obj/Vtb_syndrome
 run: $(BENCH) $(BUILD)/cases.txt
 	$(BENCH) +cases=$(BUILD)/cases.txt +verilator+seed+$(SEED)
 	$(BENCH) +cases=$(BUILD)/cases.txt +verilator+seed+$(SEED) +hold=40 +gap=20 +abort=40
+	$(BENCH) +cases=$(BUILD)/cases.txt +verilator+seed+$$(($(SEED) + 1)) +hold=60 +abort=60
 
 $(BUILD)/cases.txt: reference.py
 	mkdir -p $(BUILD)

@@ -64,6 +64,7 @@ module tb_syndrome;
   // expected write-out
   logic        exp_active = 1'b0;
   logic        exp_words_done = 1'b0;
+  logic        exp_sums_seen = 1'b0;
   logic [1:0]  exp_slot;
   logic [1:0]  exp_word;
   logic [7:0]  exp_addr [ROWS];
@@ -148,6 +149,7 @@ module tb_syndrome;
     end
     exp_active = 1'b1;
     exp_words_done = 1'b0;
+    exp_sums_seen = 1'b0;
     exp_slot = slot;
     exp_word = 2'(w);
     exp_written = '0;
@@ -257,6 +259,8 @@ module tb_syndrome;
           fail("sums_done for the wrong slot");
         end else if (exp_written != '1) begin
           fail("sums_done before all sum rows were written");
+        end else begin
+          exp_sums_seen = 1'b1;
         end
       end
     end
@@ -283,6 +287,7 @@ module tb_syndrome;
     end
   endtask
 
+  // The parser never sends a byte in the cycle of an abort.
   task automatic cut_group(input logic [1:0] slot);
     bs_abort <= 1'b1;
     bs_slot <= slot;
@@ -292,7 +297,7 @@ module tb_syndrome;
       if (!exp_words_done) begin
         done_expected--;
       end
-      if (exp_word == 2'd3) begin
+      if (exp_word == 2'd3 && !exp_sums_seen) begin
         sums_expected--;
       end
       exp_active = 1'b0;
@@ -316,10 +321,19 @@ module tb_syndrome;
 
     for (int g = 0; g < num_groups; g++) begin
       slot = 2'(g % 3);
-      cut_at = ($urandom_range(99) < abort_pct) ? $urandom_range(4228) : -1;
-      if (cut_at >= 0 && $urandom_range(3) == 0) begin
-        // cut right after a word's last byte, while its rows are being written
-        cut_at = 1052 * (1 + $urandom_range(1));
+      // a slot is taken again only after the rows of its last group are written
+      while (exp_active && exp_slot == slot && !(exp_words_done && exp_written == '1)) begin
+        @(negedge clk);
+      end
+      cut_at = -1;
+      if ($urandom_range(99) < abort_pct) begin
+        case (groups_cut % 3)
+          // right after a word's last byte, while its rows are being written
+          0: cut_at = 1052 * (1 + $urandom_range(1));
+          // early in word 0, while the previous group's rows may still be written
+          1: cut_at = $urandom_range(12);
+          default: cut_at = $urandom_range(4228);
+        endcase
       end
       sent = 0;
       for (int w = 0; w < 4 && sent != cut_at; w++) begin
