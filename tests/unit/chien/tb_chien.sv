@@ -31,8 +31,8 @@ module tb_chien;
   logic [6:0]  state_addr;
   logic [63:0] state_wdata;
   logic        state_gnt;
-  logic        state_rvalid = 1'b0;
-  logic [63:0] state_rdata = '0;
+  logic        state_rvalid;
+  logic [63:0] state_rdata;
   logic        ep_we;
   logic        ep_buf;
   logic [5:0]  ep_row;
@@ -106,6 +106,7 @@ module tb_chien;
   logic [6:0]  read1_addr;
   logic        read2_valid = 1'b0;
   logic [6:0]  read2_addr;
+  logic [63:0] garbage;
   logic        held_req = 1'b0;
   logic [6:0]  held_addr;
 
@@ -115,14 +116,17 @@ module tb_chien;
     grant_allow <= below(100) >= withhold_pct;
   end
 
+  // the read pipeline is cleared by the reset, as in the arbiter
   always @(posedge clk) begin
-    read1_valid <= state_req && state_gnt;
+    read1_valid <= state_req && state_gnt && !rst;
     read1_addr <= state_addr;
-    read2_valid <= read1_valid;
+    read2_valid <= read1_valid && !rst;
     read2_addr <= read1_addr;
-    state_rvalid <= read2_valid;
-    state_rdata <= read2_valid ? state_mem[read2_addr] : {random32(), random32()};
+    garbage <= {random32(), random32()};
   end
+
+  assign state_rvalid = read2_valid;
+  assign state_rdata = read2_valid ? state_mem[read2_addr] : garbage;
 
   // read data arrives in the second cycle after the grant
   always @(posedge clk) begin
@@ -134,7 +138,7 @@ module tb_chien;
         fail("state request dropped or changed before its grant");
       end
     end
-    held_req <= state_req && !state_gnt;
+    held_req <= state_req && !state_gnt && !rst;
     held_addr <= state_addr;
   end
 
@@ -144,9 +148,15 @@ module tb_chien;
   int          write_row [64];
   logic [27:0] write_data [64];
 
+  // outputs are only defined from the first reset edge on
+  bit reset_edge_seen = 1'b0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (ep_we) begin
+    if (rst) begin
+      reset_edge_seen <= 1'b1;
+    end
+    if (ep_we && reset_edge_seen) begin
       if (!ck_pass_busy) begin
         fail("error-position write outside a pass");
       end
@@ -533,8 +543,14 @@ module tb_chien;
   endtask
 
   task automatic wait_load(int started, bit timed);
+    int waited;
+    waited = 0;
     while (!ck_load_done) begin
       @(negedge clk);
+      waited++;
+      if (waited > 1000) begin
+        $fatal(1, "FAIL load does not end, cycle %0d", cycle);
+      end
     end
     if (timed) begin
       loads_timed++;
@@ -584,6 +600,9 @@ module tb_chien;
       begin
         while (!ck_pass_done) begin
           @(negedge clk);
+          if (cycle - pass_started > 2000) begin
+            $fatal(1, "FAIL pass does not end, cycle %0d", cycle);
+          end
         end
         check_pass(current, cycle - pass_started);
       end
