@@ -180,7 +180,7 @@ Power-on: both resets are asserted together for at least 16 channel cycles, with
 clocks running. Both FIFO pointers are zeroed only while both resets are asserted, and the
 zeroing waits for a settled window of several cycles in each domain, so a shorter
 power-on reset can leave them unknown. After both are released, ch_ready rises once both
-domains have completed their handshakes (about 8 channel cycles).
+domains have completed their handshakes (12 to 13 channel cycles in simulation at 2:1).
 
 Channel reset alone (rst_ch_n low, rst_core_n high):
 
@@ -202,7 +202,7 @@ Core reset alone (rst_core_n low, rst_ch_n high):
 - out_valid and stat_valid fall at once, asynchronously. Every group in the block is lost
   without a record, and the configuration registers return to their reset values. The host
   buffer interface shares rst_core_n.
-- ch_ready falls on a clk_ch edge within four channel cycles, through a synchronizer of
+- ch_ready falls on a clk_ch edge within five channel cycles, through a synchronizer of
   the core's state, and stays low until the core has left reset and flushed the FIFO. The
   framer, which is not in reset, keeps counting packet lengths: beats taken before ch_ready
   falls are written to the FIFO and flushed, and once ch_ready rises again the framer

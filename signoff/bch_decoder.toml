@@ -41,4 +41,46 @@ scheme = "qualified"
 from = ["u_ingest.u_fifo.mem"]
 reason = "FIFO words, read only below the synchronized write pointer"
 
-# scan insertion ([[inserted]]) goes here once the flow stitches the chains
+# scan insertion
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones in the synthesized database and are stitched after global placement"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# layout from the flow (make place, then the later stages)
+[files]
+synth = "build/flow/results/asap7/bch_decoder/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/bch_decoder/base/6_final.odb"
+gds = "build/flow/results/asap7/bch_decoder/base/6_final.gds"
+
+# the seven-layer stack that flow/platform/derive_platform.py derives (make platform)
+[platform]
+lef = ["build/platform/asap7_7lm/lef/asap7_tech_1x_201209.lef",
+       "build/platform/asap7_7lm/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/platform/asap7_7lm/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/platform/asap7_7lm/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/platform/asap7_7lm/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/platform/asap7_7lm/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/platform/asap7_7lm/rcx_patterns.rules"

@@ -844,12 +844,33 @@ module bch_decoder_tb;
       fail("no nested group was decoded");
     end
     $display("FIGURE nested_latency_cycles %0d", largest);
+
+    // back to back, so the nested sequence waits for units busy with younger groups
+    stream_file(0);
+    stream_file(1);
+    wait_idle();
   endtask
 
   task automatic run_stream(input string name);
     load_cases(0, name);
     stream_file(0);
     wait_idle();
+  endtask
+
+  // Groups of the two extra sets go one at a time, so word 3 is still searched when the
+  // nested sequence of the other words starts.
+  task automatic run_uncorrectable();
+    load_cases(0, "tests/cases/uncorrectable.hex");
+    load_cases(1, "tests/cases/beyond.hex");
+    load_cases(2, "tests/cases/overload.hex");
+    stream_file(0);
+    wait_idle();
+    for (int file = 1; file < 3; file++) begin
+      for (int group = 0; group < file_groups[file]; group++) begin
+        void'(send_group(file, group));
+        wait_idle();
+      end
+    end
   endtask
 
   task automatic run_parity();
@@ -969,8 +990,10 @@ module bch_decoder_tb;
     out_mode = HOST_READY;
     wait_idle();
 
-    // long record stall with the order queue full
+    // long record stall with the order queue full, where the second group ends its data while
+    // the first group's record is still held
     stat_mode = HOST_HELD;
+    void'(send_group(0, 0));
     void'(send_group(2, 1));
     for (int i = 0; i < 10; i++) begin
       void'(send_short({4'h9, 12'h200 + 12'(i)}, 16'h1000 + 16'(i)));
@@ -989,6 +1012,7 @@ module bch_decoder_tb;
     int pid;
     load_cases(0, "tests/cases/workload.hex");
     load_cases(1, "tests/cases/clean.hex");
+    load_cases(2, "tests/cases/nested.hex");
 
     // short pulse mid-group, FIFO near empty
     void'(send_group(0, 0));
@@ -1045,6 +1069,25 @@ module bch_decoder_tb;
       wait_beats_in(pid, 200 + 500 * i);
       channel_reset(i % 2 ? 800 : 20000);
     end
+    wait_idle();
+
+    // cuts while word 0 (16 errors) is in its BM pass, in its Chien load and in its search
+    for (int beats = 530; beats <= 720; beats += 10) begin
+      pid = send_group(1, 1);
+      wait_beats_in(pid, beats);
+      channel_reset(800);
+      wait_idle();
+    end
+
+    // cuts while word 0 waits for the BM unit and for the Chien unit behind an older group
+    void'(send_group(2, 0));
+    pid = send_group(1, 1);
+    wait_beats_in(pid, 700);
+    channel_reset(800);
+    void'(send_group(0, 5));
+    pid = send_group(1, 1);
+    wait_beats_in(pid, 700);
+    channel_reset(800);
     void'(send_group(1, 0));
     void'(send_group(1, 1));
     void'(send_group(0, 4));
@@ -1117,6 +1160,25 @@ module bch_decoder_tb;
     void'(send_group(0, 4));
     void'(send_group(1, 1));
     wait_idle();
+
+    // scan_mode bypasses both reset synchronizers, and a group decodes in that mode and after it
+    scan_mode = 1'b1;
+    wait_core(4);
+    #(300ps);
+    rst_ch_n = 1'b0;
+    rst_core_n = 1'b0;
+    #(20ns);
+    @(posedge clk_core);
+    #(300ps);
+    rst_core_n = 1'b1;
+    @(posedge clk_ch);
+    #(500ps);
+    rst_ch_n = 1'b1;
+    void'(send_group(0, 5));
+    wait_idle();
+    scan_mode = 1'b0;
+    void'(send_group(1, 0));
+    wait_idle();
   endtask
 
   // main
@@ -1129,7 +1191,7 @@ module bch_decoder_tb;
       "workload": run_workload();
       "nested": run_nested();
       "single24": run_stream("tests/cases/single24.hex");
-      "uncorrectable": run_stream("tests/cases/uncorrectable.hex");
+      "uncorrectable": run_uncorrectable();
       "burst": run_stream("tests/cases/burst.hex");
       "parity": run_parity();
       "config": run_config();
