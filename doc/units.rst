@@ -17,7 +17,7 @@ Conventions
   its arguments valid in that cycle only. The unit raises ``*_busy`` in the next cycle and
   ends the job with a one-cycle ``*_done`` pulse in the cycle in which ``*_busy`` falls.
   Results are valid with ``*_done`` and held until the next start.
-- Field elements are 14 bits (``gf_t`` in bch_pkg). GF helpers (multiply, square, power of
+- Field elements are 14 bits (``gf_t`` in bch_pkg). GF functions (multiply, square, power of
   alpha, inverse constants) are functions in bch_pkg; a product by a constant is written as
   ``gf_mul(x, ALPHA_POW[e])`` style calls that synthesis reduces to XOR trees.
 - Each unit gates its own clock through ``clock_gate``. The gate's enable is the unit's
