@@ -1,0 +1,158 @@
+# Moldavite-BCH build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+NUM_CORES ?= 2
+
+BUILD := build
+FLOW_WORK ?= $(BUILD)/flow
+PLATFORM_DIR := $(abspath $(BUILD)/platform/asap7_7lm)
+WORK := $(abspath $(FLOW_WORK))
+RESULTS := $(WORK)/results/asap7/bch_decoder/base
+LOGS := $(WORK)/logs/asap7/bch_decoder/base
+STAMPS := $(WORK)/stamps
+
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+CONFIG := flow/config.mk
+
+.PHONY: all
+all: place check-floorplan
+
+# Seven-layer platform
+
+PLATFORM_SOURCES := $(addprefix $(FLOW_HOME)/platforms/asap7/,config.mk lef/asap7_tech_1x_201209.lef \
+  openRoad/make_tracks.tcl setRC.tcl rcx_patterns.rules KLayout/asap7.lyt KLayout/asap7.lyp)
+
+# A step is redone when the content of its inputs changes: the stamp is
+# rewritten only when the hashes differ, and the step's output depends on it.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(PLATFORM_DIR).sha: FORCE
+	$(call content_stamp,flow/platform/derive_platform.py $(PLATFORM_SOURCES))
+
+$(PLATFORM_DIR).done: $(PLATFORM_DIR).sha
+	$(PYTHON) flow/platform/derive_platform.py $(PLATFORM_DIR)
+	touch $@
+
+.PHONY: platform
+platform: $(PLATFORM_DIR).done
+
+# Flow steps, each from the saved database of the one before
+
+# Yosys maps flops to DFFHQx4 unless it is barred, and that cell has no scan
+# twin. The platform assigns DONT_USE_CELLS itself, so the list is passed on
+# make's command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK) \
+  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# $(1) step, $(2) output, $(3) inputs whose content counts, $(4) ORFS targets,
+# $(5) a command that finishes the step
+define step
+$(STAMPS)/$(1).sha: $(3) FORCE
+	$$(call content_stamp,$(3),$$(DONT_USE_CELLS))
+
+$(2): $(STAMPS)/$(1).sha
+	@echo "== $(1)"
+	@/usr/bin/time -f "== $(1): %e s" $$(ORFS) $(4)
+	$(5)
+endef
+
+# The scan flops replace plain ones in the synthesized database, before any
+# SDC is bound to them: odb can only rebuild a flop under its name, and an
+# exception that names the old instance would lose it.
+SCAN_SWAP = $(OPENROAD) -exit -no_init -no_splash -log $(LOGS)/1_3_scan_swap.log flow/scripts/scan_swap.tcl
+
+SYNTH_INPUTS := $(VERILOG_FILES) $(CONFIG) flow/stages/synth.mk flow/constraints/func.sdc $(PLATFORM_DIR).sha \
+  flow/scripts/scan_rules.tcl flow/scripts/scan_swap.tcl
+FLOORPLAN_INPUTS := $(CONFIG) flow/stages/floorplan.mk
+PLACE_INPUTS := $(CONFIG) flow/stages/place.mk
+
+$(eval $(call step,synth,$(RESULTS)/1_synth.odb,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,\
+  SCAN_DB=$(RESULTS)/1_synth.odb $(SCAN_SWAP)))
+
+$(eval $(call step,floorplan,$(RESULTS)/2_1_floorplan.odb,\
+  $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOORPLAN_INPUTS) flow/scripts/floorplan_size.tcl,do-2_1_floorplan))
+
+$(eval $(call step,macro_place,$(RESULTS)/2_2_floorplan_macro.odb,\
+  $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_1_floorplan.sdc $(FLOORPLAN_INPUTS) flow/scripts/macro_place.tcl,do-2_2_floorplan_macro))
+
+$(eval $(call step,tapcell,$(RESULTS)/2_3_floorplan_tapcell.odb,\
+  $(RESULTS)/2_2_floorplan_macro.odb $(FLOORPLAN_INPUTS) flow/scripts/tapcell.tcl,do-2_3_floorplan_tapcell))
+
+$(eval $(call step,pdn,$(RESULTS)/2_floorplan.odb,\
+  $(RESULTS)/2_3_floorplan_tapcell.odb $(FLOORPLAN_INPUTS) flow/scripts/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+
+$(eval $(call step,global_place_skip_io,$(RESULTS)/3_1_place_gp_skip_io.odb,\
+  $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_INPUTS),do-3_1_place_gp_skip_io))
+
+$(eval $(call step,pin_place,$(RESULTS)/3_2_place_iop.odb,\
+  $(RESULTS)/3_1_place_gp_skip_io.odb $(PLACE_INPUTS) flow/scripts/pin_constraints.tcl,do-3_2_place_iop))
+
+$(eval $(call step,global_place,$(RESULTS)/3_3_place_gp.odb,\
+  $(RESULTS)/3_2_place_iop.odb $(RESULTS)/2_floorplan.sdc $(PLACE_INPUTS) flow/scripts/scan_stitch.tcl,do-3_3_place_gp))
+
+$(eval $(call step,resize,$(RESULTS)/3_4_place_resized.odb,\
+  $(RESULTS)/3_3_place_gp.odb $(PLACE_INPUTS),do-3_4_place_resized))
+
+$(eval $(call step,detail_place,$(RESULTS)/3_place.odb,\
+  $(RESULTS)/3_4_place_resized.odb $(PLACE_INPUTS) flow/scripts/power_check.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
+
+$(STAMPS)/synth.sha: $(PLATFORM_DIR).done
+$(RESULTS)/1_synth.sdc: $(RESULTS)/1_synth.odb
+$(RESULTS)/2_1_floorplan.sdc: $(RESULTS)/2_1_floorplan.odb
+$(RESULTS)/2_floorplan.sdc: $(RESULTS)/2_floorplan.odb
+
+.PHONY: synth floorplan place
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+# Floorplan and scan targets
+
+CHECK = $(PYTHON) flow/scripts/check_floorplan.py
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(RESULTS)/3_place.odb
+	$(ORFS) vars >/dev/null
+	$(CHECK) --openroad $(OPENROAD) --floorplan $(RESULTS)/2_1_floorplan.odb --placed $(RESULTS)/3_place.odb \
+	  --settings $(WORK)/objects/asap7/bch_decoder/base/vars.sh --write $(WORK)/floorplan_facts.json
+
+# The bad case breaks every rule at least once. The check must report misses
+# on it (exit 1); passing it, or failing to read it (exit 2), is a fault.
+check-floorplan-bad:
+	@$(CHECK) --facts tests/cases/floorplan_bad.json; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "check_floorplan failed on tests/cases/floorplan_bad.json, as it must"; \
+	else \
+	  echo "check_floorplan gave $$status on tests/cases/floorplan_bad.json, not 1"; exit 1; \
+	fi
+
+# Placed setup slack by clock and by unit, with the worst path of each unit
+.PHONY: timing-units
+timing-units: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_units.tcl) RUN_LOG_NAME_STEM=3_units \
+	  UNITS_DB=3_place.odb UNITS_SDC=3_place.sdc
+
+# Sign-off before routing
+
+.PHONY: early
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/bch_decoder.toml --early $(RESULTS)/3_place.odb
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(WORK) $(BUILD)/platform
