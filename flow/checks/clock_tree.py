@@ -1,0 +1,415 @@
+"""Clock insertion delay and skew of bch_decoder at the SS, TT and FF corners; runs under openroad -python."""
+
+import argparse
+import json
+import os
+import statistics
+import subprocess
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import measure
+
+INSERTION_LIMIT_PS = 350.0
+SKEW_LIMIT_PS = 80.0
+
+# The neighbours balance their trees to this insertion, and our port budgets
+# count from the mean arrival at our port registers.
+NEIGHBOUR_INSERTION_PS = 350.0
+
+CORNERS = {"ss": "WC_NLDM_LIB_FILES", "tt": "TC_NLDM_LIB_FILES", "ff": "BC_NLDM_LIB_FILES"}
+
+CORE_CLOCK = "clk_core"
+CHANNEL_CLOCK = "clk_ch"
+BANK_MASTER = "fakeram_256x64"
+BANKS = 8
+
+# Ports whose registers set the mean arrival, by clock and bus name
+PORTS = {
+    CORE_CLOCK: {"in": ["out_ready", "stat_ready"],
+                 "out": ["out_data", "out_valid", "out_last", "stat_data", "stat_valid"]},
+    CHANNEL_CLOCK: {"in": ["ch_data", "ch_valid"], "out": ["ch_ready"]},
+}
+
+# Early and late arrival of the clock's rising edge at each named pin, in
+# seconds, one line a pin; "-" where the pin has none. The path tags name
+# the clock and its source edge, as in "54 default ^min clk_core ^ (clock prop)".
+ARRIVALS_TCL = r"""
+proc rising_arrivals {clock names} {
+  set source [sta::find_clock $clock]
+  if {$source eq "NULL" || $source eq ""} {
+    error "the SDC defines no clock named $clock"
+  }
+  set edge [$source time rise]
+  set lines {}
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      lappend lines "- -"
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex eq "NULL" || $vertex eq ""} {
+      lappend lines "- -"
+      continue
+    }
+    set pair {}
+    foreach side {min max} {
+      set best "-"
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> tagged] || $tagged ne $clock} {
+          continue
+        }
+        set time [expr {[$path arrival] - $edge}]
+        if {$best eq "-" || ($side eq "max" && $time > $best) || ($side eq "min" && $time < $best)} {
+          set best $time
+        }
+      }
+      $paths finish
+      lappend pair $best
+    }
+    lappend lines [join $pair " "]
+  }
+  return [join $lines "\n"]
+}
+"""
+
+
+# One corner in one openroad session
+
+def output_net(inst, pin=None):
+    for iterm in inst.getITerms():
+        if iterm.getIoType() == "OUTPUT" and (pin is None or iterm.getMTerm().getName() == pin):
+            return iterm.getNet()
+    return None
+
+
+def trace_clock(design, block, port):
+    """Sinks of a clock port, through buffers, inverters and clock gates."""
+    bterm = block.findBTerm(port)
+    if bterm is None or bterm.getNet() is None:
+        return None
+    found = {"sinks": [], "gates": [], "tree_cells": 0, "other_loads": []}
+    stack = [(bterm.getNet(), None, 0)]
+    seen = set()
+    while stack:
+        net, gate, inversions = stack.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if iterm.getIoType() != "INPUT":
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+            if master.getName().startswith("ICG") and iterm.getMTerm().getName() == "CLK":
+                found["gates"].append({"name": inst.getName(), "pin": pin, "inversions": inversions})
+                stack.append((output_net(inst, "GCLK"), inst.getName(), inversions))
+            elif design.isBuffer(master) or design.isInverter(master):
+                found["tree_cells"] += 1
+                stack.append((output_net(inst), gate, inversions + (1 if design.isInverter(master) else 0)))
+            elif iterm.getSigType() == "CLOCK":
+                found["sinks"].append({"pin": pin, "inst": inst.getName(), "master": master.getName(),
+                                       "macro": master.isBlock(), "gate": gate, "inversions": inversions})
+            else:
+                found["other_loads"].append(pin)
+    return found
+
+
+def port_registers(block, registers, port, direction):
+    """Registers on the paths of a port: those that drive an output or take an input through logic."""
+    found = set()
+    wanted = "OUTPUT" if direction == "out" else "INPUT"
+    stack = [block.findBTerm(port).getNet()]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if iterm.getIoType() != wanted:
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if inst.getName() in registers:
+                if iterm.getSigType() != "CLOCK":
+                    found.add(inst.getName())
+            elif master.isBlock() or master.getName().startswith("ICG"):
+                continue
+            elif direction == "out":
+                stack += [term.getNet() for term in inst.getITerms()
+                          if term.getIoType() == "INPUT" and term.getSigType() == "SIGNAL"]
+            else:
+                stack.append(output_net(inst))
+    return sorted(found)
+
+
+def session(arguments):
+    import openroad
+
+    settings = measure.read_settings(arguments.settings)
+    libraries = measure.setting(settings, CORNERS[arguments.session]).split()
+    libraries += settings.get("ADDITIONAL_LIBS", "").split()
+    tech = openroad.Tech()
+    for library in libraries:
+        tech.readLiberty(measure.existing(library, "Liberty file"))
+    design = openroad.Design(tech)
+    design.readDb(measure.existing(arguments.db, "database"))
+    block = design.getBlock()
+    if block is None:
+        raise measure.CannotRun(f"{arguments.db} holds no block")
+
+    routed = any(net.getWire() is not None for net in block.getNets())
+    if routed and not arguments.spef:
+        raise measure.CannotRun("the database is routed, so its SPEF must be given")
+
+    # Timing set-up of one corner. evalTclString hands back an error's text
+    # as if it were a result, so every command runs under catch.
+    def tcl(command):
+        design.evalTclString(f"set ::check_status [catch {{{command}}} ::check_result]")
+        result = design.evalTclString("set ::check_result")
+        if design.evalTclString("set ::check_status") != "0":
+            raise measure.CannotRun(f"'{command[:80]}' failed: {result}")
+        return result
+
+    tcl(f"read_sdc {{{measure.existing(arguments.sdc, 'SDC')}}}")
+    tcl(f"source {{{measure.existing(measure.setting(settings, 'SET_RC_TCL'), 'RC set-up')}}}")
+    tcl("set_propagated_clock [all_clocks]")
+    if arguments.spef:
+        tcl(f"read_spef {{{measure.existing(arguments.spef, 'SPEF')}}}")
+        parasitics = f"SPEF {arguments.spef}"
+    else:
+        tcl("estimate_parasitics -placement")
+        parasitics = "estimated from placement"
+    tcl(ARRIVALS_TCL)
+
+    # The tool's own summary; it also brings the arrivals up to date
+    facts = {"corner": arguments.session, "parasitics": parasitics, "clocks": {}}
+    traces = {clock: trace_clock(design, block, clock) for clock in PORTS}
+    for clock, trace in traces.items():
+        if trace is None:
+            raise measure.CannotRun(f"no clock port {clock}")
+        tcl("sta::redirect_string_begin")
+        try:
+            tcl(f"report_clock_latency -clock {clock}")
+        finally:
+            trace["tool_report"] = design.evalTclString("sta::redirect_string_end")
+    registers = {sink["inst"] for trace in traces.values() if trace for sink in trace["sinks"] if not sink["macro"]}
+    for clock, trace in traces.items():
+        pins = [sink["pin"] for sink in trace["sinks"]] + [gate["pin"] for gate in trace["gates"]]
+        reply = tcl(f"rising_arrivals {clock} {{" + " ".join("{" + pin + "}" for pin in pins) + "}")
+        values = [pair(line) for line in reply.splitlines()] if pins else []
+        if len(values) != len(pins):
+            raise measure.CannotRun(f"{len(values)} arrivals for {len(pins)} pins of {clock}")
+        for item, (early, late) in zip(trace["sinks"] + trace["gates"], values):
+            item["early"] = early
+            item["late"] = late
+        ports = {}
+        for direction, buses in PORTS[clock].items():
+            for bterm in block.getBTerms():
+                name = bterm.getName()
+                if name.split("[")[0] in buses:
+                    ports[name] = {"direction": direction, "registers": port_registers(block, registers, name, direction)}
+        missing = [bus for buses in PORTS[clock].values() for bus in buses
+                   if not any(name.split("[")[0] == bus for name in ports)]
+        if missing:
+            raise measure.CannotRun(f"no port {' '.join(missing)}")
+        trace["ports"] = ports
+        facts["clocks"][clock] = trace
+    with open(arguments.facts, "w") as file:
+        json.dump(facts, file)
+
+
+def pair(line):
+    """Early and late arrival in ps from a line of rising_arrivals."""
+    parts = line.split()
+    if len(parts) != 2:
+        raise measure.CannotRun(f"unreadable arrival line '{line}'")
+    return [None if part == "-" else float(part) * 1e12 for part in parts]
+
+
+# Judgement over the corners
+
+def run_session(arguments, corner, folder):
+    facts = os.path.join(folder, f"{corner}.json")
+    command = [arguments.openroad, "-python", "-exit", "-no_splash", "-threads", str(arguments.threads),
+               os.path.abspath(__file__), "--session", corner, "--facts", facts,
+               "--db", arguments.db, "--settings", arguments.settings, "--sdc", arguments.sdc]
+    if arguments.spef:
+        command += ["--spef", arguments.spef]
+    log = os.path.splitext(arguments.report)[0] + f"_{corner}.log"
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        raise measure.CannotRun(f"the {corner} session took more than {arguments.timeout} s")
+    except OSError as error:
+        raise measure.CannotRun(f"openroad did not start: {error}")
+    with open(log, "w") as file:
+        file.write(result.stdout + result.stderr)
+    if result.returncode != 0 or not os.path.isfile(facts):
+        tail = (result.stdout + result.stderr).strip().splitlines()[-5:]
+        raise measure.CannotRun(f"the {corner} session ended with status {result.returncode} ({log}): " + " | ".join(tail))
+    with open(facts) as file:
+        return json.load(file)
+
+
+def spread(items):
+    late = [item["late"] for item in items]
+    return min(late), statistics.fmean(late), max(late), max(late) - min(late)
+
+
+def midway(item):
+    return (item["early"] + item["late"]) / 2
+
+
+def judge_clock(outcome, corner, clock, trace, label):
+    sinks = trace["sinks"]
+    if not sinks:
+        raise measure.CannotRun(f"{clock} reaches no register at {corner}")
+    missing = [item["pin"] for item in sinks + trace["gates"] if item["early"] is None or item["late"] is None]
+    if missing:
+        raise measure.CannotRun(f"{len(missing)} pins on {clock} have no arrival at {corner}, such as {missing[0]}")
+    inverted = [item["pin"] for item in sinks if item["inversions"] % 2]
+    if inverted:
+        raise measure.CannotRun(f"{len(inverted)} sinks of {clock} see an inverted clock, such as {inverted[0]}")
+    if trace["other_loads"]:
+        raise measure.CannotRun(f"{clock} reaches {len(trace['other_loads'])} pins that are not clock pins, "
+                                f"such as {trace['other_loads'][0]}")
+
+    low, mean, high, skew = spread(sinks)
+    outcome.figure(f"{label}_insertion_{corner}_ps", high)
+    outcome.figure(f"{label}_skew_{corner}_ps", skew)
+    rows = [[corner, clock, "all", len(sinks), f"{low:.1f}", f"{mean:.1f}", f"{high:.1f}", f"{skew:.1f}"]]
+
+    if clock == CORE_CLOCK:
+        groups = {
+            "banks": [item for item in sinks if item["master"] == BANK_MASTER],
+            "gated": [item for item in sinks if item["gate"] and item["master"] != BANK_MASTER],
+            "rest": [item for item in sinks if not item["gate"] and item["master"] != BANK_MASTER],
+        }
+        for group, items in groups.items():
+            if not items:
+                outcome.note(f"no {group} sinks on {clock} at {corner}")
+                continue
+            low, mean, high, skew = spread(items)
+            outcome.figure(f"{label}_{group}_insertion_{corner}_ps", high)
+            outcome.figure(f"{label}_{group}_skew_{corner}_ps", skew)
+            rows.append([corner, clock, group, len(items), f"{low:.1f}", f"{mean:.1f}", f"{high:.1f}", f"{skew:.1f}"])
+        if len(groups["banks"]) != BANKS:
+            outcome.miss(f"{len(groups['banks'])} {BANK_MASTER} clock pins on {clock}, not {BANKS}")
+        if max(item["late"] for item in sinks) > INSERTION_LIMIT_PS:
+            worst = max(sinks, key=lambda item: item["late"])
+            outcome.miss(f"insertion delay {worst['late']:.1f} ps at {corner} ({worst['pin']}), "
+                         f"above {INSERTION_LIMIT_PS:.0f} ps")
+        if spread(sinks)[3] > SKEW_LIMIT_PS:
+            outcome.miss(f"skew {spread(sinks)[3]:.1f} ps at {corner}, above {SKEW_LIMIT_PS:.0f} ps")
+
+    # Port registers: their mean arrival is what the port budgets count from,
+    # taken midway between early and late as the SDC's own reference is.
+    by_name = {item["inst"]: item for item in sinks}
+    found = set()
+    for port, entry in trace["ports"].items():
+        if not entry["registers"]:
+            raise measure.CannotRun(f"port {port} reaches no register on {clock}")
+        for name in entry["registers"]:
+            if name not in by_name:
+                raise measure.CannotRun(f"register {name} of port {port} is not on {clock}")
+            found.add(name)
+    port_mean = statistics.fmean(midway(by_name[name]) for name in found)
+    outcome.figure(f"{label}_port_mean_{corner}_ps", port_mean)
+    outcome.figure(f"{label}_port_offset_{corner}_ps", port_mean - NEIGHBOUR_INSERTION_PS)
+    return rows, len(trace["ports"]), len(found), port_mean
+
+
+def body(outcome, arguments):
+    outcome.read("database", arguments.db)
+    outcome.read("SDC", arguments.sdc)
+    outcome.read("settings", arguments.settings)
+    outcome.read("parasitics", arguments.spef or "estimated from placement")
+    for path, what in ((arguments.db, "database"), (arguments.sdc, "SDC"), (arguments.settings, "settings file")):
+        measure.existing(path, what)
+    if arguments.spef:
+        measure.existing(arguments.spef, "SPEF")
+    corners = arguments.corners.split(",")
+    unknown = [corner for corner in corners if corner not in CORNERS]
+    if unknown or not corners:
+        raise measure.CannotRun(f"unknown corners {unknown}; they are {', '.join(CORNERS)}")
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
+
+    with tempfile.TemporaryDirectory() as folder:
+        facts = {corner: run_session(arguments, corner, folder) for corner in corners}
+
+    rows = []
+    ports = []
+    gates = {}
+    for corner in corners:
+        for clock, label in ((CORE_CLOCK, "core"), (CHANNEL_CLOCK, "channel")):
+            trace = facts[corner]["clocks"][clock]
+            clock_rows, port_count, register_count, port_mean = judge_clock(outcome, corner, clock, trace, label)
+            rows += clock_rows
+            ports.append([corner, clock, port_count, register_count, f"{port_mean:.1f}",
+                          f"{port_mean - NEIGHBOUR_INSERTION_PS:+.1f}"])
+            if not trace["tree_cells"]:
+                text = f"no clock tree at {corner}: {clock} reaches its {len(trace['sinks'])} sinks through no buffer"
+                if clock == CORE_CLOCK:
+                    outcome.miss(text)
+                else:
+                    outcome.note(text)
+            for gate in trace["gates"]:
+                behind = [item for item in trace["sinks"] if item["gate"] == gate["name"]]
+                entry = gates.setdefault(gate["name"], {"sinks": len(behind)})
+                if behind:
+                    low, _, high, _ = spread(behind)
+                    entry[corner] = f"{gate['late']:.0f} / {low:.0f}-{high:.0f}"
+                else:
+                    entry[corner] = f"{gate['late']:.0f} / none"
+        for clock in (CORE_CLOCK, CHANNEL_CLOCK):
+            lines = [line for line in facts[corner]["clocks"][clock]["tool_report"].splitlines() if line.strip()]
+            outcome.quote(f"report_clock_latency -clock {clock} at {corner}", lines)
+
+    outcome.table("Late arrival of the rising edge at the sinks (ps)",
+                  ["corner", "clock", "group", "sinks", "min", "mean", "max", "skew"], rows)
+    outcome.table("Clock gates: late arrival at the gate / range behind it (ps)",
+                  ["gate", "sinks"] + corners,
+                  [[name, entry["sinks"]] + [entry.get(corner, "-") for corner in corners]
+                   for name, entry in sorted(gates.items())])
+    outcome.table(f"Port registers, mean of early and late arrival, and its distance from {NEIGHBOUR_INSERTION_PS:.0f} ps",
+                  ["corner", "clock", "ports", "registers", "mean", "offset"], ports)
+    outcome.note("insertion and skew use the late arrival with the SDC's derates; bank clock pins load the tree "
+                 "with the fakerams' typical-only pin capacitance at every corner, so their arrivals are estimates")
+    outcome.note(f"parasitics: {facts[corners[0]]['parasitics']}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--db", required=True, help="database after clock tree synthesis (4_cts.odb or 6_final.odb)")
+    parser.add_argument("--settings", required=True, help="the flow's resolved variables (vars.sh)")
+    parser.add_argument("--sdc", default=os.path.join(measure.REPOSITORY, "flow", "constraints", "func.sdc"))
+    parser.add_argument("--spef", help="parasitics of a routed database; without it they are estimated from placement")
+    parser.add_argument("--corners", default=",".join(CORNERS))
+    parser.add_argument("--report", default=os.path.join(measure.REPOSITORY, "build", "checks", "clock_tree.rpt"))
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each corner")
+    parser.add_argument("--session", choices=sorted(CORNERS), help=argparse.SUPPRESS)
+    parser.add_argument("--facts", help=argparse.SUPPRESS)
+    arguments = parser.parse_args()
+
+    if arguments.session:
+        try:
+            session(arguments)
+        except measure.CannotRun as error:
+            print(f"clock_tree: {error}", file=sys.stderr)
+            return measure.CANNOT_RUN
+        return 0
+    outcome = measure.Outcome("clock_tree", arguments.report)
+    return measure.run(outcome, lambda outcome: body(outcome, arguments))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
