@@ -14,12 +14,15 @@ CHECKS := $(abspath $(BUILD)/checks)
 CHECK_SETTINGS = $(WORK)/objects/asap7/bch_decoder/base/vars.sh
 ON_DATABASE = $(OPENROAD) -python -exit -no_splash
 
+# Clock tree synthesis onwards runs in the backend's own work area when
+# flow/backend.mk is included
+LATE_RESULTS = $(or $(BACKEND_RESULTS),$(RESULTS))
 FLOORPLAN_DB ?= $(RESULTS)/2_1_floorplan.odb
 PLACED_DB ?= $(RESULTS)/3_place.odb
-CTS_DB ?= $(RESULTS)/4_cts.odb
-FINAL_DB ?= $(RESULTS)/6_final.odb
-FINAL_SPEF ?= $(RESULTS)/6_final.spef
-FINAL_GDS ?= $(RESULTS)/6_final.gds
+CTS_DB ?= $(LATE_RESULTS)/4_cts.odb
+FINAL_DB ?= $(LATE_RESULTS)/6_final.odb
+FINAL_SPEF ?= $(LATE_RESULTS)/6_final.spef
+FINAL_GDS ?= $(LATE_RESULTS)/6_final.gds
 
 .PHONY: checks checks-bad
 checks: check-clock-tree check-utilization check-vt-share check-gds-layers check-track-share
