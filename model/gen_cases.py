@@ -111,6 +111,11 @@ def burst(rng, tag):
         errors = [random_positions(rng, w, c) for w, c in enumerate(counts)]
         errors[word] = burst_positions(start)
         yield Group(tag + g, random_data(rng), errors, nested_words=(word,))
+    # 16 errors one per ten bits of word 0, so 16 Chien cycles in a row hold one root each
+    counts = others(rng, {0: 0}, high=8)
+    errors = [random_positions(rng, w, c) for w, c in enumerate(counts)]
+    errors[0] = list(range(2000, 2160, 10))
+    yield Group(tag + 2, random_data(rng), errors)
 
 
 def parity(rng, tag):
@@ -145,12 +150,23 @@ def not_tried(rng, tag):
     yield Group(tag + 1, random_data(rng), errors, fail=(1, 3))
 
 
-def past_end(word):
-    """Own-parity positions whose syndromes S_1..S_32 are those of one error at position n,
-    just past the end of the word: the remainder of x^(2^14 - 2) by the generator."""
+def code_generator(t):
+    g = 1
+    for i in range(1, 2 * t, 2):
+        g = bch.poly_mul(g, bch.minimal_polynomial(i))
+    return g
+
+
+def past_end(word, t=decoder.FIRST_T):
+    """Positions at the end of the word whose syndromes S_1..S_2t are those of one error at
+    position n, just past its end: the remainder of x^(2^14 - 2) by the generator of the
+    t-error code. It lies in the own parity for t = 16 and fills the nested and own parity
+    bits of word 2 for t = 20 and of word 3 for t = 24."""
     n = bch.WORD_LENGTHS[word]
-    remainder = bch.poly_mod(1 << (gf.ORDER - 1), bch.generator())
-    return [n - 1 - d for d in range(bch.PARITY_BITS) if remainder >> d & 1]
+    remainder = bch.poly_mod(1 << (gf.ORDER - 1), code_generator(t))
+    if remainder.bit_length() > n - bch.DATA_BITS:
+        raise ValueError(f"the remainder for t = {t} does not fit after the data of word {word}")
+    return [n - 1 - d for d in range(remainder.bit_length()) if remainder >> d & 1]
 
 
 def beyond(rng, tag):
@@ -165,9 +181,7 @@ def beyond(rng, tag):
 def small_code_pattern(rng, word):
     """Data positions of a shifted generator of the t = 12 code: S_1..S_23 vanish, so the
     first pass jumps to L = 25 at iteration 12."""
-    g12 = 1
-    for i in range(1, 24, 2):
-        g12 = bch.poly_mul(g12, bch.minimal_polynomial(i))
+    g12 = code_generator(12)
     n = bch.WORD_LENGTHS[word]
     shift = rng.randrange(bch.PARITY_BITS + bch.NESTED_BITS[word], n - g12.bit_length())
     return sorted(n - 1 - (d + shift) for d in range(g12.bit_length()) if g12 >> d & 1)
@@ -192,6 +206,23 @@ def overload(rng, tag):
     yield Group(tag + 3, random_data(rng), errors, fail=(1,))
 
 
+def pairs(rng, tag):
+    # Word 2 looks like 12 errors and one past its end up to t = 20, so its degree 13 is
+    # below the 20 of word 1 and it is tried first. It fails, word 1 decodes at 20, and word
+    # 2, resumed to 24, fails on its real syndromes.
+    errors = [random_positions(rng, 0, 7), random_positions(rng, 1, 20),
+              sorted(rng.sample(range(bch.DATA_BITS), 12)) + past_end(2, decoder.MIDDLE_T),
+              random_positions(rng, 3, 9)]
+    yield Group(tag, random_data(rng), errors, fail=(2,), nested_words=(1,))
+    # Words 0 and 1 fail, and word 3 fails only in its search. It looks like five errors and
+    # one past its end up to t = 24, so its extension matches its real syndromes and the
+    # solve for words 0 and 1 would even succeed, but three failed words leave the group
+    # uncorrectable.
+    errors = [random_positions(rng, 0, 20), random_positions(rng, 1, 21), random_positions(rng, 2, 11),
+              sorted(rng.sample(range(bch.DATA_BITS), 5)) + past_end(3, decoder.LAST_T)]
+    yield Group(tag + 1, random_data(rng), errors, fail=(0, 1, 3))
+
+
 SETS = {
     "clean": (1, 0x101, clean),
     "workload": (2, 0x201, workload),
@@ -203,6 +234,7 @@ SETS = {
     "nottried": (8, 0x801, not_tried),
     "beyond": (9, 0x901, beyond),
     "overload": (10, 0xA01, overload),
+    "pairs": (11, 0xB01, pairs),
 }
 
 

@@ -6,7 +6,7 @@ import pytest
 from model import bch, decoder, gen_cases, gf, packets
 
 GROUPS = {"clean": 2, "workload": 6, "nested": 8, "single24": 2, "uncorrectable": 3,
-          "burst": 2, "parity": 2, "nottried": 2, "beyond": 3, "overload": 4}
+          "burst": 3, "parity": 2, "nottried": 2, "beyond": 3, "overload": 4, "pairs": 2}
 
 
 def test_every_set_has_its_files():
@@ -136,3 +136,24 @@ def test_small_code_pattern_reaches_degree_25():
     assert first_pass(bits).length == 25
     bits[positions[0]] = 0
     assert first_pass(bits).length != 25
+
+
+def test_pairs_word_2_is_tried_first_and_word_3_extends_exactly():
+    first, second = gen_cases.pairs(random.Random(gen_cases.SETS["pairs"][0]), 0)
+    odd = bch.syndromes_of_positions(first.errors[2], bch.WORD_LENGTHS[2])
+    state = decoder.iterate(decoder.State(), decoder.syndrome_table(odd), decoder.MIDDLE_T)
+    assert state.length == 13 and root_at_end(state)
+    assert len(decoder.chien(state.lam, bch.WORD_LENGTHS[2])) == 12
+    odd = bch.syndromes_of_positions(second.errors[3], bch.WORD_LENGTHS[3])
+    state = first_pass(second.received()[3])
+    assert root_at_end(state)
+    extension = decoder.extend(state.lam, state.length, decoder.syndrome_table(odd), 33, 47)
+    assert extension == {j: odd[j] for j in range(33, 48, 2)}
+    state = first_pass(first.received()[2])
+    extension = decoder.extend(state.lam, state.length, decoder.syndrome_table(odd), 33, 47)
+    assert extension != {j: odd[j] for j in range(33, 48, 2)}
+
+
+def test_past_end_pattern_that_does_not_fit_is_refused():
+    with pytest.raises(ValueError):
+        gen_cases.past_end(1, decoder.MIDDLE_T)

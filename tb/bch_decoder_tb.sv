@@ -7,11 +7,13 @@ module bch_decoder_tb;
   localparam int EXPECT_LINE = 2116;
   localparam int STATUS_LINE = 4164;
   localparam int FILE_GROUPS = 32;
-  localparam int FILE_SLOTS = 3;
+  localparam int FILE_SLOTS = 4;
   localparam int MAX_PACKETS = 256;
   localparam int CH_PHASE_PS = 373;
   localparam int PROGRESS_CYCLES = 60000;
   localparam int RUN_CYCLES = 400000;
+  // both resets together for 18 channel cycles, above the 16 that power-on needs
+  localparam int BOTH_RESETS_NS = 40;
 
   // ports
   logic        clk_core;
@@ -104,7 +106,7 @@ module bch_decoder_tb;
   // reset tracking
   bit core_lost_window;
   int ch_edges_after_ch_release;
-  int ch_edges_in_core_reset;
+  int ch_edges_since_core_reset;
   int ch_edges_after_core_release;
   int core_edges_after_release;
 
@@ -144,7 +146,7 @@ module bch_decoder_tb;
     channel_beats = 0;
     core_lost_window = 1'b0;
     ch_edges_after_ch_release = 0;
-    ch_edges_in_core_reset = 0;
+    ch_edges_since_core_reset = 0;
     ch_edges_after_core_release = 0;
     core_edges_after_release = 0;
     current = -1;
@@ -519,6 +521,7 @@ module bch_decoder_tb;
       data_queue.delete();
       core_lost_window = 1'b1;
     end
+    ch_edges_since_core_reset = 0;
     model_ctrl = 2'b01;
     model_limit = 7'd40;
     out_stalled = 1'b0;
@@ -568,14 +571,13 @@ module bch_decoder_tb;
     end else if (ch_edges_after_ch_release < 1000) begin
       ch_edges_after_ch_release++;
     end
+    if (ch_edges_since_core_reset < 1000) begin
+      ch_edges_since_core_reset++;
+    end
     if (!rst_core_n) begin
-      ch_edges_in_core_reset++;
       ch_edges_after_core_release = 0;
-    end else begin
-      ch_edges_in_core_reset = 0;
-      if (ch_edges_after_core_release < 1000) begin
-        ch_edges_after_core_release++;
-      end
+    end else if (ch_edges_after_core_release < 1000) begin
+      ch_edges_after_core_release++;
     end
     if (power_on_done) begin
       if (ch_ready && !rst_ch_n) begin
@@ -584,17 +586,22 @@ module bch_decoder_tb;
       if (ch_ready && rst_ch_n && ch_edges_after_ch_release <= 2) begin
         fail($sformatf("ch_ready is high %0d clk_ch edges after the channel reset, before its synchronizer releases", ch_edges_after_ch_release));
       end
-      if (ch_ready && ch_edges_in_core_reset > 4) begin
-        fail($sformatf("ch_ready is still high %0d clk_ch edges into the core reset", ch_edges_in_core_reset));
+      // The channel learns of a core reset through a synchronizer, so ch_ready may still be
+      // high at the first five clk_ch edges after rst_core_n falls, even after a short pulse
+      // and even if it has just risen at the end of an earlier reset.
+      if (ch_ready && !rst_core_n && ch_edges_since_core_reset > 5) begin
+        fail($sformatf("ch_ready is still high %0d clk_ch edges into the core reset", ch_edges_since_core_reset));
       end
-      if (ch_ready && rst_core_n && ch_edges_after_core_release <= 2) begin
-        fail($sformatf("ch_ready is high %0d clk_ch edges after the core reset, before the flush", ch_edges_after_core_release));
+      if (ch_ready && rst_core_n && ch_edges_since_core_reset > 5
+          && (ch_edges_after_core_release <= 2 || ch_edges_since_core_reset == 6)) begin
+        fail($sformatf("ch_ready is high %0d clk_ch edges after the core reset fell and %0d after it rose, before the flush",
+                       ch_edges_since_core_reset, ch_edges_after_core_release));
       end
       if ($isunknown(ch_ready)) begin
         fail("ch_ready is unknown");
       end
     end
-    if (core_lost_window && !ch_ready) begin
+    if (core_lost_window && !ch_ready && ch_edges_since_core_reset >= 6) begin
       core_lost_window = 1'b0;
     end
   end
@@ -774,7 +781,7 @@ module bch_decoder_tb;
   endtask
 
   task automatic power_on();
-    #(20ns);
+    #(BOTH_RESETS_NS * 1ns);
     @(posedge clk_core);
     #(300ps);
     rst_core_n = 1'b1;
@@ -857,15 +864,32 @@ module bch_decoder_tb;
     wait_idle();
   endtask
 
-  // Groups of the two extra sets go one at a time, so word 3 is still searched when the
+  // The mix after the single24 set makes the nested sequence of one group wait for the
+  // nested unit and the BM unit while they finish jobs of a younger group.
+  task automatic run_single24();
+    load_cases(0, "tests/cases/single24.hex");
+    load_cases(1, "tests/cases/nested.hex");
+    load_cases(2, "tests/cases/overload.hex");
+    stream_file(0);
+    wait_idle();
+    void'(send_group(1, 1));
+    void'(send_group(2, 1));
+    void'(send_group(1, 3));
+    void'(send_group(0, 0));
+    void'(send_group(1, 1));
+    wait_idle();
+  endtask
+
+  // Groups of the three extra sets go one at a time, so word 3 is still searched when the
   // nested sequence of the other words starts.
   task automatic run_uncorrectable();
     load_cases(0, "tests/cases/uncorrectable.hex");
     load_cases(1, "tests/cases/beyond.hex");
     load_cases(2, "tests/cases/overload.hex");
+    load_cases(3, "tests/cases/pairs.hex");
     stream_file(0);
     wait_idle();
-    for (int file = 1; file < 3; file++) begin
+    for (int file = 1; file < 4; file++) begin
       for (int group = 0; group < file_groups[file]; group++) begin
         void'(send_group(file, group));
         wait_idle();
@@ -1099,6 +1123,7 @@ module bch_decoder_tb;
     load_cases(0, "tests/cases/workload.hex");
     load_cases(1, "tests/cases/clean.hex");
     load_cases(2, "tests/cases/nested.hex");
+    load_cases(3, "tests/cases/burst.hex");
 
     // mid-input, long pulse; the registers return to their reset values
     void'(send_short(register_header(12'h002), 16'h000A));
@@ -1153,12 +1178,36 @@ module bch_decoder_tb;
     rst_ch_n = 1'b0;
     #(1ns);
     rst_core_n = 1'b0;
-    #(20ns);
+    #(BOTH_RESETS_NS * 1ns);
     rst_core_n = 1'b1;
     #(3ns);
     rst_ch_n = 1'b1;
     void'(send_group(0, 4));
     void'(send_group(1, 1));
+    wait_idle();
+
+    // Core resets that stop the Chien search of word 0 inside its 16 cycles in a row with a
+    // root each (data positions 2000 to 2150, searched 432 to 447 core cycles after input
+    // beat 526 at P = 10). The sweep is wider than that window, and the next group checks
+    // that its own search starts clean.
+    for (int offset = 412; offset <= 468; offset += 8) begin
+      pid = send_group(3, 2);
+      wait_beats_in(pid, 526);
+      wait_core(offset);
+      core_reset(3000);
+      void'(send_group(3, 2));
+      wait_idle();
+    end
+
+    // a second core reset while the FIFO link is still leaving the first, at each cycle of
+    // the release
+    for (int gap = 2; gap <= 24; gap++) begin
+      core_reset(20000);
+      wait_core(gap);
+      core_reset(3000);
+      wait_core(60);
+    end
+    void'(send_group(0, 2));
     wait_idle();
 
     // scan_mode bypasses both reset synchronizers, and a group decodes in that mode and after it
@@ -1167,7 +1216,7 @@ module bch_decoder_tb;
     #(300ps);
     rst_ch_n = 1'b0;
     rst_core_n = 1'b0;
-    #(20ns);
+    #(BOTH_RESETS_NS * 1ns);
     @(posedge clk_core);
     #(300ps);
     rst_core_n = 1'b1;
@@ -1190,7 +1239,7 @@ module bch_decoder_tb;
     case (test_name)
       "workload": run_workload();
       "nested": run_nested();
-      "single24": run_stream("tests/cases/single24.hex");
+      "single24": run_single24();
       "uncorrectable": run_uncorrectable();
       "burst": run_stream("tests/cases/burst.hex");
       "parity": run_parity();
