@@ -852,7 +852,7 @@ module bch_decoder_tb;
     end
     $display("FIGURE nested_latency_cycles %0d", largest);
 
-    // back to back, so the nested sequence waits for units busy with younger groups
+    // the same groups back to back, so each nested sequence runs while younger groups arrive
     stream_file(0);
     stream_file(1);
     wait_idle();
