@@ -4,11 +4,10 @@ load_design $::env(UNITS_DB) $::env(UNITS_SDC)
 estimate_parasitics -placement
 
 proc unit_of {pin} {
-  set cells [get_cells -quiet -of_objects $pin]
-  if {![llength $cells]} {
+  if {[$pin is_top_level_port]} {
     return "(port)"
   }
-  return [lindex [split [get_full_name [lindex $cells 0]] .] 0]
+  return [lindex [split [get_full_name [$pin instance]] .] 0]
 }
 
 foreach clock {clk_core clk_ch} {
