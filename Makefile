@@ -156,3 +156,23 @@ early: $(RESULTS)/3_place.odb
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(WORK) $(BUILD)/platform
+
+# Own checks beside the flow
+include tests/xprop/xprop.mk
+include tests/scan/scan.mk
+include flow/checks/checks.mk
+
+# Continuous integration: the model, the function checks of sign-off, and the flow
+# through placement with its checks. .ci/run starts ci-function and ci-place side by side.
+.PHONY: ci ci-model ci-function ci-place
+ci: ci-model ci-function ci-place
+
+ci-model:
+	$(PYTHON) -m pytest model -q
+	$(PYTHON) -m model.decoder tests/cases/*.hex
+
+ci-function:
+	signoff lock
+	signoff run signoff/bch_decoder.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci-function
+
+ci-place: place check-floorplan check-floorplan-bad early xprop xprop-bad scan-shift scan-shift-bad
