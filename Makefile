@@ -163,9 +163,23 @@ include tests/scan/scan.mk
 include flow/checks/checks.mk
 
 # Continuous integration: the model, the function checks of sign-off, and the flow
-# through placement with its checks. .ci/run starts ci-function and ci-place side by side.
+# through placement with its checks. The two long halves run side by side.
+CI_LOGS := $(BUILD)/ci
+CI_CORES ?= 8
+
 .PHONY: ci ci-model ci-function ci-place
-ci: ci-model ci-function ci-place
+ci: ci-model
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory ci-place NUM_CORES=$(CI_CORES) > $(CI_LOGS)/place.log 2>&1 & place_job=$$!; \
+	status=0; \
+	wait $$function_job || status=1; \
+	tail -n 40 $(CI_LOGS)/function.log; \
+	wait $$place_job || status=1; \
+	grep -E "^== |FIGURE|SIGNOFF|miss|failed|FAIL|Error" $(CI_LOGS)/place.log | tail -n 80; \
+	tail -n 15 $(CI_LOGS)/place.log; \
+	if [ $$status -ne 0 ]; then echo "ci: failed (logs in $(CI_LOGS))"; exit 1; fi; \
+	echo "ci: passed"
 
 ci-model:
 	$(PYTHON) -m pytest model -q
