@@ -190,3 +190,12 @@ ci-function:
 	signoff run signoff/bch_decoder.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci-function
 
 ci-place: place check-floorplan check-floorplan-bad early xprop xprop-bad scan-shift scan-shift-bad
+
+# Layout picture by unit (flops carry their unit's name; other cells are grey)
+PICTURE_DB ?= $(RESULTS)/3_place.odb
+PICTURE ?= $(BUILD)/picture/layout.png
+.PHONY: picture
+picture:
+	@mkdir -p $(dir $(PICTURE))
+	$(OPENROAD) -python -exit -no_splash flow/picture/dump_boxes.py $(PICTURE_DB) $(BUILD)/picture/boxes.json
+	$(PYTHON_EXE) flow/picture/draw.py $(BUILD)/picture/boxes.json $(PICTURE) 800
