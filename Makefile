@@ -192,6 +192,7 @@ ci-function:
 ci-place: place check-floorplan check-floorplan-bad early xprop xprop-bad scan-shift scan-shift-bad
 
 # Layout picture by unit (flops carry their unit's name; other cells are grey)
+PYTHON_EXE ?= /opt/eda/bin/python3
 PICTURE_DB ?= $(RESULTS)/3_place.odb
 PICTURE ?= $(BUILD)/picture/layout.png
 .PHONY: picture
