@@ -157,6 +157,9 @@ early: $(RESULTS)/3_place.odb
 clean-flow:
 	rm -rf $(WORK) $(BUILD)/platform
 
+# Clock tree to GDS
+include flow/backend.mk
+
 # Own checks beside the flow
 include tests/xprop/xprop.mk
 include tests/scan/scan.mk
@@ -200,3 +203,23 @@ picture:
 	@mkdir -p $(dir $(PICTURE))
 	$(OPENROAD) -python -exit -no_splash flow/picture/dump_boxes.py $(PICTURE_DB) $(BUILD)/picture/boxes.json
 	$(PYTHON_EXE) flow/picture/draw.py $(BUILD)/picture/boxes.json $(PICTURE) 800
+
+# Full sign-off from a clean checkout: the flow to GDS, the sign-off command
+# in every mode and corner, and the project's own checks with their bad
+# cases. Every part runs even after one fails, and any failure, or a verdict
+# other than SIGNOFF PASS, fails the target.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := check-floorplan check-floorplan-bad checks checks-bad xprop xprop-bad scan-shift scan-shift-bad
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory gds || { echo "signoff: the flow stopped before GDS"; status=1; }; \
+	mkdir -p $(SIGNOFF_OUT); \
+	signoff run signoff/bch_decoder.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || { echo "signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

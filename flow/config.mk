@@ -39,3 +39,6 @@ export MAX_ROUTING_LAYER = M7
 include $(FLOW_DIR)/stages/synth.mk
 include $(FLOW_DIR)/stages/floorplan.mk
 include $(FLOW_DIR)/stages/place.mk
+include $(FLOW_DIR)/stages/cts.mk
+include $(FLOW_DIR)/stages/route.mk
+include $(FLOW_DIR)/stages/finish.mk

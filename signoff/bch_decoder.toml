@@ -23,18 +23,25 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ch_n"]
+modes = ["func"]
 reason = "asynchronous reset pins, asserted at once and released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ch_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers for test, and both resets are held steady while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingest.u_fifo.write_gray", "u_ingest.u_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit per sync_2ff; each moves by at most one step per cycle"
+reason = "Gray-coded FIFO pointers, one bit per sync_2ff: the write pointer counts beats and the read pointer counts pairs of beats"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rst_core_sync.srst_stage2", "u_ingest.u_fifo.stop_request", "u_ingest.u_fifo.stop_ack",
-        "u_ingest.u_fifo.channel_down", "u_ingest.u_fifo.down_ack"]
-reason = "core reset state and the four-phase reset handshake flags between the domains"
+        "u_ingest.u_fifo.channel_down", "u_ingest.u_fifo.down_ack", "u_ingest.u_fifo.rearm"]
+reason = "core reset state and the four-phase reset handshake flags between the domains, with the rearm hold of a core reset during the release"
 
 [[crossing]]
 scheme = "qualified"
@@ -57,11 +64,14 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
-# layout from the flow (make place, then the later stages)
+# layout from the flow (make gds); a run in another work folder is judged with -D work=FOLDER
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/bch_decoder/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bch_decoder/base/6_final.odb"
-gds = "build/flow/results/asap7/bch_decoder/base/6_final.gds"
+synth = "$work/results/asap7/bch_decoder/base/1_2_yosys.v"
+odb = "$work/results/asap7/bch_decoder/base/6_final.odb"
+gds = "$work/results/asap7/bch_decoder/base/6_final.gds"
 
 # the seven-layer stack that flow/platform/derive_platform.py derives (make platform)
 [platform]

@@ -1,0 +1,19 @@
+# Clock tree and the timing repair after it
+
+# One LVT buffer size for every level, so that branches of equal depth match
+# at every corner. The tool's own root rule is left off: repair_timing stops
+# with ODB-0445 on it, and the clock nets get a rule of ours after repair.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_prepare.tcl
+
+# Repair runs in our own hook, after the SDC is read again with the tree
+# built, so that the port budgets count from the registers' mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_repair.tcl
+export CONSTRAINTS_SDC = $(FLOW_DIR)/constraints/func.sdc
+
+# The fakerams ask 50 ps of hold at every corner, and sign-off extracts its
+# own parasitics, so hold is repaired to a margin.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
