@@ -165,7 +165,7 @@ include tests/xprop/xprop.mk
 include tests/scan/scan.mk
 include flow/checks/checks.mk
 
-# Continuous integration: the model, the function checks of sign-off, and the flow
+# Continuous integration: the model, the function checks of sign-off (with coverage), and the flow
 # through placement with its checks. The two long halves run side by side.
 CI_LOGS := $(BUILD)/ci
 CI_CORES ?= 8
@@ -190,7 +190,7 @@ ci-model:
 
 ci-function:
 	signoff lock
-	signoff run signoff/bch_decoder.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci-function
+	signoff run signoff/bch_decoder.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci-function
 
 ci-place: place check-floorplan check-floorplan-bad early xprop xprop-bad scan-shift scan-shift-bad
 
