@@ -205,12 +205,12 @@ proc enable_tree {points} {
     set master $enable_branch
   }
   lassign [centroid $points] x y
-  set name "scan_en_tree_$enable_count"
-  incr enable_count
-  set buffer [odb::dbInst_create $enable_block $master $name]
+  # Verilog keeps nets and instances in one name space, so the two names differ
+  set buffer [odb::dbInst_create $enable_block $master "scan_en_buffer_$enable_count"]
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $enable_block $name]
+  set net [odb::dbNet_create $enable_block "scan_en_tree_$enable_count"]
+  incr enable_count
   [$buffer findITerm Y] connect $net
   foreach point $points {
     [lindex $point 2] connect $net
