@@ -187,6 +187,8 @@ Channel reset alone (rst_ch_n low, rst_core_n high):
 - ch_ready falls at once, asynchronously, and stays low until the reset has been released,
   the core has acknowledged it, and the handshake has completed.
 - Every beat taken before the reset is processed by the core, which drains the FIFO first.
+  That includes a beat still in the input register when rst_ch_n falls: the register
+  writes it to the FIFO on the next clk_ch edge, before the synchronous reset arrives.
   Packets that were complete at the port are handled normally.
 - The packet that was cut, if any, is closed by the core: a cut group is dropped, its slot
   freed, and an abort record is issued in packet order; a cut two-beat packet gets an
