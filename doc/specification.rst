@@ -238,3 +238,70 @@ output of 512 beats, with stalls on beats that hold many errors       540
 That is 1,020 + 4C: 4,472 at P = 10 (C = 863), 4,164 at P = 11 and 3,904 at P = 12. When
 both failures are known before word 3's search, the 250 cycles hide under it. P is set
 within 8 to 12 from the cell count after the first synthesis, and never below 10.
+
+Floorplan
+---------
+
+The core is sized from the synthesized scan netlist: its standard-cell area plus the
+6,506 um2 of the twelve macros, divided by 0.52, on a rectangle 1.5 times as wide (east to
+west) as it is tall, with the height snapped to the 0.27 um rows. At CHIEN_PAR = 10 the scan
+netlist has 8,452 um2 of cells, which gives a core of 207.684 x 138.510 um (52.00%).
+
+The floorplan follows the data flow from west to east.
+
+- West: the channel pins at the middle of the west edge, then u_ingest's channel side, the
+  syndrome unit with u_synd_ram on the south edge below it, and the BM unit with
+  u_state_ram on the north edge above it. Both memories face east, toward u_bm and
+  u_nested.
+- Centre: the Chien search, the densest logic of the block, with no macro in it or within a
+  channel's width of it. Its 24 slots each feed P constant multipliers and 14-bit XOR trees,
+  so it needs the M5 to M7 tracks above it for its own nets.
+- South corridor: a 12 um band along the south edge under the Chien region carries the byte
+  stream to the word-buffer writer (about ten nets) and the clock trunk, so that neither
+  crosses the Chien region (review finding DR-11).
+- East: the eight word-buffer banks in two rows of four, flush with the north and south
+  core edges. Banks stand in R0 and MY pairs whose pin edges face a shared channel of 12 um,
+  which holds their read registers and hold buffers. The writer sits beside the banks, so
+  the 64-bit write bus never crosses the block. u_output sits between the two rows with
+  u_errpos_ram0 and 1 next to it, and out_* and stat_* leave from the middle of the east
+  edge.
+- South edge: clk_core and rst_core_n where the corridor meets the bank rows, and the scan
+  pins further west. Signal pins are on M4 on the east and west edges and on M5 on the
+  south edge.
+
+Power grid
+----------
+
+M1 and M2 carry the cell rails, M5 and M6 carry straps across the core, and M7 straps are
+the block's supply pins. The macros' M4 supply pins meet the M5 straps that pass over
+them. The strap pitch comes from the densest load, a 256x64 bank at 3 mW on
+16.72 x 42 um (6.1 uA/um2), taken for the Chien region as well:
+
+=====  ========  =========  ====================================================
+layer  width um  pitch um   worst drop it adds on one rail (estimate)
+=====  ========  =========  ====================================================
+M7     0.544     21.6       (feed)
+M6     0.288     10.8       5.1 mV between M7 straps
+M5     0.120     5.4        1.9 mV between M6 straps
+M1/M2  0.018     0.54       0.3 mV between M5 straps
+vias                        4.4 mV at each crossing
+=====  ========  =========  ====================================================
+
+That is about 12 mV, or 1.7% of the supply, against the 3% limit per rail. It rests on the
+platform's resistances and the macros' typical-only power, so it is an estimate until the
+sign-off IR analysis has run. These pitches leave signals about 90% of the M5 tracks, 92%
+of M6 and 93% of M7 over the Chien region. The project's track-share script records the
+real share after routing, for the whole core, the Chien region and the corridor apart.
+
+Clock tree
+----------
+
+clk_core and clk_ch get their own trees. Clock wires are estimated on M5 during tree
+building, and the tree nets are routed at double width and spacing. The macro clock pins
+are taken off before the register tree is built and joined to it afterwards, each through
+a buffer of its own, so that the heavy macro pins do not slow the registers' leaves. Gated
+branches are balanced with the rest of the tree. The targets are an insertion delay of at
+most 350 ps and a skew of at most 80 ps at every corner, across the eight banks and the
+gated branches. The port budgets count from the mean clock arrival at the registers, and
+the neighbours' trees are balanced to 350 ps, so the registers at the ports should see
+close to 350 ps of insertion delay.
