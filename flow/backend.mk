@@ -39,7 +39,7 @@ endif
 
 CTS_INPUTS := $(BACKEND_RESULTS)/3_place.odb $(BACKEND_RESULTS)/3_place.sdc $(CONFIG) flow/stages/cts.mk \
   flow/constraints/func.sdc flow/scripts/clock_prepare.tcl flow/scripts/clock_repair.tcl
-ROUTE_INPUTS := $(CONFIG) flow/stages/route.mk flow/scripts/route_prepare.tcl
+ROUTE_INPUTS := $(CONFIG) flow/stages/route.mk
 FINISH_INPUTS := $(CONFIG) flow/stages/finish.mk
 
 $(eval $(call backend_step,cts,$(BACKEND_RESULTS)/4_cts.odb,$(CTS_INPUTS),do-4_1_cts do-4_cts))
