@@ -188,7 +188,7 @@ ci-model:
 	$(PYTHON) -m pytest model -q
 	$(PYTHON) -m model.decoder tests/cases/*.hex
 
-ci-function:
+ci-function: platform
 	signoff lock
 	signoff run signoff/bch_decoder.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci-function
 
@@ -203,6 +203,13 @@ picture:
 	@mkdir -p $(dir $(PICTURE))
 	$(OPENROAD) -python -exit -no_splash flow/picture/dump_boxes.py $(PICTURE_DB) $(BUILD)/picture/boxes.json
 	$(PYTHON_EXE) flow/picture/draw.py $(BUILD)/picture/boxes.json $(PICTURE) 800
+
+# Routed layout picture from the GDS, in the platform's layer colours
+ROUTED_PICTURE ?= $(BUILD)/picture/routed.png
+.PHONY: routed-picture
+routed-picture: $(BACKEND_RESULTS)/6_final.gds
+	@mkdir -p $(dir $(ROUTED_PICTURE))
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $(ROUTED_PICTURE)
 
 # Full sign-off from a clean checkout: the flow to GDS, the sign-off command
 # in every mode and corner, and the project's own checks with their bad
