@@ -170,10 +170,12 @@ include flow/checks/checks.mk
 CI_LOGS := $(BUILD)/ci
 CI_CORES ?= 8
 
-.PHONY: ci ci-model ci-function ci-place
-ci: ci-model
+# The platform is derived once, before the two halves start, because the sign-off corners
+# name its extraction rules and the two must not derive it at the same time.
+.PHONY: ci ci-model ci-function ci-signoff ci-place
+ci: ci-model platform
 	@mkdir -p $(CI_LOGS)
-	@$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 & function_job=$$!; \
+	@$(MAKE) --no-print-directory ci-signoff > $(CI_LOGS)/function.log 2>&1 & function_job=$$!; \
 	$(MAKE) --no-print-directory ci-place NUM_CORES=$(CI_CORES) > $(CI_LOGS)/place.log 2>&1 & place_job=$$!; \
 	status=0; \
 	wait $$function_job || status=1; \
@@ -188,7 +190,9 @@ ci-model:
 	$(PYTHON) -m pytest model -q
 	$(PYTHON) -m model.decoder tests/cases/*.hex
 
-ci-function: platform
+ci-function: platform ci-signoff
+
+ci-signoff:
 	signoff lock
 	signoff run signoff/bch_decoder.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci-function
 
