@@ -28,13 +28,19 @@ foreach lib [[ord::get_db] getLibs] {
 set row [expr {double([$site getHeight]) / $micron}]
 set column [expr {double([$site getWidth]) / $micron}]
 
+# Core edges on a step of eight rows (2.16 um), which is also 45 M4 pitches.
+# A fakeram's M4 pins then lie on the M4 tracks when the macro is flush with
+# a core edge. Half a pitch off, as at four rows, the detailed router could
+# not reach some of them (DRT-0255).
+set step [expr {8 * $row}]
+
 set core_area [expr {($cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
-set height [expr {round(sqrt($core_area / $::env(FLOORPLAN_ASPECT)) / $row) * $row}]
+set height [expr {round(sqrt($core_area / $::env(FLOORPLAN_ASPECT)) / $step) * $step}]
 set width [expr {round($core_area / $height / $column) * $column}]
 
-# Four rows of margin above and below, and as much again in proportion at the
+# One step of margin above and below, and as much again in proportion at the
 # sides, so that the die keeps the core's aspect ratio.
-set margin_y [expr {4 * $row}]
+set margin_y $step
 set margin_x [expr {round($margin_y * $::env(FLOORPLAN_ASPECT) / $column) * $column}]
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]

@@ -54,8 +54,9 @@ proc place {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# Eight rows, so that the macro's M4 pins lie on the M4 tracks as at the core edges
 proc on_rows {y} {
-  return [expr {round($y / 0.27) * 0.27}]
+  return [expr {round($y / 2.16) * 2.16}]
 }
 
 # Word buffer, east: two rows of four, flush with the north and south core
