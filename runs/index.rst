@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the flow's own figure at the slow and
+fast corners together (placement parasitics before routing, global-route parasitics at
+global route), in ps, except where the stage is sign-off. Area is the placed standard
+cells and macros in um2. The records beside this file give the tool's lines and the
+reasons.
+
+=====================  ===================  ======  =========  ======  ========  =====  ======  ========
+run                    stage reached        WNS     TNS        hold    overflow  DRC    area    commit
+=====================  ===================  ======  =========  ======  ========  =====  ======  ========
+first placement        detailed placement   -31.5   -108.5     -12.7   n/a       n/a    15,002  7e97370
+tree 1, stock          global route         +11.3   0          +15.0   0         n/a    15,544  014e216
+tree 1, stock          detailed route       n/a     n/a        n/a     0         13     15,544  014e216
+tree 2, clusters       clock tree           +12.0   0          +13.8   n/a       n/a    n/a     014e216
+tree 3, macro buffers  global route         +10.7   0          +15.0   0         n/a    15,527  2a590d4
+tree 3, banks moved    detailed route       n/a     n/a        n/a     0         28     15,527  4033d7a
+tree 3, global only    sign-off (dirty)     n/a     n/a        n/a     0         n/a    15,527  945868c
+=====================  ===================  ======  =========  ======  ========  =====  ======  ========
+
+The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers. The
+dirty sign-off ran on the third tree's layout with global routes only (SKIP_DETAILED_ROUTE
+= 1), so that every check that does not need wires could give its verdict. Every timing
+check stopped there because extraction found no routed net.
+
+Records:
+
+- 2026-12-20-chien-par.rst: the Chien parallelism from the first synthesis.
+- 2026-12-20-first-place.rst: the first placement at 900 MHz.
+- 2026-12-20-clock-tree.rst: three trees against the insertion cap.
+- 2026-12-20-route-banks.rst: detailed routing stopped at the eastern banks, and the move
+  that let it pass.
