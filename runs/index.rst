@@ -29,5 +29,8 @@ Records:
 - 2026-12-20-chien-par.rst: the Chien parallelism from the first synthesis.
 - 2026-12-20-first-place.rst: the first placement at 900 MHz.
 - 2026-12-20-clock-tree.rst: three trees against the insertion cap.
-- 2026-12-20-route-banks.rst: detailed routing stopped at the eastern banks, and the move
-  that let it pass.
+- 2026-12-20-route-banks.rst: detailed routing stopped on off-track fakeram pins, the
+  bank move that did not cure it, and the floorplan fix.
+- 2026-12-20-signoff-global.rst: the sign-off of the layout with global routes only.
+- 2026-12-20-grt-setup.txt and 2026-12-20-grt-hold.txt: the worst setup and hold paths of
+  the kept tree after global routing.
