@@ -15,53 +15,49 @@ the east the eight word-buffer banks with the output stage between them.
 
 ## Status
 
-Not signed off. The RTL is complete at full size and passes its testbench, coverage and
-mutant checks; the layout flow reaches detailed placement inside the timing target, and a
-first pass through clock tree, routing and GDS is in progress (runs/). What is open is
-listed below and, for sign-off items, in the run table.
+Not signed off. The RTL is complete at full size and passes its testbench with coverage
+and mutants; the layout flow reaches detailed placement inside the timing target and
+passes its floorplan and scan check; clock tree, timing repair and global routing are
+clean; detailed routing has not yet completed. RTL freeze is not declared.
 
 Closed, with the commit that the figures come from:
 
-- Specification, interface, unit contracts and the design review table (doc/).
-- Reference model with 126 tests, including the DR-1 extension test (model/).
-- RTL of every unit at full size, CHIEN_PAR = 10 set from the cell count (runs/2026-12-20-chien-par.rst).
+- Specification, interface, unit contracts, integration notes and the design review
+  table (doc/).
+- Reference model with 126 tests, including the DR-1 extension test (model/), and the
+  generated case sets (tests/cases/).
+- RTL of every unit at full size; CHIEN_PAR = 10 from the cell count
+  (runs/2026-12-20-chien-par.rst).
 - Testbench of 12 runs in 24 s, all passing; coverage 99.67% of lines and 98.17% of
-  branches; mutants 27 of 30 and 16 of 20 caught on the first draw, 28 of 30 and 19 of 20
-  on the second (commit fd80c0d, `signoff run --only design,bench,coverage,mutants`).
-- Flow through detailed placement on the derived seven-layer stack, 52.00% at 1.4994 to 1,
-  placed WNS -31.5 ps on clk_core and +87.5 ps on clk_ch at SS (commit 7e97370,
-  runs/2026-12-20-first-place.rst); `signoff run --early` PARTIAL with lock, placement,
-  sdc, constrained and exceptions passing.
+  branches; mutants 27 of 30 and 16 of 20 on the first draw, 28 of 30 and 19 of 20 on the
+  second (fd80c0d; runs/2026-12-20-mutants.rst).
+- Flow through detailed placement on the derived seven-layer stack with every macro pin on
+  the M4 tracks: 52.00% at 1.505 to 1 (core 208.062 x 138.240 um), placed WNS -15.8 ps on
+  clk_core (scan-enable paths into clock-gate test enables only) at SS (95b1990; runs/);
+  `signoff run --early` PARTIAL with lock, placement, sdc, constrained and exceptions
+  passing; the floorplan and scan check, the four-state simulation and the scan shift
+  simulation through all nine chains pass, and each fails on its bad input.
 
-Open:
+Open (rows in tb/pending, with their figures):
 
-- Core clock insertion delay: 406 ps at SS against 350 ps on the first trees
-  (runs/2026-12-20-clock-tree.rst). TT and FF are within the cap.
+- Detailed routing: the first attempts stopped on fakeram pins that lay off the M4 tracks
+  (DRT-0255, runs/2026-12-20-route-banks.rst). The floorplan now puts every macro pin on
+  the tracks; a routed database from it is still to come, and with it GDS, DRC, LVS,
+  extraction, timing in both modes at SS, TT and FF, power and IR drop.
+- The sign-off run on the layout with global routes only (945868c) passed 15 checks
+  (bench, coverage, mutants, gatesim, equiv, crossings, structure, placement, macros,
+  grid, drc, goals and others). Routing and LVS failed on the missing detailed routes,
+  every timing, power and IR check stopped for want of extracted wires, and the rtl check
+  reported 2,452 registers and the macro inputs as unmatched, which is not understood yet.
+- Core clock insertion delay: 406 ps at SS against 350 ps on the kept tree; TT and FF are
+  within the cap and skew is 69.7 ps (runs/2026-12-20-clock-tree.rst).
 - Review case RC-3: the port registers' mean clock arrival is 331 ps at SS, 19 ps short
   of the neighbours' 350 ps.
-- Routing, GDS, the full sign-off in both modes, IR drop and the track-share record:
-  first pass running.
+- The M5 to M7 track-share record after routing (DR-11).
 - Mutants that survive and code that no input reaches, with their reasons, are in
   runs/2026-12-20-mutants.rst; some of it is logic that never acts.
-
-
-## Targets
-
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS with OCV | placed WNS -31.5 ps (scan-enable paths only) | 7e97370, runs/2026-12-20-first-place.rst |
-| channel clock | 450 MHz (2.222 ns) | placed WNS +87.5 ps | same |
-| throughput | at most 4,300 core cycles a group | 4,231 | bench workload, fd80c0d |
-| nested latency | at most 4,500 core cycles | 4,204 | bench nested, fd80c0d |
-| cells | about 50,000 | 59,950 after synthesis (12 macros included) | b74c1ef |
-| utilization, outline | 52%, 1.5:1 | 52.00%, 1.4994:1, core 207.684 x 138.510 um | 7e97370, check_floorplan |
-| SLVT share | at most 32% | 7.1% (placed) | 3c6316a, flow/checks/vt_share.py |
-| core insertion delay | at most 350 ps | 406 ps at SS, 300 at TT, 240 at FF (after tree, before routing) | runs/2026-12-20-clock-tree.rst |
-| core skew | at most 80 ps | 69.7 ps at SS | same |
-| static IR drop | at most 3% per rail | not measured yet (grid estimate 1.7%) | flow/scripts/pdn.tcl |
-| M8, M9 and their vias | nothing drawn | no GDS yet | |
-| setup, hold, ports, slew | sign-off in func and shift at SS, TT, FF | not run yet | |
-
+- CI takes about 40 minutes on a loaded machine, above the 20 minutes aimed at; global
+  placement and synthesis are most of it.
 
 ## Using it
 
