@@ -63,15 +63,17 @@ database                         first iteration                     DRT-0255 mi
 ===============================  ==================================  ===============
 first tree, macros as placed     stopped after 20%                   13
 third tree, eastern R0 moved     stopped after 60%                   28
-first tree, macros on tracks     past 30% with none, still running   0 so far
+first tree, macros on tracks     past 70% with none, still running   0 so far
 ===============================  ==================================  ===============
 
 A full rebuild from synthesis with the new floorplan (``make gds FLOW_WORK=build/full``,
 4 threads) was started at the end of the session. Its floorplan has every macro's y on a
 multiple of 0.048 um, flow/scripts/check_floorplan.py finds no miss on its placed database
 (52.01% of 208.062 x 138.240 um, chains of 871 and 872 flops and a channel chain of 305),
-and its placed WNS is -15.8 ps (TNS -73.7 ps, hold -13.0 ps) against -31.5 ps before. Its
-clock tree, routing and GDS had not been reached when this record was written.
+and its placed WNS is -15.8 ps (TNS -73.7 ps, hold -13.0 ps) against -31.5 ps before.
+After its clock tree (583 s) the flow's repair met setup at +10.4 ps and hold at +14.8 ps
+with 3,774 hold buffers. Its routing and GDS had not been reached when this record was
+written.
 
 Because no database was routed, the sign-off run of this session is on a layout with the
 global routes only (SKIP_DETAILED_ROUTE = 1): its routing, parasitics, timing, drc and lvs

@@ -18,6 +18,7 @@ tree 3, macro buffers  global route         +10.7   0          +15.0   0        
 tree 3, banks moved    detailed route       n/a     n/a        n/a     0         28     15,527  4033d7a
 tree 3, global only    sign-off (dirty)     n/a     n/a        n/a     0         n/a    15,527  945868c
 pins on tracks         detailed placement   -15.8   -73.7      -13.0   n/a       n/a    15,003  95b1990
+pins on tracks         clock tree           +10.4   0          +14.8   n/a       n/a    n/a     95b1990
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers. The
