@@ -52,3 +52,7 @@ TT (299.6 ps) and FF (239.8 ps) are within it. The port registers' mean arrival 
 level less below the two large gates, which the tree builder did not give us at any
 cluster setting we tried. Cloning those gates, or a hand-built trunk for them, was not
 tried.
+
+The rebuild with the macros on the M4 tracks (commit 95b1990) grew the same tree: 358.4 ps
+mean, 407.7 ps maximum and 72.6 ps skew at SS, 240.7 ps maximum at FF, and the port
+registers at 330.2 ps at SS.
