@@ -63,8 +63,12 @@ database                         first iteration                     DRT-0255 mi
 ===============================  ==================================  ===============
 first tree, macros as placed     stopped after 20%                   13
 third tree, eastern R0 moved     stopped after 60%                   28
-first tree, macros on tracks     past 70% with none, still running   0 so far
+first tree, macros on tracks     completed, stopped in the second    0
 ===============================  ==================================  ===============
+
+That run finished its first iteration in 50 minutes at 4 threads with no unreachable pin
+and 39,112 markers, which later iterations are there to clear. We stopped it in the second
+iteration to free the cores for the rebuild, so it gives no final marker count.
 
 A full rebuild from synthesis with the new floorplan (``make gds FLOW_WORK=build/full``,
 4 threads) was started at the end of the session. Its floorplan has every macro's y on a
