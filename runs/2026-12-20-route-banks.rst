@@ -67,7 +67,7 @@ first tree, macros on tracks     completed, stopped in the second    0
 ===============================  ==================================  ===============
 
 That run finished its first iteration in 50 minutes at 4 threads with no unreachable pin
-and 39,112 markers, which later iterations are there to clear. We stopped it in the second
+and 55,596 markers (453,179 um of wire), which later iterations are there to clear. We stopped it in the second
 iteration to free the cores for the rebuild, so it gives no final marker count.
 
 A full rebuild from synthesis with the new floorplan (``make gds FLOW_WORK=build/full``,
