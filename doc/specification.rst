@@ -244,8 +244,11 @@ Floorplan
 
 The core is sized from the synthesized scan netlist: its standard-cell area plus the
 6,506 um2 of the twelve macros, divided by 0.52, on a rectangle 1.5 times as wide (east to
-west) as it is tall, with the height snapped to the 0.27 um rows. At CHIEN_PAR = 10 the scan
-netlist has 8,452 um2 of cells, which gives a core of 207.684 x 138.510 um (52.00%).
+west) as it is tall. The core edges are snapped to a step of eight rows (2.16 um, which is
+45 M4 pitches), because the fakeram signal pins lie on the M4 tracks only when the macro
+stands on a multiple of 0.048 um, and the macros stand flush with the core edges. At
+CHIEN_PAR = 10 the scan netlist has 8,452 um2 of cells, which gives a core of
+208.062 x 138.240 um (52.0%).
 
 The floorplan follows the data flow from west to east.
 
