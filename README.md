@@ -48,16 +48,20 @@ Open (rows in tb/pending, with their figures):
   (bench, coverage, mutants, gatesim, equiv, crossings, structure, placement, macros,
   grid, drc, goals and others). Routing and LVS failed on the missing detailed routes,
   every timing, power and IR check stopped for want of extracted wires, and the rtl check
-  reported 2,452 registers and the macro inputs as unmatched, which is not understood yet.
-- Core clock insertion delay: 406 ps at SS against 350 ps on the kept tree; TT and FF are
-  within the cap and skew is 69.7 ps (runs/2026-12-20-clock-tree.rst).
+  reported 2,452 registers and 36 macro inputs as different from the RTL while equiv
+  against the synthesized netlist passes, which is not understood yet.
+- Core clock insertion delay: 406 ps at SS against 350 ps on the kept tree (407.7 ps on the
+  rebuild at 95b1990); TT and FF are within the cap and skew is 69.7 ps
+  (runs/2026-12-20-clock-tree.rst).
 - Review case RC-3: the port registers' mean clock arrival is 331 ps at SS, 19 ps short
   of the neighbours' 350 ps.
 - The M5 to M7 track-share record after routing (DR-11).
 - Mutants that survive and code that no input reaches, with their reasons, are in
   runs/2026-12-20-mutants.rst; some of it is logic that never acts.
-- CI takes about 40 minutes on a loaded machine, above the 20 minutes aimed at; global
-  placement and synthesis are most of it.
+- In the func constraints scan_en is timed from a clk_core reference into clk_ch flops
+  as well; it is the worst setup path at global route (+10.7 ps) and needs its own entry.
+- CI took 34 minutes in a clean clone on a loaded machine (commit 32640af), above the 20
+  minutes aimed at; global placement and synthesis are most of it.
 
 ## Using it
 
