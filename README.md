@@ -38,7 +38,7 @@ Closed, with the commit that the figures come from:
   passing; the floorplan and scan check, the four-state simulation and the scan shift
   simulation through all nine chains pass, and each fails on its bad input.
 
-Open (rows in tb/pending, with their figures):
+Open (each sign-off miss and each miss of an own script also stands in tb/pending with its figure):
 
 - Detailed routing: the first attempts stopped on fakeram pins that lay off the M4 tracks
   (DRT-0255, runs/2026-12-20-route-banks.rst). The floorplan now puts every macro pin on
@@ -70,7 +70,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, the sign-off command's function checks (lock,
-design, bench, mutants), and the layout flow from RTL through detailed placement with the
+design, bench, coverage, mutants), and the layout flow from RTL through detailed placement with the
 floorplan and scan check, `signoff run --early` on the placed database, the four-state
 simulation and the scan shift simulation, each with its bad input.
 
