@@ -230,14 +230,8 @@ def extract(floorplan_path, placed_path, halo):
 
 # Settings of the flow
 
-def read_settings(path):
-    settings = {}
-    with open(path) as file:
-        for line in file:
-            match = re.match(r'export (\w+)="(.*)"$', line.strip())
-            if match:
-                settings[match.group(1)] = os.path.expandvars(match.group(2))
-    return settings
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+from measure import read_settings  # noqa: E402
 
 
 def lef_layers(path):

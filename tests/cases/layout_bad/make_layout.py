@@ -2,7 +2,6 @@
 
 import argparse
 import os
-import re
 import sys
 
 import odb
@@ -25,14 +24,8 @@ set_load 5 [all_outputs]
 """
 
 
-def read_settings(path):
-    settings = {}
-    with open(path) as file:
-        for line in file:
-            match = re.match(r'export (\w+)="(.*)"$', line.strip())
-            if match:
-                settings[match.group(1)] = os.path.expandvars(match.group(2))
-    return settings
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "flow", "checks"))
+from measure import read_settings  # noqa: E402
 
 
 arguments = argparse.ArgumentParser(description=__doc__)
