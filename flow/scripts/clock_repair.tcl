@@ -54,6 +54,249 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# Tree balance
+# The tree builder leaves the core sinks between about 270 and 355 ps at SS.
+# Three moves follow, each measured on the late arrival at SS. A clock gate
+# whose registers come latest is hung one level higher. A leaf whose
+# registers come earliest gets a buffer stage of its own. Then the core port
+# registers are moved towards 350 ps, the figure that the neighbours' trees
+# are balanced to: a port register clocked earlier than theirs loses hold at
+# their inputs and setup at ours. A port leaf gets another stage only while
+# that keeps it under port_ceiling, which leaves room under the 350 ps cap
+# for the routed wires.
+set gate_limit 338e-12
+set leaf_floor 290e-12
+set port_ceiling 338e-12
+set stage_delay 28e-12
+set stage_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_stage_delay 20e-12
+set port_stage_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+proc late_clock_arrival {pin_name clock} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set edge [[sta::find_clock $clock] time rise]
+  set late ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop" [$path tag]]} {
+      set time [expr {[$path arrival] - $edge}]
+      if {$late eq "" || $time > $late} {
+        set late $time
+      }
+    }
+  }
+  $paths finish
+  return $late
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDFH|DFF|ASYNC)} [[$inst getMaster] getName]]
+}
+
+# Register and macro clock pins below a clock net
+proc clock_sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set sinks [concat $sinks [clock_sinks_below [[$inst findITerm GCLK] getNet]]]
+    } elseif {[$iterm getIoType] eq "INPUT"} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set sinks [concat $sinks [clock_sinks_below [$output getNet]]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A buffer between a net and some of its sinks, placed at their centre
+proc add_stage {block master net pins label} {
+  set buffer [odb::dbInst_create $block $master "clkbuf_$label"]
+  set stage [odb::dbNet_create $block "clknet_$label"]
+  $stage setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $stage
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $pin disconnect
+    $pin connect $stage
+  }
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+}
+
+proc label_of {name} {
+  return [string map {. _ [ _ ] _ $ _ / _} $name]
+}
+
+# Late gates one level up
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set lifted 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set latest 0
+  foreach sink [clock_sinks_below [[$gate findITerm GCLK] getNet]] {
+    set arrival [late_clock_arrival [pin_name $sink] clk_core]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  if {$latest <= $gate_limit} {
+    continue
+  }
+  set clock_pin [$gate findITerm CLK]
+  set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$driver findITerm A] getNet]
+  incr lifted
+  utl::info FLW 962 "Clock gate [$gate getName] ([format %.1f [expr {$latest * 1e12}]] ps) moved above [$driver getName]"
+}
+
+# Registers behind a port: those that drive an output, or take an input,
+# through logic only
+proc port_registers {block port direction} {
+  set wanted [expr {$direction eq "out" ? "OUTPUT" : "INPUT"}]
+  set found {}
+  set seen {}
+  set stack [list [[$block findBTerm $port] getNet]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne $wanted} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_register $inst]} {
+        if {[$iterm getSigType] ne "CLOCK"} {
+          dict set found [$inst getName] 1
+        }
+      } elseif {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      } elseif {$direction eq "out"} {
+        foreach term [$inst getITerms] {
+          if {[$term getIoType] eq "INPUT" && [$term getSigType] eq "SIGNAL"} {
+            lappend stack [$term getNet]
+          }
+        }
+      } else {
+        foreach term [$inst getITerms] {
+          if {[$term getIoType] eq "OUTPUT"} {
+            lappend stack [$term getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[regexp {^(out_data|out_valid|out_last|stat_data|stat_valid)} $port]} {
+    set direction out
+  } elseif {$port in {out_ready stat_ready}} {
+    set direction in
+  } else {
+    continue
+  }
+  foreach name [port_registers $block $port $direction] {
+    dict set port_registers $name 1
+  }
+}
+utl::info FLW 960 "[dict size $port_registers] core port registers"
+
+# Early leaves one stage later
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst] || [dict exists $port_registers [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  set arrival [late_clock_arrival [pin_name $pin] clk_core]
+  if {$arrival ne ""} {
+    dict lappend leaves [[$pin getNet] getName] [list $pin $arrival]
+  }
+}
+set delayed 0
+dict for {net_name members} $leaves {
+  set total 0
+  foreach member $members {
+    set total [expr {$total + [lindex $member 1]}]
+  }
+  if {$total / [llength $members] >= $leaf_floor} {
+    continue
+  }
+  set pins {}
+  foreach member $members {
+    lappend pins [lindex $member 0]
+  }
+  add_stage $block $stage_buffer [$block findNet $net_name] $pins "[label_of $net_name]_late"
+  incr delayed
+}
+utl::info FLW 963 "Tree balance: $lifted clock gates lifted, $delayed early leaves delayed"
+detailed_placement
+
+# Port registers, one stage a round
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set groups {}
+  foreach name [dict keys $port_registers] {
+    set pin [[$block findInst $name] findITerm CLK]
+    dict lappend groups [[$pin getNet] getName] [list $pin [late_clock_arrival [pin_name $pin] clk_core]]
+  }
+  set added 0
+  dict for {net_name members} $groups {
+    set total 0
+    set pins {}
+    foreach member $members {
+      set total [expr {$total + [lindex $member 1]}]
+      lappend pins [lindex $member 0]
+    }
+    if {$total / [llength $members] + $port_stage_delay > $port_ceiling} {
+      continue
+    }
+    add_stage $block $port_stage_buffer [$block findNet $net_name] $pins "[label_of $net_name]_port$round"
+    incr added
+  }
+  utl::info FLW 961 "Port registers, round $round: [dict size $groups] leaf groups, $added buffered"
+  if {!$added} {
+    break
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
+
 # Setup and hold at the slow and fast corners together
 repair_timing_helper
 detailed_placement
