@@ -302,8 +302,19 @@ Clock tree
 clk_core and clk_ch get their own trees. Clock wires are estimated on M5 during tree
 building, and the tree nets are routed at double width and spacing. The macro clock pins
 are taken off before the register tree is built and joined to it afterwards, each through
-a buffer of its own, so that the heavy macro pins do not slow the registers' leaves. Gated
-branches are balanced with the rest of the tree. The targets are an insertion delay of at
+a buffer of its own, so that the heavy macro pins do not slow the registers' leaves.
+
+A clock gate with more than 250 registers is cloned before the tree is built. Its
+registers are halved along the longer side of their bounding box until each group holds
+250 or fewer, and each group gets its own copy of the gate at its centre, on the same
+clock, enable and test enable. On one gate the Chien unit's 1,375 flops sat five buffer
+levels below it, and the tree builder padded every other branch to that depth.
+
+After the tree is built, three moves balance it, measured on the late arrival at SS. A
+clock gate whose registers come after 338 ps is hung one level higher. A leaf whose
+registers arrive before 290 ps gets a buffer stage of its own. The core port registers
+then get one more stage wherever that keeps them under 338 ps, which moves them towards
+the neighbours' 350 ps and leaves room under the cap for the routed wires. The targets are an insertion delay of at
 most 350 ps and a skew of at most 80 ps at every corner, across the eight banks and the
 gated branches. The port budgets count from the mean clock arrival at the registers, and
 the neighbours' trees are balanced to 350 ps, so the registers at the ports should see
