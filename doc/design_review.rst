@@ -128,8 +128,8 @@ as it stands is in the README.
      - serious
      - The clock tree aims the port registers' insertion delay at 350 ps, within the cap, so
        the mean arrival that the port budgets count from equals the neighbours' latency.
-     - own script on the tree's port-register arrivals at every corner (not built yet: the
-       tree is not built)
+     - flow/checks/clock_tree.py, which reports the port registers' mean arrival and its
+       offset from 350 ps at every corner; the tree balance step moves them towards it
    * - RC-4
      - The FIFO flush after a channel reset skipped complete packets already taken at the
        port, so a group complete at the port was aborted and a register write vanished

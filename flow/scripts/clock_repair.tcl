@@ -308,6 +308,28 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Clock nets at double width and spacing
-create_ndr -name clock_double -spacing {*2} -width {*2}
-assign_ndr -ndr clock_double -all_clocks
+# Clock trunk at double width and spacing
+# The rule goes on M4 to M7 of the nets that drive no register or macro. On
+# the leaves, double-width M2 and M3 at every flop's clock pin broke the
+# rect-only, end-of-line and spacing rules about twenty thousand times, and
+# detailed routing stopped converging.
+create_ndr -name clock_trunk -spacing {M4 *2 M5 *2 M6 *2 M7 *2} -width {M4 *2 M5 *2 M6 *2 M7 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([is_register $inst] || [[$inst getMaster] isBlock])} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+utl::info FLW 964 "Clock trunk rule on $trunk_nets nets"
