@@ -300,7 +300,9 @@ Clock tree
 ----------
 
 clk_core and clk_ch get their own trees. Clock wires are estimated on M5 during tree
-building, and the tree nets are routed at double width and spacing. The macro clock pins
+building, and the trunk nets (those that drive no register or macro) are routed at double
+width and spacing on M4 to M7. The leaves keep the default rule, since a double-width stub
+on M2 or M3 at each flop's clock pin breaks the kit's rect-only and spacing rules. The macro clock pins
 are taken off before the register tree is built and joined to it afterwards, each through
 a buffer of its own, so that the heavy macro pins do not slow the registers' leaves.
 

@@ -1,0 +1,37 @@
+Detailed routing against the clock rule
+=======================================
+
+Run: ``make signoff`` in a clean clone (stages to placement at 73b184d, clock tree at
+bea5a0d), 8 threads, with the clock rule of the time: double width and double spacing on
+every layer for all 897 clock nets. Global routing ended without overflow (20.6% of the
+resources used). A second routing of the balanced tree of 51d254b at 6 threads ran beside it.
+
+Detailed routing did not converge. The tool's own lines for the first run::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 49557 violations.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 100% with 22664 violations.
+    [INFO DRT-0199]   Number of violations = 22837.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    Corner Spacing      26    368      0    979      0    361      0     19      0      1      0
+    EOL                  0    586      0    125      0     43      0      2      0      0      0
+    Metal Spacing        0   1198      0    616      0    305      0     32      0      0      0
+    Rect Only            0  10918      0   1150      0   1050      0    344      0      0      0
+    Short                0    524     10    218      2     99      0      1      0      0      0
+    eolKeepOut           0   2916      0    435      0    181      0      9      0      0      0
+    [INFO DRT-0267] cpu time = 03:55:37, elapsed time = 00:32:12
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 80% with 22174 violations.
+
+The second run stood at 54,409 after its first pass. Both were stopped.
+
+Cause. The rule had been put on every clock net, leaves included, and on every layer. Its M2
+and M3 width is 36 nm, twice the track width of those layers, and the kit allows only
+rectangles there. Every access to a flop's clock pin therefore joined a wide stub to a
+narrow pin shape. 729 of the 897 nets with the rule drive registers or macros. Most of the
+violations are rect-only, end-of-line and spacing on M2, where those stubs lie.
+
+Fix (914be99). The rule now goes only on the trunk, the 168 clock nets that drive no register
+or macro, and only on M4 to M7, where the clock wires are routed. The leaves take the default
+rule. The run was restarted from the clock tree step, since the rule is assigned there.
