@@ -77,7 +77,7 @@ endef
 SCAN_SWAP = $(OPENROAD) -exit -no_init -no_splash -log $(LOGS)/1_3_scan_swap.log flow/scripts/scan_swap.tcl
 
 SYNTH_INPUTS := $(VERILOG_FILES) $(CONFIG) flow/stages/synth.mk flow/constraints/func.sdc $(PLATFORM_DIR).sha \
-  flow/scripts/scan_rules.tcl flow/scripts/scan_swap.tcl
+  flow/scripts/scan_rules.tcl flow/scripts/scan_swap.tcl flow/scripts/synth_memories.tcl
 FLOORPLAN_INPUTS := $(CONFIG) flow/stages/floorplan.mk
 PLACE_INPUTS := $(CONFIG) flow/stages/place.mk
 

@@ -79,7 +79,11 @@ module bm
   assign start_synd_base = {bm_slot, 6'b0} + {2'b0, bm_slot, 4'b0} + {3'b0, bm_word, 3'b0} + {4'b0, bm_word, 2'b0};
 
   always_ff @(posedge gated_clk) begin
-    if (bm_start && !bm_busy) begin
+    if (rst) begin
+      resume <= 1'b0;
+      t_target <= '0;
+      synd_rows <= '0;
+    end else if (bm_start && !bm_busy) begin
       resume <= bm_resume;
       t_target <= bm_t;
       nested_q <= bm_q;
@@ -87,9 +91,10 @@ module bm
       saved_base <= start_saved_base;
       write_base <= bm_resume ? (bm_q ? 7'd115 : 7'd108) : start_saved_base;
       synd_rows <= bm_resume ? bm_t[4:1] : 4'd8;
-      write_rows <= bm_resume ? 4'd7 : 4'd9;
     end
   end
+
+  assign write_rows = resume ? 4'd7 : 4'd9;
 
   // syndrome rows 0..7 of the word, then nested rows 240 + 4q + m
   logic [3:0] synd_granted;
@@ -240,6 +245,7 @@ module bm
       state_addr <= '0;
       bm_deg <= '0;
       bm_fail <= 1'b0;
+      synd_base <= '0;
     end else begin
       done <= 1'b0;
 

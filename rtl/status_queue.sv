@@ -22,7 +22,7 @@ module status_queue #(
 
   logic [DEPTH-1:0]       entry_group;
   logic [DEPTH-1:0][1:0]  entry_slot;
-  logic [DEPTH-1:0][31:0] entry_record;
+  logic [DEPTH-1:0][29:0] entry_record;
   logic [PW-1:0]          write_ptr;
   logic [PW-1:0]          read_ptr;
   logic [PW:0]            count;
@@ -31,13 +31,14 @@ module status_queue #(
   assign head_valid = count != '0;
   assign head_group = entry_group[read_ptr];
   assign head_slot = entry_slot[read_ptr];
-  assign head_record = entry_record[read_ptr];
+  // Only acknowledgments are queued as records, so their type bits (2'b01) are not stored.
+  assign head_record = {2'b01, entry_record[read_ptr]};
 
   always_ff @(posedge clk) begin
     if (push) begin
       entry_group[write_ptr] <= push_group;
       entry_slot[write_ptr] <= push_slot;
-      entry_record[write_ptr] <= push_record;
+      entry_record[write_ptr] <= push_record[29:0];
     end
   end
 
