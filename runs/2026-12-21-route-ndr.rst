@@ -35,3 +35,26 @@ violations are rect-only, end-of-line and spacing on M2, where those stubs lie.
 Fix (914be99). The rule now goes only on the trunk, the 168 clock nets that drive no register
 or macro, and only on M4 to M7, where the clock wires are routed. The leaves take the default
 rule. The run was restarted from the clock tree step, since the rule is assigned there.
+
+With the rule on the trunk only, from the clock tree step at 12 threads, global routing used
+20.1% of the resources without overflow and met timing after its repair (+10.0 ps setup,
++15.0 ps hold, at SS and FF together). Detailed routing then converged, with the tool's
+counts at the end of each iteration::
+
+    iteration   0      1     2     3    4    5    6    7    8    9   10   11   12
+    violations  28633  7043  5901  1117 586  425  337  301  278  227  203  182  158
+    iteration   13     14    15    16   17   18   19   20   21   22   23
+    violations  137    130   130   130  207  143  114  96   78   72   109
+
+The first two iterations took 11 and 17 minutes, the later ones one to three. From the
+15th iteration on, 126 of the 130 marks in the tool's report were rect-only on M4 and M5 of
+trunk nets (clknet_2_1__leaf_clk_core_regs, delaynet_5_clk_core, clk_ch and others), where
+a double-width wire meets a via or a narrow stub; every routing layer of the kit takes
+rectangles only. The rule is therefore changed once more, to double spacing at the default
+width on M4 to M7 of the trunk. That run had reached global routing at the end of the session.
+
+Note that the clock figures before routing depend on the wire model. On the same tree,
+flow/checks/clock_tree.py, which uses the platform's clock wire estimate, reads 343.1 ps of
+insertion at SS with the double-width rule on every clock net and 378.6 ps with the rule on
+the trunk only, because the estimate scales with the rule's width. The flow's balance step
+uses the M5 estimate. Only the extracted parasitics of the routed layout settle it.

@@ -19,11 +19,24 @@ tree 3, banks moved    detailed route       n/a     n/a        n/a     0        
 tree 3, global only    sign-off (dirty)     n/a     n/a        n/a     0         n/a    15,527  945868c
 pins on tracks         detailed placement   -15.8   -73.7      -13.0   n/a       n/a    15,003  95b1990
 pins on tracks         clock tree           +10.4   0          +14.8   n/a       n/a    n/a     95b1990
+gates cloned           clock tree           +10.9   0          +11.3   n/a       n/a    n/a     bea5a0d
+gates cloned           detailed route       n/a     n/a        n/a     0         22837  15,515  bea5a0d
+cloned and balanced    clock tree           +10.7   0          +11.2   n/a       n/a    15,268  51d254b
+trunk rule             global route         +10.0   0          +15.0   0         n/a    15,515  914be99
+trunk rule             detailed route       n/a     n/a        n/a     0         109    15,515  914be99
+frozen RTL             detailed placement   -35.3   -284.2     n/a     n/a       n/a    14,960  51850ed
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
-The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers. The
-dirty sign-off ran on the third tree's layout with global routes only (SKIP_DETAILED_ROUTE
-= 1), so that every check that does not need wires could give its verdict. Every timing
+The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for
+the runs before bea5a0d, and the router's own violation count at its last finished
+iteration after that (the second for bea5a0d, the 23rd for 914be99, which was still
+running at the end of the session). The routing rows from bea5a0d on come from ``make
+signoff`` in a clean clone, the clock-tree rows of bea5a0d and 51d254b from scratch work
+folders that started from the same placed database, and the frozen RTL's placement from
+the CI run at 4 threads.
+
+The dirty sign-off ran on the third tree's layout with global routes only
+(SKIP_DETAILED_ROUTE = 1), so that every check that does not need wires could give its verdict. Every timing
 check stopped there because extraction found no routed net.
 
 Records:
@@ -34,5 +47,7 @@ Records:
 - 2026-12-20-route-banks.rst: detailed routing stopped on off-track fakeram pins, the
   bank move that did not cure it, and the floorplan fix.
 - 2026-12-20-signoff-global.rst: the sign-off of the layout with global routes only.
+- 2026-12-20-clock-gates.rst: clock gates cloned and the tree balanced.
+- 2026-12-21-route-ndr.rst: detailed routing against the clock nets' double-width rule.
 - 2026-12-20-grt-setup.txt and 2026-12-20-grt-hold.txt: the worst setup and hold paths of
   the kept tree after global routing.

@@ -15,10 +15,50 @@ the east the eight word-buffer banks with the output stage between them.
 
 ## Status
 
-Not signed off. The RTL is complete at full size and passes its testbench with coverage
-and mutants; the layout flow reaches detailed placement inside the timing target and
-passes its floorplan and scan check; clock tree, timing repair and global routing are
-clean; detailed routing has not yet completed. RTL freeze is not declared.
+Not signed off. RTL freeze is declared at commit 51850ed (below). The layout flow has run
+from a clean clone through the clock tree and global routing, and detailed routing was
+still clearing its last violations at the end of the session, so there is no routed GDS
+and no sign-off of a routed layout yet.
+
+### RTL freeze
+
+The RTL is frozen at 51850ed. Later RTL changes need a reason from a report, a review case
+or a failing test. At 52% utilization of the frozen scan netlist (8,405.9 um2 of cells and
+6,505.8 um2 of macros) the flow gives this outline, read back from the floorplan of the CI
+run at 51850ed:
+
+| outline | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| core | 207.414 | 138.240 | 28,672.9 |
+| die | 213.894 | 142.560 | 30,492.7 |
+
+The core edges sit on an eight-row step (2.16 um) so that every fakeram pin lies on an M4
+track; the aspect ratio is 1.50 to 1.
+
+### Targets
+
+| target | limit | figure | source |
+|---|---|---|---|
+| group latency (bench_group_cycles) | 4,300 cycles | 4,231 | CI at 51850ed |
+| nested latency (bench_max_nested_latency_cycles) | 4,500 cycles | 4,204 | CI at 51850ed |
+| line and branch coverage | 90% each | 99.67%, 98.17% | CI at 51850ed |
+| mutants caught, all and control | 85%, 70% | 90% (27 of 30), 80% (16 of 20) | CI at 51850ed |
+| cells | about 50,000 | 59,667 after synthesis (CHIEN_PAR = 10) | synthesis at 51850ed |
+| utilization and aspect at the floorplan | 52% +- 1, 1.5 to 1 | 52.01%, 1.50 | CI at 51850ed |
+| setup at 1.111 ns, SS and FF | 0 ps | +10.0 ps, flow estimate at global route | make signoff run at 914be99 |
+| hold, SS and FF | 0 ps | +15.0 ps, flow estimate at global route | make signoff run at 914be99 |
+| global-route overflow | 0 | 0 (20.1% of resources used) | make signoff run at 914be99 |
+| detailed-route violations | 0 | 72 to 109 after 23 iterations, not finished | make signoff run at 914be99 |
+| core clock insertion delay | 350 ps | 343.1 ps at SS with the flow's M5 clock estimate and the double-width rule on every clock net; 378.6 ps with the platform's clock estimate and the rule on the trunk only (TT 289.4, FF 244.4) | flow/checks/clock_tree.py on 4_cts.odb, 51d254b and 914be99 |
+| core clock skew | 80 ps | 53.9 ps and 73.4 ps on the same two readings | as above |
+| port registers against the neighbours' 350 ps (RC-3) | aim | -55.0 ps and -22.8 ps on the same two readings | as above |
+| SLVT share | 32% of cells | 7.08% | flow/checks/vt_share.py at global route, 914be99 |
+| M5 to M7 share taken by power | record (DR-11) | 7.1%, 6.8%, 6.2% over the core, straps only | flow/checks/track_share.py after placement, 914be99 |
+| IR drop | 3% | 1.7% (hand estimate, doc/specification.rst) | not yet run by the sign-off command |
+
+The clock figures before routing are estimates, and the two readings differ mostly in the
+wire model of the leaves; the routed figure, from the extracted parasitics, is what counts.
+Bank figures rest on the fakerams' typical-only models.
 
 Closed, with the commit that the figures come from:
 
@@ -28,40 +68,43 @@ Closed, with the commit that the figures come from:
   generated case sets (tests/cases/).
 - RTL of every unit at full size; CHIEN_PAR = 10 from the cell count
   (runs/2026-12-20-chien-par.rst).
-- Testbench of 12 runs in 24 s, all passing; coverage 99.67% of lines and 98.17% of
-  branches; mutants 27 of 30 and 16 of 20 on the first draw, 28 of 30 and 19 of 20 on the
-  second (fd80c0d; runs/2026-12-20-mutants.rst).
-- Flow through detailed placement on the derived seven-layer stack with every macro pin on
-  the M4 tracks: 52.00% at 1.505 to 1 (core 208.062 x 138.240 um), placed WNS -15.8 ps on
-  clk_core (scan-enable paths into clock-gate test enables only) at SS (95b1990; runs/);
-  `signoff run --early` PARTIAL with lock, placement, sdc, constrained and exceptions
-  passing; the floorplan and scan check, the four-state simulation and the scan shift
-  simulation through all nine chains pass, and each fails on its bad input.
+- Testbench of 12 runs, all passing, with coverage and mutants as in the table; survivors
+  and unreached code with their reasons in runs/2026-12-20-mutants.rst.
+- Synthesis that keeps the RTL's register names, so that the sign-off comparison with the
+  RTL can pair them (51850ed). On the synthesized database with the scan pins tied, the rtl
+  check passes: 6,103 of 7,331 registers proved equal and the rest without a difference in
+  64 random runs of 20,000 cycles.
+- Flow through detailed placement with every macro pin on the M4 tracks, the floorplan and
+  scan check, `signoff run --early` (lock, placement, sdc, constrained and exceptions
+  pass), the four-state simulation and the scan shift simulation through all nine chains,
+  each with its bad input (CI at 51850ed). Placed WNS at 51850ed is -35.3 ps at SS (4
+  threads), repaired after the clock tree.
+- Clock tree: gates of more than 250 registers cloned by location, and the tree balanced
+  after it (runs/2026-12-20-clock-gates.rst). Timing repair after the tree met setup and
+  hold at SS and FF together (+10.7 and +11.2 ps).
+- Global routing without overflow and with timing met (914be99).
 
-Open (each sign-off miss and each miss of an own script also stands in tb/pending with its figure):
+Open (each sign-off miss and each miss of an own script also stands in tb/pending with its
+figure):
 
-- Detailed routing: the first attempts stopped on fakeram pins that lay off the M4 tracks
-  (DRT-0255, runs/2026-12-20-route-banks.rst). The floorplan now puts every macro pin on
-  the tracks; a routed database from it is still to come, and with it GDS, DRC, LVS,
-  extraction, timing in both modes at SS, TT and FF, power and IR drop.
-- The sign-off run on the layout with global routes only (945868c) passed 15 checks
-  (bench, coverage, mutants, gatesim, equiv, crossings, structure, placement, macros,
-  grid, drc, goals and others). Routing and LVS failed on the missing detailed routes,
-  every timing, power and IR check stopped for want of extracted wires, and the rtl check
-  reported 2,452 registers and 36 macro inputs as different from the RTL while equiv
-  against the synthesized netlist passes, which is not understood yet.
-- Core clock insertion delay: 406 ps at SS against 350 ps on the kept tree (407.7 ps on the
-  rebuild at 95b1990); TT and FF are within the cap and skew is 69.7 ps
-  (runs/2026-12-20-clock-tree.rst).
-- Review case RC-3: the port registers' mean clock arrival is 331 ps at SS, 19 ps short
-  of the neighbours' 350 ps.
-- The M5 to M7 track-share record after routing (DR-11).
+- Detailed routing. With the double-width clock rule on every clock net it did not
+  converge (22,837 violations after the second iteration). With the rule on the trunk only
+  it came down from 28,633 to between 72 and 109 in 23 iterations, the rest rect-only marks
+  where double-width trunk wires on M4 and M5 meet vias
+  (runs/2026-12-21-route-ndr.rst). The working rule is now double spacing at the
+  default width; its routing run was not finished in the session. Until a routed layout
+  exists there is no GDS, DRC, LVS, extraction, routed timing in either mode, power, IR
+  drop or track-share record after routing, and `make signoff` has not run to its end.
+- The layout that exists is synthesized from the RTL before the freeze (914be99); the
+  rtl check on it fails for the reasons in tb/pending, fixed at 51850ed.
+- Core clock insertion delay and the port registers' aim (RC-3): within the cap on one
+  estimate and over it on the other, as in the table; the routed figure decides.
 - Mutants that survive and code that no input reaches, with their reasons, are in
   runs/2026-12-20-mutants.rst; some of it is logic that never acts.
 - In the func constraints scan_en is timed from a clk_core reference into clk_ch flops
-  as well; it is the worst setup path at global route (+10.7 ps) and needs its own entry.
-- CI took 34 minutes in a clean clone on a loaded machine (commit 32640af), above the 20
-  minutes aimed at; global placement and synthesis are most of it.
+  as well, and needs its own entry.
+- CI took 38 minutes in a clean clone at 51850ed with 4 flow threads on a loaded machine,
+  above the 20 minutes aimed at; global placement and synthesis are most of it.
 
 ## Using it
 
