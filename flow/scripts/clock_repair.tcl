@@ -308,12 +308,14 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Clock trunk at double width and spacing
-# The rule goes on M4 to M7 of the nets that drive no register or macro. On
-# the leaves, double-width M2 and M3 at every flop's clock pin broke the
-# rect-only, end-of-line and spacing rules about twenty thousand times, and
-# detailed routing stopped converging.
-create_ndr -name clock_trunk -spacing {M4 *2 M5 *2 M6 *2 M7 *2} -width {M4 *2 M5 *2 M6 *2 M7 *2}
+# Clock trunk at double spacing
+# The rule goes on M4 to M7 of the nets that drive no register or macro, and
+# it keeps the default width. Every routing layer of the kit takes only
+# rectangles, so a wider wire that meets a via or a pin stub breaks the rule:
+# at double width on the leaves' M2 and M3 that was about twenty thousand
+# violations, and on the trunk's M4 and M5 still about 130 that detailed
+# routing did not clear.
+create_ndr -name clock_trunk -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
