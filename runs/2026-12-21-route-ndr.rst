@@ -51,10 +51,14 @@ The first two iterations took 11 and 17 minutes, the later ones one to three. Fr
 trunk nets (clknet_2_1__leaf_clk_core_regs, delaynet_5_clk_core, clk_ch and others), where
 a double-width wire meets a via or a narrow stub; every routing layer of the kit takes
 rectangles only. The rule is therefore changed once more, to double spacing at the default
-width on M4 to M7 of the trunk. That run had reached global routing at the end of the session.
+width on M4 to M7 of the trunk (51a7078). Its run, from the frozen RTL's placed database of
+the CI run at 51850ed, put the rule on 185 trunk nets, and global routing used 20.5% of the
+resources without overflow, with +2.6 ps of setup and +15.0 ps of hold at SS and FF. It was
+stopped at the start of detailed routing, to leave the cores to the run above.
 
 Note that the clock figures before routing depend on the wire model. On the same tree,
 flow/checks/clock_tree.py, which uses the platform's clock wire estimate, reads 343.1 ps of
 insertion at SS with the double-width rule on every clock net and 378.6 ps with the rule on
-the trunk only, because the estimate scales with the rule's width. The flow's balance step
+the trunk only, because the estimate scales with the rule's width; the frozen RTL's tree
+with the spacing rule reads 395.3 ps (skew 94.3 ps). The flow's balance step
 uses the M5 estimate. Only the extracted parasitics of the routed layout settle it.

@@ -25,6 +25,7 @@ cloned and balanced    clock tree           +10.7   0          +11.2   n/a      
 trunk rule             global route         +10.0   0          +15.0   0         n/a    15,515  914be99
 trunk rule             detailed route       n/a     n/a        n/a     0         109    15,515  914be99
 frozen RTL             detailed placement   -35.3   -284.2     n/a     n/a       n/a    14,960  51850ed
+frozen RTL, spacing    global route         +2.6    0          +15.0   0         n/a    n/a     51a7078
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for

@@ -49,15 +49,18 @@ track; the aspect ratio is 1.50 to 1.
 | hold, SS and FF | 0 ps | +15.0 ps, flow estimate at global route | make signoff run at 914be99 |
 | global-route overflow | 0 | 0 (20.1% of resources used) | make signoff run at 914be99 |
 | detailed-route violations | 0 | 72 to 109 after 23 iterations, not finished | make signoff run at 914be99 |
-| core clock insertion delay | 350 ps | 343.1 ps at SS with the flow's M5 clock estimate and the double-width rule on every clock net; 378.6 ps with the platform's clock estimate and the rule on the trunk only (TT 289.4, FF 244.4) | flow/checks/clock_tree.py on 4_cts.odb, 51d254b and 914be99 |
-| core clock skew | 80 ps | 53.9 ps and 73.4 ps on the same two readings | as above |
-| port registers against the neighbours' 350 ps (RC-3) | aim | -55.0 ps and -22.8 ps on the same two readings | as above |
+| core clock insertion delay | 350 ps | no routed figure; before routing 343.1 to 395.3 ps at SS by wire model and clock rule (TT at most 309.8, FF at most 262.8) | flow/checks/clock_tree.py on 4_cts.odb of 51d254b, 914be99 and 51a7078 |
+| core clock skew | 80 ps | no routed figure; 53.9 to 94.3 ps before routing | as above |
+| port registers against the neighbours' 350 ps (RC-3) | aim | no routed figure; 22.8 to 55.0 ps short before routing | as above |
 | SLVT share | 32% of cells | 7.08% | flow/checks/vt_share.py at global route, 914be99 |
 | M5 to M7 share taken by power | record (DR-11) | 7.1%, 6.8%, 6.2% over the core, straps only | flow/checks/track_share.py after placement, 914be99 |
 | IR drop | 3% | 1.7% (hand estimate, doc/specification.rst) | not yet run by the sign-off command |
 
-The clock figures before routing are estimates, and the two readings differ mostly in the
-wire model of the leaves; the routed figure, from the extracted parasitics, is what counts.
+The clock figures before routing are estimates. flow/checks/clock_tree.py uses the
+platform's clock wire model, scaled by the width of any rule on the net, and the flow's
+balance step uses M5's; the three trees read 343.1 ps (double width on every clock net,
+51d254b), 378.6 ps (double width on the trunk, 914be99) and 395.3 ps (double spacing on the
+trunk, frozen RTL, 51a7078). Only the extracted parasitics of a routed layout settle it.
 Bank figures rest on the fakerams' typical-only models.
 
 Closed, with the commit that the figures come from:
@@ -92,13 +95,16 @@ figure):
   it came down from 28,633 to between 72 and 109 in 23 iterations, the rest rect-only marks
   where double-width trunk wires on M4 and M5 meet vias
   (runs/2026-12-21-route-ndr.rst). The working rule is now double spacing at the
-  default width; its routing run was not finished in the session. Until a routed layout
+  default width; its run, on the frozen RTL, reached global routing without overflow
+  (+2.6 ps setup, +15.0 ps hold at SS and FF) and was stopped at the start of detailed
+  routing to leave the cores to the other. Until a routed layout
   exists there is no GDS, DRC, LVS, extraction, routed timing in either mode, power, IR
   drop or track-share record after routing, and `make signoff` has not run to its end.
 - The layout that exists is synthesized from the RTL before the freeze (914be99); the
   rtl check on it fails for the reasons in tb/pending, fixed at 51850ed.
-- Core clock insertion delay and the port registers' aim (RC-3): within the cap on one
-  estimate and over it on the other, as in the table; the routed figure decides.
+- Core clock insertion delay, skew and the port registers' aim (RC-3): within the caps on
+  one estimate before routing and over them on the others, as in the table; the routed
+  figure decides, and the balance step may need the platform's wire model.
 - Mutants that survive and code that no input reaches, with their reasons, are in
   runs/2026-12-20-mutants.rst; some of it is logic that never acts.
 - In the func constraints scan_en is timed from a clk_core reference into clk_ch flops
