@@ -46,7 +46,11 @@ counts at the end of each iteration::
     iteration   13     14    15    16   17   18   19   20   21   22   23
     violations  137    130   130   130  207  143  114  96   78   72   109
 
-The first two iterations took 11 and 17 minutes, the later ones one to three. From the
+The first two iterations took 11 and 17 minutes, the later ones one to three. The run went on
+to the router's last iteration (64) and ended with 31 violations after 8,653 s: 30 rect-only
+marks on six trunk nets (delaynet_5_clk_core, delaynet_2_clk_core, clknet_leaf_3_clk_core,
+clknet_2_1__leaf_clk_core_regs, clk_ch and one more, six marks each) and one metal
+spacing mark. The antenna check after routing found no violation. From the
 15th iteration on, 126 of the 130 marks in the tool's report were rect-only on M4 and M5 of
 trunk nets (clknet_2_1__leaf_clk_core_regs, delaynet_5_clk_core, clk_ch and others), where
 a double-width wire meets a via or a narrow stub; every routing layer of the kit takes
@@ -62,3 +66,25 @@ insertion at SS with the double-width rule on every clock net and 378.6 ps with 
 the trunk only, because the estimate scales with the rule's width; the frozen RTL's tree
 with the spacing rule reads 395.3 ps (skew 94.3 ps). The flow's balance step
 uses the M5 estimate. Only the extracted parasitics of the routed layout settle it.
+
+Routed figures of 914be99
+-------------------------
+
+The flow's final report (OpenRCX parasitics, SS and FF together) gives a setup slack of
+-8.3 ps on one endpoint, a Chien path from u_chien.g_slot[11].u_slot.active[5] to
+u_chien.zero_sum[87] (2026-12-21-route-setup.txt), and a hold slack of +1.9 ps
+(2026-12-21-route-hold.txt). flow/checks/clock_tree.py on the routed database with the
+flow's SPEF reads:
+
+===========  ==============  ==========  =========================
+corner       insertion (ps)  skew (ps)   port registers' offset
+===========  ==============  ==========  =========================
+SS           319.7           61.1        -78.0
+TT           235.8           46.5        -149.1
+FF           188.8           38.7        -189.0
+===========  ==============  ==========  =========================
+
+So the routed tree meets the insertion and skew caps with about 30 ps and 19 ps to spare,
+and every estimate before routing (343.1 to 395.3 ps) was pessimistic. The port registers
+sit 78 ps before the neighbours' 350 ps: the balance step's ceiling kept them low against
+an estimate that proved too slow. None of these are the sign-off command's figures yet.

@@ -23,15 +23,15 @@ gates cloned           clock tree           +10.9   0          +11.3   n/a      
 gates cloned           detailed route       n/a     n/a        n/a     0         22837  15,515  bea5a0d
 cloned and balanced    clock tree           +10.7   0          +11.2   n/a       n/a    15,268  51d254b
 trunk rule             global route         +10.0   0          +15.0   0         n/a    15,515  914be99
-trunk rule             detailed route       n/a     n/a        n/a     0         109    15,515  914be99
+trunk rule             detailed route       n/a     n/a        n/a     0         31     15,515  914be99
 frozen RTL             detailed placement   -35.3   -284.2     n/a     n/a       n/a    14,960  51850ed
 frozen RTL, spacing    global route         +2.6    0          +15.0   0         n/a    n/a     51a7078
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for
 the runs before bea5a0d, and the router's own violation count at its last finished
-iteration after that (the second for bea5a0d, the 23rd for 914be99, which was still
-running at the end of the session). The routing rows from bea5a0d on come from ``make
+iteration after that (the second for bea5a0d, where the run was stopped, and the last,
+the 64th, for 914be99). The routing rows from bea5a0d on come from ``make
 signoff`` in a clean clone, the clock-tree rows of bea5a0d and 51d254b from scratch work
 folders that started from the same placed database, and the frozen RTL's placement from
 the CI run at 4 threads.

@@ -15,10 +15,11 @@ the east the eight word-buffer banks with the output stage between them.
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit 51850ed (below). The layout flow has run
-from a clean clone through the clock tree and global routing, and detailed routing was
-still clearing its last violations at the end of the session, so there is no routed GDS
-and no sign-off of a routed layout yet.
+Not signed off. RTL freeze is declared at commit 51850ed (below). `make signoff` ran in a
+clean clone (started at 73b184d, restarted from the clock tree at 914be99, whose RTL is
+from before the freeze) through detailed routing, fill and the flow's final report: routing ended with 31 violations, routed timing misses setup
+by 8.3 ps on one path, and the sign-off command had not run on the routed layout by the
+end of the session. So there is no sign-off of a routed layout yet.
 
 ### RTL freeze
 
@@ -45,23 +46,22 @@ track; the aspect ratio is 1.50 to 1.
 | mutants caught, all and control | 85%, 70% | 90% (27 of 30), 80% (16 of 20) | CI at 51850ed |
 | cells | about 50,000 | 59,667 after synthesis (CHIEN_PAR = 10) | synthesis at 51850ed |
 | utilization and aspect at the floorplan | 52% +- 1, 1.5 to 1 | 52.01%, 1.50 | CI at 51850ed |
-| setup at 1.111 ns, SS and FF | 0 ps | +10.0 ps, flow estimate at global route | make signoff run at 914be99 |
-| hold, SS and FF | 0 ps | +15.0 ps, flow estimate at global route | make signoff run at 914be99 |
+| setup at 1.111 ns, SS and FF | 0 ps | -8.3 ps routed, one endpoint (u_chien.zero_sum[87]); +10.0 ps at global route | flow's final report (OpenRCX), make signoff run at 914be99 |
+| hold, SS and FF | 0 ps | +1.9 ps routed; +15.0 ps at global route | as above |
 | global-route overflow | 0 | 0 (20.1% of resources used) | make signoff run at 914be99 |
-| detailed-route violations | 0 | 72 to 109 after 23 iterations, not finished | make signoff run at 914be99 |
-| core clock insertion delay | 350 ps | no routed figure; before routing 343.1 to 395.3 ps at SS by wire model and clock rule (TT at most 309.8, FF at most 262.8) | flow/checks/clock_tree.py on 4_cts.odb of 51d254b, 914be99 and 51a7078 |
-| core clock skew | 80 ps | no routed figure; 53.9 to 94.3 ps before routing | as above |
-| port registers against the neighbours' 350 ps (RC-3) | aim | no routed figure; 22.8 to 55.0 ps short before routing | as above |
+| detailed-route violations | 0 | 31 after 64 iterations (30 rect-only on clock trunk wires, 1 spacing) | make signoff run at 914be99 |
+| core clock insertion delay | 350 ps | 319.7 ps routed at SS (TT 235.8, FF 188.8) | flow/checks/clock_tree.py on the routed database with the flow's SPEF, 914be99 |
+| core clock skew | 80 ps | 61.1 ps routed at SS (TT 46.5, FF 38.7) | as above |
+| port registers against the neighbours' 350 ps (RC-3) | aim | 78.0 ps short at SS, routed | as above |
 | SLVT share | 32% of cells | 7.08% | flow/checks/vt_share.py at global route, 914be99 |
 | M5 to M7 share taken by power | record (DR-11) | 7.1%, 6.8%, 6.2% over the core, straps only | flow/checks/track_share.py after placement, 914be99 |
 | IR drop | 3% | 1.7% (hand estimate, doc/specification.rst) | not yet run by the sign-off command |
 
-The clock figures before routing are estimates. flow/checks/clock_tree.py uses the
-platform's clock wire model, scaled by the width of any rule on the net, and the flow's
-balance step uses M5's; the three trees read 343.1 ps (double width on every clock net,
-51d254b), 378.6 ps (double width on the trunk, 914be99) and 395.3 ps (double spacing on the
-trunk, frozen RTL, 51a7078). Only the extracted parasitics of a routed layout settle it.
-Bank figures rest on the fakerams' typical-only models.
+Before routing, the same script read 343.1 to 395.3 ps of insertion on the three trees of
+this session (runs/2026-12-21-route-ndr.rst), since it then uses the platform's clock wire
+model; the routed figure, from extracted parasitics, is lower than every estimate. The
+routed figures are the flow's own extraction, not yet the sign-off command's. Bank figures
+rest on the fakerams' typical-only models.
 
 Closed, with the commit that the figures come from:
 
@@ -85,26 +85,33 @@ Closed, with the commit that the figures come from:
 - Clock tree: gates of more than 250 registers cloned by location, and the tree balanced
   after it (runs/2026-12-20-clock-gates.rst). Timing repair after the tree met setup and
   hold at SS and FF together (+10.7 and +11.2 ps).
-- Global routing without overflow and with timing met (914be99).
+- Global routing without overflow and with timing met, and the routed clock tree within
+  the insertion and skew caps at every corner (914be99).
 
 Open (each sign-off miss and each miss of an own script also stands in tb/pending with its
 figure):
 
 - Detailed routing. With the double-width clock rule on every clock net it did not
   converge (22,837 violations after the second iteration). With the rule on the trunk only
-  it came down from 28,633 to between 72 and 109 in 23 iterations, the rest rect-only marks
-  where double-width trunk wires on M4 and M5 meet vias
-  (runs/2026-12-21-route-ndr.rst). The working rule is now double spacing at the
-  default width; its run, on the frozen RTL, reached global routing without overflow
-  (+2.6 ps setup, +15.0 ps hold at SS and FF) and was stopped at the start of detailed
-  routing to leave the cores to the other. Until a routed layout
-  exists there is no GDS, DRC, LVS, extraction, routed timing in either mode, power, IR
-  drop or track-share record after routing, and `make signoff` has not run to its end.
-- The layout that exists is synthesized from the RTL before the freeze (914be99); the
-  rtl check on it fails for the reasons in tb/pending, fixed at 51850ed.
-- Core clock insertion delay, skew and the port registers' aim (RC-3): within the caps on
-  one estimate before routing and over them on the others, as in the table; the routed
-  figure decides, and the balance step may need the platform's wire model.
+  it ended with 31 violations after 64 iterations (8,653 s at 12 threads), 30 of them
+  rect-only marks where double-width trunk wires on M4 and M5 meet vias
+  (runs/2026-12-21-route-ndr.rst). The rule is now double spacing at the default width
+  (51a7078); its run, on the frozen RTL, reached global routing without overflow (+2.6 ps
+  setup, +15.0 ps hold at SS and FF) and its detailed routing had not finished at the end
+  of the session.
+- No sign-off of a routed layout: GDS, DRC, LVS, the sign-off command's extraction and
+  timing in both modes at SS, TT and FF, power, IR drop and the track-share record after
+  routing are still to come, and `make signoff` has not run to its end.
+- Routed setup misses by 8.3 ps on one Chien path (u_chien.g_slot[11].u_slot.active[5] to
+  u_chien.zero_sum[87], runs/2026-12-21-route-setup.txt) and hold holds by 1.9 ps
+  (runs/2026-12-21-route-hold.txt), on the flow's extraction; an ECO step on the routed
+  database is not written yet.
+- The layouts of 914be99 and before are synthesized from the RTL before the freeze. The rtl
+  check failed on the last signed layout (945868c) for the reasons in tb/pending; the fix
+  at 51850ed passes it on a synthesized database, and no layout of it is signed yet.
+- Review case RC-3: the core port registers are clocked 78.0 ps before the neighbours'
+  350 ps at SS on the routed tree; the balance step aimed them on a wire model that proved
+  pessimistic.
 - Mutants that survive and code that no input reaches, with their reasons, are in
   runs/2026-12-20-mutants.rst; some of it is logic that never acts.
 - In the func constraints scan_en is timed from a clk_core reference into clk_ch flops
