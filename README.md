@@ -7,11 +7,13 @@ through the group's shared nested parity, and returns corrected data (64 bits a 
 with one 32-bit status record per group. The block is the flat level `bch_decoder`, built
 for ASAP7 with a seven-layer metal stack (M1 to M7) at 900 MHz, with 12 SRAM macros.
 
-![placed bch_decoder by unit](runs/place.png)
+![routed bch_decoder, M2 to M7](runs/route.png)
 
-Placed design (flip-flops coloured by unit, other cells grey, macros dark): the west holds
-the syndrome and Berlekamp-Massey units with their memories, the centre the Chien search,
-the east the eight word-buffer banks with the output stage between them.
+Routed layout of the run at 914be99, M2 to M7 only (`make routed-picture`): the Chien search
+in the north-west centre carries the densest M5 and M6 signal wiring, the word-buffer banks
+sit in two rows in the east with the output stage between them, and the syndrome and
+Berlekamp-Massey memories lie in the west. The placed design coloured by unit is
+runs/place.png.
 
 ## Status
 
@@ -53,8 +55,9 @@ track; the aspect ratio is 1.50 to 1.
 | core clock insertion delay | 350 ps | 319.7 ps routed at SS (TT 235.8, FF 188.8) | flow/checks/clock_tree.py on the routed database with the flow's SPEF, 914be99 |
 | core clock skew | 80 ps | 61.1 ps routed at SS (TT 46.5, FF 38.7) | as above |
 | port registers against the neighbours' 350 ps (RC-3) | aim | 78.0 ps short at SS, routed | as above |
-| SLVT share | 32% of cells | 7.08% | flow/checks/vt_share.py at global route, 914be99 |
-| M5 to M7 share taken by power | record (DR-11) | 7.1%, 6.8%, 6.2% over the core, straps only | flow/checks/track_share.py after placement, 914be99 |
+| SLVT share | 32% of cells | 7.08% | flow/checks/vt_share.py on the routed database, 914be99 |
+| M5, M6 and M7 tracks taken by power, and by signals | record (DR-11) | core 7.1/6.8/6.2% power, 6.8/8.0/0.4% signals; Chien region 7.0/7.2/5.8% power, 16.3/22.4/1.6% signals | flow/checks/track_share.py on the routed database, 914be99 |
+| nothing on M8, M9 or their vias in the GDS | none | none | flow/checks/gds_layers.py on the GDS of 914be99 |
 | IR drop | 3% | 1.7% (hand estimate, doc/specification.rst) | not yet run by the sign-off command |
 
 Before routing, the same script read 343.1 to 395.3 ps of insertion on the three trees of
