@@ -19,9 +19,13 @@ runs/place.png.
 
 Not signed off. RTL freeze is declared at commit 51850ed (below). `make signoff` ran in a
 clean clone (started at 73b184d, restarted from the clock tree at 914be99, whose RTL is
-from before the freeze) through detailed routing, fill and the flow's final report: routing ended with 31 violations, routed timing misses setup
-by 8.3 ps on one path, and the sign-off command had not run on the routed layout by the
-end of the session. So there is no sign-off of a routed layout yet.
+from before the freeze) through detailed routing, fill, the flow's final report and the
+GDS, and the sign-off command was part-way through that layout when the session ended.
+Routing left 31 violations. Of the checks that had reported, LVS, extraction at SS, TT and
+FF, clocks, SDC, constraints, exceptions, power, crossings, equivalence, structure, grid,
+placement, macros, bench and coverage pass; slack misses setup by 8.3 ps at one endpoint
+and hold by 2.6 ps at one other, and 22 pins are 9 ps over the slew limit. DRC, routing, IR
+drop, mutants, gate simulation and the rtl comparison had not reported.
 
 ### RTL freeze
 
@@ -48,8 +52,10 @@ track; the aspect ratio is 1.50 to 1.
 | mutants caught, all and control | 85%, 70% | 90% (27 of 30), 80% (16 of 20) | CI at 51850ed |
 | cells | about 50,000 | 59,667 after synthesis (CHIEN_PAR = 10) | synthesis at 51850ed |
 | utilization and aspect at the floorplan | 52% +- 1, 1.5 to 1 | 52.01%, 1.50 | CI at 51850ed |
-| setup at 1.111 ns, SS and FF | 0 ps | -8.3 ps routed, one endpoint (u_chien.zero_sum[87]); +10.0 ps at global route | flow's final report (OpenRCX), make signoff run at 914be99 |
-| hold, SS and FF | 0 ps | +1.9 ps routed; +15.0 ps at global route | as above |
+| setup at 1.111 ns, func and shift | 0 ps | -8.3 ps in func at SS, one of 22,720 endpoints (u_chien.zero_sum[87]) | sign-off slack check on the routed layout of 914be99 |
+| hold, func and shift | 0 ps | -2.6 ps at FF and -0.1 ps at TT, one endpoint (scan_in[4] to u_syndrome.horner[62]) | as above |
+| slew | 0.32 ns at SS | 22 pins at 0.3294 ns | sign-off electrical check, 914be99 |
+| LVS | clean | passes | sign-off lvs check, 914be99 |
 | global-route overflow | 0 | 0 (20.1% of resources used) | make signoff run at 914be99 |
 | detailed-route violations | 0 | 31 after 64 iterations (30 rect-only on clock trunk wires, 1 spacing) | make signoff run at 914be99 |
 | core clock insertion delay | 350 ps | 319.7 ps routed at SS (TT 235.8, FF 188.8) | flow/checks/clock_tree.py on the routed database with the flow's SPEF, 914be99 |
@@ -102,13 +108,14 @@ figure):
   (51a7078); its run, on the frozen RTL, reached global routing without overflow (+2.6 ps
   setup, +15.0 ps hold at SS and FF) and its detailed routing had not finished at the end
   of the session.
-- No sign-off of a routed layout: GDS, DRC, LVS, the sign-off command's extraction and
-  timing in both modes at SS, TT and FF, power, IR drop and the track-share record after
-  routing are still to come, and `make signoff` has not run to its end.
+- The sign-off run on the routed layout of 914be99 had not finished DRC, routing, IR drop,
+  mutants, gate simulation and the rtl comparison at the end of the session, so
+  `make signoff` has not run to its end and there is no complete sign-off report yet.
 - Routed setup misses by 8.3 ps on one Chien path (u_chien.g_slot[11].u_slot.active[5] to
-  u_chien.zero_sum[87], runs/2026-12-21-route-setup.txt) and hold holds by 1.9 ps
-  (runs/2026-12-21-route-hold.txt), on the flow's extraction; an ECO step on the routed
-  database is not written yet.
+  u_chien.zero_sum[87], runs/2026-12-21-route-setup.txt), hold by 2.6 ps on one scan input
+  path at FF, and 22 pins are over the slew limit, all in the sign-off run at 914be99 (the
+  flow's own final report gave -8.3 and +1.9 ps, runs/2026-12-21-route-hold.txt); six scan
+  ports meet logic without a buffer. An ECO step on the routed database is not written yet.
 - The layouts of 914be99 and before are synthesized from the RTL before the freeze. The rtl
   check failed on the last signed layout (945868c) for the reasons in tb/pending; the fix
   at 51850ed passes it on a synthesized database, and no layout of it is signed yet.
