@@ -88,3 +88,19 @@ So the routed tree meets the insertion and skew caps with about 30 ps and 19 ps 
 and every estimate before routing (343.1 to 395.3 ps) was pessimistic. The port registers
 sit 78 ps before the neighbours' 350 ps: the balance step's ceiling kept them low against
 an estimate that proved too slow. None of these are the sign-off command's figures yet.
+
+The spacing rule's first iteration
+----------------------------------
+
+The frozen RTL's run with double spacing at the default width (51a7078) went on at three
+threads for the last part of the session. Its first iteration ended with 26,758 violations
+(28,633 for the trunk rule at double width) and no rect-only mark on any layer, where the
+double-width trunk had 1,159 on M4 and 342 on M5 at the same point::
+
+    [INFO DRT-0199]   Number of violations = 26758.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing      48    433      0   3334      0   1208      0     46      0      5      0      2
+    eolKeepOut           0   7593      0    964      0    370      0     15      0      3      0      0
+    [INFO DRT-0267] cpu time = 02:06:20, elapsed time = 00:42:53
+
+The run was stopped there with the session; whether it ends at zero is still to be seen.
