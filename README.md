@@ -24,8 +24,9 @@ GDS, and the sign-off command was part-way through that layout when the session 
 Routing left 31 violations. Of the checks that had reported, LVS, extraction at SS, TT and
 FF, clocks, SDC, constraints, exceptions, power, crossings, equivalence, structure, grid,
 placement, macros, bench and coverage pass; slack misses setup by 8.3 ps at one endpoint
-and hold by 2.6 ps at one other, and 22 pins are 9 ps over the slew limit. DRC, routing, IR
-drop, mutants, gate simulation and the rtl comparison had not reported.
+and hold by 2.6 ps at one other, 22 pins are 9 ps over the slew limit, and the IR drop is
+6.0% against 3%, worst at a memory in the middle of the core. DRC, routing, mutants, gate
+simulation and the rtl comparison had not reported.
 
 ### RTL freeze
 
@@ -64,7 +65,7 @@ track; the aspect ratio is 1.50 to 1.
 | SLVT share | 32% of cells | 7.08% | flow/checks/vt_share.py on the routed database, 914be99 |
 | M5, M6 and M7 tracks taken by power, and by signals | record (DR-11) | core 7.1/6.8/6.2% power, 6.8/8.0/0.4% signals; Chien region 7.0/7.2/5.8% power, 16.3/22.4/1.6% signals | flow/checks/track_share.py on the routed database, 914be99 |
 | nothing on M8, M9 or their vias in the GDS | none | none | flow/checks/gds_layers.py on the GDS of 914be99 |
-| IR drop | 3% | 1.7% (hand estimate, doc/specification.rst) | not yet run by the sign-off command |
+| IR drop | 3% | 6.03% on VDD, 5.85% on VSS, worst at u_errpos_ram1 (estimate: macro powers from the limits) | sign-off ir check on the routed layout of 914be99 |
 
 Before routing, the same script read 343.1 to 395.3 ps of insertion on the three trees of
 this session (runs/2026-12-21-route-ndr.rst), since it then uses the platform's clock wire
@@ -108,8 +109,11 @@ figure):
   (51a7078); its run, on the frozen RTL, reached global routing without overflow (+2.6 ps
   setup, +15.0 ps hold at SS and FF) and its detailed routing had not finished at the end
   of the session.
-- The sign-off run on the routed layout of 914be99 had not finished DRC, routing, IR drop,
-  mutants, gate simulation and the rtl comparison at the end of the session, so
+- IR drop: 6.03% on VDD at u_errpos_ram1 on the routed layout of 914be99, twice the 3%
+  limit and far above the grid's hand estimate (1.7%), which left out the path from the
+  M5 straps into the macros' M4 pins; not diagnosed further.
+- The sign-off run on the routed layout of 914be99 had not finished DRC, routing, mutants,
+  gate simulation and the rtl comparison at the end of the session, so
   `make signoff` has not run to its end and there is no complete sign-off report yet.
 - Routed setup misses by 8.3 ps on one Chien path (u_chien.g_slot[11].u_slot.active[5] to
   u_chien.zero_sum[87], runs/2026-12-21-route-setup.txt), hold by 2.6 ps on one scan input
