@@ -292,7 +292,10 @@ vias                        4.4 mV at each crossing
 
 That is about 12 mV, or 1.7% of the supply, against the 3% limit per rail. It rests on the
 platform's resistances and the macros' typical-only power, so it is an estimate until the
-sign-off IR analysis has run. These pitches leave signals about 90% of the M5 tracks, 92%
+sign-off IR analysis has run. That analysis, on the routed layout of 914be99 with the supplies
+on the M7 straps, found 42 mV (6.0%) at a memory in the middle of the core, so the path into
+the macros' M4 pins, which the table leaves out, dominates and the grid must be revised.
+These pitches leave signals about 90% of the M5 tracks, 92%
 of M6 and 93% of M7 over the Chien region. The project's track-share script records the
 real share after routing, for the whole core, the Chien region and the corridor apart.
 
