@@ -25,8 +25,9 @@ Routing left 31 violations. Of the checks that had reported, LVS, extraction at 
 FF, clocks, SDC, constraints, exceptions, power, crossings, equivalence, structure, grid,
 placement, macros, bench and coverage pass; slack misses setup by 8.3 ps at one endpoint
 and hold by 2.6 ps at one other, 22 pins are 9 ps over the slew limit, and the IR drop is
-6.0% against 3%, worst at a memory in the middle of the core. DRC, routing, mutants, gate
-simulation and the rtl comparison had not reported.
+6.0% against 3%, worst at a memory in the middle of the core. The routing check finds the
+router's leftovers (33 rect-only marks on clock trunk wires, one spacing mark). DRC,
+mutants, gate simulation and the rtl comparison had not reported.
 
 ### RTL freeze
 
@@ -112,7 +113,7 @@ figure):
 - IR drop: 6.03% on VDD at u_errpos_ram1 on the routed layout of 914be99, twice the 3%
   limit and far above the grid's hand estimate (1.7%), which left out the path from the
   M5 straps into the macros' M4 pins; not diagnosed further.
-- The sign-off run on the routed layout of 914be99 had not finished DRC, routing, mutants,
+- The sign-off run on the routed layout of 914be99 had not finished DRC, mutants,
   gate simulation and the rtl comparison at the end of the session, so
   `make signoff` has not run to its end and there is no complete sign-off report yet.
 - Routed setup misses by 8.3 ps on one Chien path (u_chien.g_slot[11].u_slot.active[5] to
