@@ -313,8 +313,8 @@ report_worst_slack -min
 # it keeps the default width. Every routing layer of the kit takes only
 # rectangles, so a wider wire that meets a via or a pin stub breaks the rule:
 # at double width on the leaves' M2 and M3 that was about twenty thousand
-# violations, and on the trunk's M4 and M5 still about 130 that detailed
-# routing did not clear.
+# violations, and on the trunk's M4 and M5 still 30 after the router's 64
+# iterations.
 create_ndr -name clock_trunk -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 set trunk_nets 0
 foreach net [$block getNets] {
