@@ -127,6 +127,10 @@ figure):
 - Review case RC-3: the core port registers are clocked 78.0 ps before the neighbours'
   350 ps at SS on the routed tree; the balance step aimed them on a wire model that proved
   pessimistic.
+- The clock balance step (flow/scripts/clock_repair.tcl) finds the port registers and
+  their clock arrivals with its own Tcl, apart from flow/checks/clock_tree.py, which does
+  the same in Python; its limits (338 and 290 ps) were set on the M5 wire model, which the
+  routed tree showed to be pessimistic, and need setting again from routed figures.
 - Mutants that survive and code that no input reaches, with their reasons, are in
   runs/2026-12-20-mutants.rst; some of it is logic that never acts.
 - In the func constraints scan_en is timed from a clk_core reference into clk_ch flops
