@@ -1,19 +1,16 @@
 # Power grid on M1 to M7
 
 # Strap pitches
-# The densest load is a 256x64 bank, 3 mW at 0.7 V on 16.72 x 42 um, so
-# J = 6.1 uA/um2; the Chien region is sized at the same density. With the
-# platform's RC at these widths (M1 and M2 rails together 27.9 ohm/um, M5
-# 3.9, M6 1.3; 8 to 17 ohm a cut), the worst drop on one rail is
-#   M6 between M7 straps    J p6 r6 p7^2 / 8     5.1 mV
-#   M5 between M6 straps    J p5 r5 p6^2 / 8     1.9 mV
-#   rails between M5 straps J 0.54 r p5^2 / 8    0.3 mV
-#   V6, V5 and V2 to V4     at each crossing     4.4 mV
-# about 12 mV, or 1.7% of the supply against the 3% limit. Halving p5 or p6
-# gains less than a millivolt each, while these pitches leave signals about
-# 90% of M5, 92% of M6 and 93% of M7 tracks over the Chien region.
-set m5_pitch 5.4
-set m6_pitch 10.8
+# Sign-off adds each macro's Liberty power to the figure that the limits give
+# it, so a 64x28 memory draws 4.05 mW (5.8 mA) from 88 um2. On the routed
+# layout of 914be99, with M5 at 5.4 and M6 at 10.8 um, that current crossed
+# two M5 straps and ran up to 10 um along M6 to an M7 strap: 42 mV (6.0%) at
+# u_errpos_ram1. The same drop analysis with the grid rebuilt on that layout
+# gave 3.6% with M5 halved, 3.5% with M6 halved, 5.7% with M7 halved, and
+# 2.25% with M5 and M6 both halved. Power then takes about twice the 7% of the
+# M5 and M6 tracks that it took before.
+set m5_pitch 2.7
+set m6_pitch 5.4
 set m7_pitch 21.6
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

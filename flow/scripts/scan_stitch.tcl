@@ -125,9 +125,32 @@ proc remove_dead_driver {net} {
   }
 }
 
+# The flow buffers ports before the chains exist, so an unread scan input and
+# every scan output get their buffer here, beside the pin.
+proc port_buffer {bterm input output} {
+  upvar block block
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set name "scan_port_buffer_[incr ::scan_port_buffers]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+}
+set ::scan_port_buffers 0
+
 proc stitch {cells scan_in scan_out} {
   upvar block block
   set previous [port_net $scan_in]
+  set bterm [$block findBTerm $scan_in]
+  if {$previous eq [$bterm getNet]} {
+    set previous [odb::dbNet_create $block "scan_port_net_$::scan_port_buffers"]
+    port_buffer $bterm [$bterm getNet] $previous
+  }
   foreach inst $cells {
     [$inst findITerm SI] connect $previous
     set previous [output_net [$inst findITerm QN]]
@@ -135,7 +158,9 @@ proc stitch {cells scan_in scan_out} {
   set bterm [$block findBTerm $scan_out]
   set held [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous
+  set port [odb::dbNet_create $block "scan_port_net_$::scan_port_buffers"]
+  $bterm connect $port
+  port_buffer $bterm $previous $port
   remove_dead_driver $held
 }
 

@@ -14,6 +14,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_repair.tcl
 export CONSTRAINTS_SDC = $(FLOW_DIR)/constraints/func.sdc
 
 # The fakerams ask 50 ps of hold at every corner, and sign-off extracts its
-# own parasitics, so hold is repaired to a margin.
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 10
+# own parasitics, so hold and setup are repaired to a margin. The first routed
+# layout, repaired to 10 ps of setup and 15 of hold, missed setup by 8 ps and
+# hold by 3 ps at sign-off.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20
