@@ -277,27 +277,42 @@ Power grid
 
 M1 and M2 carry the cell rails, M5 and M6 carry straps across the core, and M7 straps are
 the block's supply pins. The macros' M4 supply pins meet the M5 straps that pass over
-them. The strap pitch comes from the densest load, a 256x64 bank at 3 mW on
-16.72 x 42 um (6.1 uA/um2), taken for the Chien region as well:
+them.
 
-=====  ========  =========  ====================================================
-layer  width um  pitch um   worst drop it adds on one rail (estimate)
-=====  ========  =========  ====================================================
-M7     0.544     21.6       (feed)
-M6     0.288     10.8       5.1 mV between M7 straps
-M5     0.120     5.4        1.9 mV between M6 straps
-M1/M2  0.018     0.54       0.3 mV between M5 straps
-vias                        4.4 mV at each crossing
-=====  ========  =========  ====================================================
+=====  ========  ========
+layer  width um  pitch um
+=====  ========  ========
+M7     0.544     21.6
+M6     0.288     5.4
+M5     0.120     2.7
+M1/M2  0.018     0.54
+=====  ========  ========
 
-That is about 12 mV, or 1.7% of the supply, against the 3% limit per rail. It rests on the
-platform's resistances and the macros' typical-only power, so it is an estimate until the
-sign-off IR analysis has run. That analysis, on the routed layout of 914be99 with the supplies
-on the M7 straps, found 42 mV (6.0%) at a memory in the middle of the core, so the path into
-the macros' M4 pins, which the table leaves out, dominates and the grid must be revised.
-These pitches leave signals about 90% of the M5 tracks, 92%
-of M6 and 93% of M7 over the Chien region. The project's track-share script records the
-real share after routing, for the whole core, the Chien region and the corridor apart.
+The small memories set the pitches. Sign-off adds each memory's Liberty power to the figure
+that the limits give it, so a 64x28 error-position memory draws 4.05 mW (5.8 mA) on
+14.6 x 6.0 um, while a 256x64 bank draws 3.24 mW over 42 um of pins. The small memory's
+current enters through the few M5 straps that cross it, runs along them to the nearest M6
+strap, and along that to an M7 strap.
+
+The first grid had M5 at 5.4 um and M6 at 10.8 um. On the routed layout of 914be99 the
+sign-off IR analysis found 42.2 mV (6.03%) on VDD at u_errpos_ram1. The same analysis,
+rerun on that layout with the grid rebuilt in place (signal wires left as they were), gave:
+
+==================  ==========  ====
+grid                VDD drop    %
+==================  ==========  ====
+first grid          42.2 mV     6.03
+M5 at 2.7 um        25.0 mV     3.58
+M6 at 5.4 um        24.1 mV     3.45
+M7 at 10.8 um       40.2 mV     5.74
+M5 2.7, M6 5.4      15.8 mV     2.25
+==================  ==========  ====
+
+The last is the grid in use, and gave 15.0 mV (2.14%) on VSS. These figures rest on the memories' typical-only models, so
+they are estimates. Power takes about twice the M5 and M6 tracks that the first grid took
+(7.1% and 6.8% of the core's tracks after routing at 914be99). The project's track-share
+script records the real share after routing, for the whole core, the Chien region and the
+corridor apart.
 
 Clock tree
 ----------

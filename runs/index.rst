@@ -52,3 +52,5 @@ Records:
 - 2026-12-21-route-ndr.rst: detailed routing against the clock nets' double-width rule.
 - 2026-12-20-grt-setup.txt and 2026-12-20-grt-hold.txt: the worst setup and hold paths of
   the kept tree after global routing.
+- 2026-12-21-ir-grid.rst: the IR drop at the small memories and the denser M5 and M6
+  straps.
