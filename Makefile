@@ -211,14 +211,15 @@ picture:
 # Routed layout picture from the GDS, in the platform's layer colours
 ROUTED_PICTURE ?= $(BUILD)/picture/routed.png
 .PHONY: routed-picture
-routed-picture: $(BACKEND_RESULTS)/6_final.gds
+routed-picture: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(dir $(ROUTED_PICTURE))
 	$(PYTHON_EXE) flow/scripts/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $(ROUTED_PICTURE)
 
 # Full sign-off from a clean checkout: the flow to GDS, the sign-off command
 # in every mode and corner, and the project's own checks with their bad
 # cases. Every part runs even after one fails, and any failure, or a verdict
-# other than SIGNOFF PASS, fails the target.
+# other than SIGNOFF PASS, fails the target. The sign-off figures go to
+# runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-floorplan check-floorplan-bad checks checks-bad xprop xprop-bad scan-shift scan-shift-bad
@@ -228,7 +229,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds || { echo "signoff: the flow stopped before GDS"; status=1; }; \
 	mkdir -p $(SIGNOFF_OUT); \
-	signoff run signoff/bch_decoder.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	signoff run signoff/bch_decoder.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record 2>&1 | tee $(SIGNOFF_OUT).log; \
 	tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || { echo "signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \

@@ -319,8 +319,9 @@ Clock tree
 
 clk_core and clk_ch get their own trees. Clock wires are estimated on M5 during tree
 building, and the trunk nets (those that drive no register or macro) are routed at double
-width and spacing on M4 to M7. The leaves keep the default rule, since a double-width stub
-on M2 or M3 at each flop's clock pin breaks the kit's rect-only and spacing rules. The macro clock pins
+spacing on M4 to M7. The leaves keep the default rule. The wires keep the default width,
+because every routing layer of the kit takes rectangles only, and a double-width wire
+left rect-only marks wherever it met a via or a narrow pin. The macro clock pins
 are taken off before the register tree is built and joined to it afterwards, each through
 a buffer of its own, so that the heavy macro pins do not slow the registers' leaves.
 
@@ -339,3 +340,23 @@ most 350 ps and a skew of at most 80 ps at every corner, across the eight banks 
 gated branches. The port budgets count from the mean clock arrival at the registers, and
 the neighbours' trees are balanced to 350 ps, so the registers at the ports should see
 close to 350 ps of insertion delay.
+
+Timing closure
+--------------
+
+Timing is repaired after the tree, with the constraints read again so that the port
+budgets count from the built tree, and again after global routing, at SS and FF together.
+Both repairs aim 20 ps past zero for setup and hold and keep slews 10% under the 0.32 ns
+limit, because sign-off extracts its own parasitics and adds 5% OCV. On the routed layout
+of 914be99, repaired to 10 ps of setup and 15 ps of hold, sign-off still found one setup
+path 8.3 ps short and one hold path 2.6 ps short.
+
+An ECO step on the routed database then takes what is left. It extracts the wires with the
+rules that sign-off uses and reads them at both corners. Setup is repaired to 10 ps of
+slack by threshold-voltage swaps alone, and a pin over the slew limit gets the next faster
+flavour of its driver. Every flavour of a cell has the same layout, so the routed wires stay
+as they are. Hold misses, which need new buffers, are not repaired there: a detailed route
+of the routed database with 19 new cells stood at 2.2 million violations 80% into its
+first iteration, against 23,500 after the first iteration of a fresh route, and was
+stopped. Its cause was not found. When nothing misses, the routed database passes
+unchanged. Fill, the final report and the GDS follow the ECO.

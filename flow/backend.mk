@@ -9,6 +9,10 @@ BACKEND_LOGS := $(BACKEND)/logs/asap7/bch_decoder/base
 BACKEND_REPORTS := $(BACKEND)/reports/asap7/bch_decoder/base
 BACKEND_STAMPS := $(BACKEND)/stamps
 
+# The ECO on the routed database, fill, final report and GDS run as the
+# flow variant 'eco', beside the routed database they start from
+ECO_RESULTS := $(BACKEND)/results/asap7/bch_decoder/eco
+
 BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BACKEND) \
   PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
@@ -53,17 +57,23 @@ $(eval $(call backend_step,detail_route,$(BACKEND_RESULTS)/5_2_route.odb,\
 $(eval $(call backend_step,fill_cells,$(BACKEND_RESULTS)/5_route.odb,\
   $(BACKEND_RESULTS)/5_2_route.odb $(FINISH_INPUTS),do-5_3_fillcell do-5_route do-5_route.sdc))
 
-$(eval $(call backend_step,final,$(BACKEND_RESULTS)/6_final.odb,\
-  $(BACKEND_RESULTS)/5_route.odb $(FINISH_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+ECO_INPUTS := $(BACKEND_RESULTS)/5_route.odb $(BACKEND_RESULTS)/5_route.sdc $(FINISH_INPUTS) flow/scripts/eco.tcl
 
-$(eval $(call backend_step,gds,$(BACKEND_RESULTS)/6_final.gds,\
-  $(BACKEND_RESULTS)/6_final.odb $(FINISH_INPUTS),do-gds))
+$(eval $(call backend_step,eco,$(ECO_RESULTS)/5_route.odb,$(ECO_INPUTS),\
+  FLOW_VARIANT=eco ECO_SOURCE=$(BACKEND_RESULTS) RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run))
+
+$(eval $(call backend_step,final,$(ECO_RESULTS)/6_final.odb,\
+  $(ECO_RESULTS)/5_route.odb $(FINISH_INPUTS),FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+$(eval $(call backend_step,gds,$(ECO_RESULTS)/6_final.gds,\
+  $(ECO_RESULTS)/6_final.odb $(FINISH_INPUTS),FLOW_VARIANT=eco do-gds))
 
 $(BACKEND_RESULTS)/4_cts.sdc: $(BACKEND_RESULTS)/4_cts.odb
 
-.PHONY: cts global-route route final gds
+.PHONY: cts global-route route eco final gds
 cts: $(BACKEND_RESULTS)/4_cts.odb
 global-route: $(BACKEND_RESULTS)/5_1_grt.odb
 route: $(BACKEND_RESULTS)/5_route.odb
-final: $(BACKEND_RESULTS)/6_final.odb
-gds: $(BACKEND_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/5_route.odb
+final: $(ECO_RESULTS)/6_final.odb
+gds: $(ECO_RESULTS)/6_final.gds

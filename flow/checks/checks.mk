@@ -20,9 +20,10 @@ LATE_RESULTS = $(or $(BACKEND_RESULTS),$(RESULTS))
 FLOORPLAN_DB ?= $(RESULTS)/2_1_floorplan.odb
 PLACED_DB ?= $(RESULTS)/3_place.odb
 CTS_DB ?= $(LATE_RESULTS)/4_cts.odb
-FINAL_DB ?= $(LATE_RESULTS)/6_final.odb
-FINAL_SPEF ?= $(LATE_RESULTS)/6_final.spef
-FINAL_GDS ?= $(LATE_RESULTS)/6_final.gds
+FINAL_RESULTS = $(or $(ECO_RESULTS),$(RESULTS))
+FINAL_DB ?= $(FINAL_RESULTS)/6_final.odb
+FINAL_SPEF ?= $(FINAL_RESULTS)/6_final.spef
+FINAL_GDS ?= $(FINAL_RESULTS)/6_final.gds
 
 .PHONY: checks checks-bad
 checks: check-clock-tree check-utilization check-vt-share check-gds-layers check-track-share

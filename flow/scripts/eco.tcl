@@ -1,0 +1,110 @@
+# Timing and slew ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/5_route.odb
+read_sdc $::env(ECO_SOURCE)/5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Parasitics from the extraction rules that sign-off also uses; the one set
+# of rules serves both corners, and each corner reads it on its own.
+define_process_corner -ext_model_index 0 X
+proc extracted_parasitics {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_state {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slews [sta::max_slew_violation_count]
+  utl::info FLW 970 [format "%s: setup %.1f ps, hold %.1f ps, %d slew violations" \
+    $label [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
+  return [expr {$setup < 0 || $hold < 0 || $slews > 0}]
+}
+
+extracted_parasitics 5_4_eco_before
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+report_check_types -max_slew -violators
+set open [report_state "Routed"]
+
+if {!$open} {
+  utl::info FLW 972 "Nothing to repair; the routed database is kept"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
+# Only threshold-voltage swaps: every flavour of a cell has the same layout,
+# so the routed wires stay as they are. Detailed routing of the routed
+# database with 19 new cells, as hold buffers would need, stood at 2.2 million
+# violations 80% into its first iteration, for reasons not found.
+
+# The margin covers the gap between this extraction and sign-off's, whose
+# worst hold stood 6.7 ps apart on the routed layout of 914be99.
+set eco_margin 10
+
+# The router tracks the nets of swapped cells, and without this a swap crashes
+# it (SIGSEGV in GlobalRouter::addDirtyNet)
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin $eco_margin -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+
+# A slew miss takes the next faster flavour of the driver (RVT to LVT to SLVT)
+proc faster_master {master} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from [$master getName]]} {
+      set name [string range [$master getName] 0 end-[string length $from]]$to
+      return [[ord::get_db] findMaster $name]
+    }
+  }
+  return "NULL"
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set drivers [dict create]
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::warn FLW 974 "Slew: no instance $inst_name"
+    continue
+  }
+  foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+set swapped 0
+dict for {name driver} $drivers {
+  set master [faster_master [$driver getMaster]]
+  if {$master ne "NULL"} {
+    $driver swapMaster $master
+    incr swapped
+  }
+}
+utl::info FLW 973 "Slew: $swapped of [dict size $drivers] drivers moved to a faster flavour"
+
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+report_check_types -max_slew -violators
+report_state "After the ECO"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
