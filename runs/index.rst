@@ -54,3 +54,5 @@ Records:
   the kept tree after global routing.
 - 2026-12-21-ir-grid.rst: the IR drop at the small memories and the denser M5 and M6
   straps.
+- 2026-12-21-eco.rst: the ECO step on the routed database, and the rerouting version that
+  was dropped.
