@@ -354,8 +354,9 @@ path 8.3 ps short and one hold path 2.6 ps short.
 An ECO step on the routed database then takes what is left. It extracts the wires with the
 rules that sign-off uses and reads them at both corners. Setup is repaired to 10 ps of
 slack by threshold-voltage swaps alone, and a pin over the slew limit gets the next faster
-flavour of its driver. Every flavour of a cell has the same layout, so the routed wires stay
-as they are. Hold misses, which need new buffers, are not repaired there: a detailed route
+flavour of its driver. A hold path within 10 ps gets the next slower flavour of one cell on
+it, where setup keeps 50 ps through that cell. Every flavour of a cell has the same layout,
+so the routed wires stay as they are. New hold buffers are not added there: a detailed route
 of the routed database with 19 new cells stood at 2.2 million violations 80% into its
 first iteration, against 23,500 after the first iteration of a fresh route, and was
 stopped. Its cause was not found. When nothing misses, the routed database passes

@@ -42,7 +42,18 @@ hold, SS and FF          +4.1 ps    +4.1 ps
 slew misses              22         0
 =======================  =========  =========
 
+A hold step was added after this run. A hold path within 10 ps gets the next slower
+flavour (SLVT to LVT to RVT) of one cell on it where setup keeps 50 ps through that cell,
+flops included when their own inputs keep 50 ps of setup. On the same database::
+
+    [INFO FLW-0975] Hold, round 1: 16 endpoints within 10 ps, 14 cells slower
+    [INFO FLW-0975] Hold, round 2: 2 endpoints within 10 ps, 0 cells slower
+    [INFO FLW-0970] After the ECO: setup 22.6 ps, hold 4.1 ps, 0 slew violations
+
+One of the two left, the worst (+4.1 ps), runs from scan_in[8] straight into the SI pin of
+u_ingest.u_framer.beats_left[10], with no cell between to slow in that layout; the flow now
+buffers every scan port. The other was not looked at.
+
 The 22 slew misses were the loads of one net. The ECO's extraction uses the rules that
 sign-off uses, but its worst hold (+4.1 ps) is 6.7 ps better than sign-off's (-2.6 ps at
-FF), so hold misses of that size stay unseen, and hold is not repaired in this step at all,
-since it needs new cells. Sign-off has not yet run on an ECO result.
+FF), so the 10 ps margin is thin for hold. Sign-off has not yet run on an ECO result.

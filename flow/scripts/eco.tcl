@@ -101,6 +101,74 @@ dict for {name driver} $drivers {
 }
 utl::info FLW 973 "Slew: $swapped of [dict size $drivers] drivers moved to a faster flavour"
 
+# A hold miss within the margin takes the next slower flavour (SLVT to LVT to
+# RVT) of a cell on its path, wherever setup keeps 50 ps through that cell.
+# Scan paths from one flop's output straight to the next one's SI offer only
+# the launching flop.
+proc slower_master {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from [$master getName]]} {
+      set name [string range [$master getName] 0 end-[string length $from]]$to
+      return [[ord::get_db] findMaster $name]
+    }
+  }
+  return "NULL"
+}
+proc flop_has_room {instance} {
+  foreach pin [get_pins -of_objects $instance] {
+    if {[get_property $pin lib_pin_name] ni {D SI}} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < 50} {
+      return 0
+    }
+  }
+  return 1
+}
+set hold_swaps 0
+for {set round 1} {$round <= 10} {incr round} {
+  # Paths go stale with the first swap, so the cells are chosen first
+  set paths [lmap end [find_timing_paths -path_delay min -slack_max $eco_margin \
+    -group_path_count 1000 -endpoint_path_count 1] {[$end path] pins}]
+  set chosen [dict create]
+  foreach pins $paths {
+    foreach pin $pins {
+      if {![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < 50} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"
+          || [regexp {^(ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      # A slower flop also needs more setup time at its own inputs
+      if {![flop_has_room [$pin instance]]} {
+        continue
+      }
+      set master [slower_master [$inst getMaster]]
+      if {$master ne "NULL"} {
+        dict set chosen [$inst getName] [list $inst $master]
+        break
+      }
+    }
+  }
+  dict for {name entry} $chosen {
+    [lindex $entry 0] swapMaster [lindex $entry 1]
+  }
+  set swaps [dict size $chosen]
+  utl::info FLW 975 "Hold, round $round: [llength $paths] endpoints within $eco_margin ps, $swaps cells slower"
+  incr hold_swaps $swaps
+  if {$swaps == 0} {
+    break
+  }
+}
+
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 report_check_types -max_slew -violators
