@@ -103,4 +103,21 @@ double-width trunk had 1,159 on M4 and 342 on M5 at the same point::
     eolKeepOut           0   7593      0    964      0    370      0     15      0      3      0      0
     [INFO DRT-0267] cpu time = 02:06:20, elapsed time = 00:42:53
 
-The run was stopped there with the session; whether it ends at zero is still to be seen.
+The run was stopped there with the session.
+
+The spacing rule to the end
+---------------------------
+
+The next full run (``make signoff`` in a clean clone at 50a2377, 12 threads, with the grid of
+2026-12-21-ir-grid.rst) put the rule on 175 trunk nets. Global routing used 21.5% of the
+resources without overflow, and detailed routing reached zero in its sixth iteration, in
+3,125 s::
+
+    iteration   0      1     2     3    4    5
+    violations  30085  7242  6260  344  18   0
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 07:46:32, elapsed time = 00:46:14
+
+So double spacing at the default width routes clean, where double width left 31 marks
+after 64 iterations and 8,653 s.

@@ -22,23 +22,26 @@ proc extracted_parasitics {name} {
   }
 }
 
-proc report_state {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
+# The margin covers the gap between this extraction and sign-off's, whose
+# worst hold stood 6.7 ps apart on the routed layout of 914be99.
+set eco_margin 10
+
+proc report_state {label margin} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   set slews [sta::max_slew_violation_count]
-  utl::info FLW 970 [format "%s: setup %.1f ps, hold %.1f ps, %d slew violations" \
-    $label [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slews]
-  return [expr {$setup < 0 || $hold < 0 || $slews > 0}]
+  utl::info FLW 970 [format "%s: setup %.1f ps, hold %.1f ps, %d slew violations" $label $setup $hold $slews]
+  return [expr {$setup < $margin || $hold < $margin || $slews > 0}]
 }
 
 extracted_parasitics 5_4_eco_before
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 report_check_types -max_slew -violators
-set open [report_state "Routed"]
+set open [report_state "Routed" $eco_margin]
 
 if {!$open} {
-  utl::info FLW 972 "Nothing to repair; the routed database is kept"
+  utl::info FLW 972 "Nothing within $eco_margin ps and no slew miss; the routed database is kept"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -48,10 +51,6 @@ if {!$open} {
 # so the routed wires stay as they are. Detailed routing of the routed
 # database with 19 new cells, as hold buffers would need, stood at 2.2 million
 # violations 80% into its first iteration, for reasons not found.
-
-# The margin covers the gap between this extraction and sign-off's, whose
-# worst hold stood 6.7 ps apart on the routed layout of 914be99.
-set eco_margin 10
 
 # The router tracks the nets of swapped cells, and without this a swap crashes
 # it (SIGSEGV in GlobalRouter::addDirtyNet)
@@ -172,7 +171,7 @@ for {set round 1} {$round <= 10} {incr round} {
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 report_check_types -max_slew -violators
-report_state "After the ECO"
+report_state "After the ECO" $eco_margin
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
