@@ -44,6 +44,99 @@ dict for {name partners} $::macro_clock_partners {
 }
 detailed_placement
 
+# Stray registers
+# The tree builder can hang a register on a leaf whose other sinks lie far
+# away: one clk_ch register, placed beside core logic by the west edge, sat
+# 111 um from its leaf buffer and had 88 ps of clock slew at TT, against 60.
+# A register more than 40 um from its leaf buffer moves to the nearest leaf
+# below the same clock gate or port. Where no such leaf is near, it gets a
+# buffer of its own beside it, fed from the net above its leaf buffer.
+proc clock_source {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [$net getName]
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return [$inst getName]
+  }
+  return [clock_source [[$inst findITerm A] getNet]]
+}
+proc centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set micron [$block getDbUnitsPerMicron]
+set stray_limit [expr {40 * $micron}]
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF|ASYNC)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers]} {
+    lappend leaves [list $net [clock_source $net] [$driver getInst] $registers]
+  }
+}
+set moved 0
+set buffered 0
+foreach leaf $leaves {
+  lassign $leaf net source leaf_buffer registers
+  lassign [centre $leaf_buffer] leaf_x leaf_y
+  foreach iterm $registers {
+    set register [$iterm getInst]
+    lassign [centre $register] x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance <= $stray_limit} {
+      continue
+    }
+    set best ""
+    foreach other $leaves {
+      lassign $other other_net other_source other_buffer
+      if {$other_source ne $source || $other_net eq $net} {
+        continue
+      }
+      lassign [centre $other_buffer] other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$best eq "" || $other_distance < [lindex $best 0]} {
+        set best [list $other_distance $other_net]
+      }
+    }
+    $iterm disconnect
+    if {$best ne "" && [lindex $best 0] <= $stray_limit} {
+      $iterm connect [lindex $best 1]
+      incr moved
+      set target "[[lindex $best 1] getName] at [format %.1f [expr {double([lindex $best 0]) / $micron}]] um"
+    } else {
+      set name [string map {. _ \\ {} [ _ ] _ $ _} [$register getName]]
+      set buffer [odb::dbInst_create $block $clock_buffer "clkbuf_stray_$name"]
+      set stray_net [odb::dbNet_create $block "clknet_stray_$name"]
+      $stray_net setSigType CLOCK
+      [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+      [$buffer findITerm Y] connect $stray_net
+      $iterm connect $stray_net
+      set box [$register getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      incr buffered
+      set target "its own buffer [$buffer getName]"
+    }
+    utl::info FLW 953 [format "Register %s, %.1f um from %s, moved to %s" \
+      [$register getName] [expr {double($distance) / $micron}] [$net getName] $target]
+  }
+}
+utl::info FLW 954 "Stray registers: $moved moved to a nearer leaf, $buffered given a buffer"
+if {$buffered} {
+  detailed_placement
+}
+
 # Constraints again, with the tree built
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
