@@ -65,10 +65,25 @@ $(eval $(call backend_step,eco,$(ECO_RESULTS)/5_route.odb,$(ECO_INPUTS),\
 $(eval $(call backend_step,final,$(ECO_RESULTS)/6_final.odb,\
   $(ECO_RESULTS)/5_route.odb $(FINISH_INPUTS),FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
-$(eval $(call backend_step,gds,$(ECO_RESULTS)/6_final.gds,\
-  $(ECO_RESULTS)/6_final.odb $(FINISH_INPUTS),FLOW_VARIANT=eco do-gds))
+# The GDS streamed from the DEF, with the database's own wire shapes added:
+# the DEF writer joins collinear segments into one path and can drop a few
+# nanometres of wire end (flow/scripts/gds_wires.py)
+GDS_INPUTS := $(ECO_RESULTS)/6_final.odb $(FINISH_INPUTS) flow/scripts/gds_wires.py
+
+$(BACKEND_STAMPS)/gds.sha: $(GDS_INPUTS) FORCE
+	$(call content_stamp,$(GDS_INPUTS),$(DONT_USE_CELLS))
+
+$(ECO_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/gds.sha
+	@echo "== gds"
+	@/usr/bin/time -f "== gds: %e s" $(BACKEND_ORFS) FLOW_VARIANT=eco do-gds
+	$(OPENROAD) -python -no_init -no_splash -exit flow/scripts/gds_wires.py dump $(ECO_RESULTS)/6_final.odb \
+	  $(ECO_RESULTS)/6_final_wires.tsv
+	$(PYTHON_EXE) flow/scripts/gds_wires.py add $@ $(ECO_RESULTS)/6_final_wires.tsv bch_decoder \
+	  $(ECO_RESULTS)/6_final_wires.gds
+	mv $(ECO_RESULTS)/6_final_wires.gds $@
 
 $(BACKEND_RESULTS)/4_cts.sdc: $(BACKEND_RESULTS)/4_cts.odb
+$(BACKEND_RESULTS)/5_route.sdc: $(BACKEND_RESULTS)/5_route.odb
 
 .PHONY: cts global-route route eco final gds
 cts: $(BACKEND_RESULTS)/4_cts.odb
