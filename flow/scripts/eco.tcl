@@ -12,14 +12,20 @@ set block [ord::get_db_block]
 
 # Parasitics from the extraction rules that sign-off also uses; the one set
 # of rules serves both corners, and each corner reads it on its own.
-define_process_corner -ext_model_index 0 X
-proc extracted_parasitics {name} {
-  set spef $::env(RESULTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# Extraction drops the router's patches from the database in memory, which
+# left 24,900 min-area marks in a layout written after it, so it runs in a
+# session of its own.
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+set extraction $::env(RESULTS_DIR)/5_4_eco_extract.tcl
+set file [open $extraction w]
+puts $file "read_db $::env(ECO_SOURCE)/5_route.odb"
+puts $file "define_process_corner -ext_model_index 0 X"
+puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $file "write_spef $spef"
+close $file
+exec [info nameofexecutable] -no_init -no_splash -exit $extraction >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
 }
 
 # The margin covers the gap between this extraction and sign-off's, whose
@@ -34,7 +40,6 @@ proc report_state {label margin} {
   return [expr {$setup < $margin || $hold < $margin || $slews > 0}]
 }
 
-extracted_parasitics 5_4_eco_before
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 report_check_types -max_slew -violators
