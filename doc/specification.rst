@@ -155,15 +155,15 @@ Memories
 All memories are ASAP7 fakeram macros, each behind a wrapper module that registers the read
 data right at the macro. A read issued in cycle c returns its data in cycle c + 2.
 
-===============  ================  =====  =================================================
-instance         macro             count  content
-===============  ================  =====  =================================================
-u_wbuf bank 0-7  fakeram_256x64    8      data of three groups, 64-bit word w in bank w mod 8
-u_synd_ram       fakeram7_256x32   1      odd syndromes, contributions, layer sums
-u_state_ram      fakeram7_128x64   1      saved BM states and resumed locators
-u_errpos_ram 0-1 fakeram7_64x28    2      error positions, two per row, one memory per group
-                                          in ping-pong
-===============  ================  =====  =================================================
+================  ================  =====  =================================================
+instance          macro             count  content
+================  ================  =====  =================================================
+u_wbuf bank 0-7   fakeram_256x64    8      data of three groups, 64-bit word w in bank w mod 8
+u_synd_ram        fakeram7_256x32   1      odd syndromes, contributions, layer sums
+u_state_ram       fakeram7_128x64   1      saved BM states and resumed locators
+u_errpos_ram 0-1  fakeram7_64x28    2      error positions, two per row, one memory per group
+                                           in ping-pong
+================  ================  =====  =================================================
 
 The word buffer is written once per eight cycles and read up to once per cycle. When a read
 and a write meet on one bank in one cycle, the read is served and the write waits one cycle.
@@ -308,7 +308,8 @@ M7 at 10.8 um       40.2 mV     5.74
 M5 2.7, M6 5.4      15.8 mV     2.25
 ==================  ==========  ====
 
-The last is the grid in use, and gave 15.0 mV (2.14%) on VSS. These figures rest on the memories' typical-only models, so
+The last is the grid in use, and gave 15.0 mV (2.14%) on VSS. On its own routed layout
+(2c62bc8) sign-off found 2.21% on VDD and 2.13% on VSS. These figures rest on the memories' typical-only models, so
 they are estimates. Power takes about twice the M5 and M6 tracks that the first grid took
 (7.1% and 6.8% of the core's tracks after routing at 914be99). The project's track-share
 script records the real share after routing, for the whole core, the Chien region and the

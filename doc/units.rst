@@ -67,18 +67,18 @@ Syndrome memory (u_synd_ram, fakeram7_256x32)
   Each row holds two field elements, the lower-numbered one in bits 13:0 and the other in
   bits 29:16. Bits 15:14 and 31:30 are 0. SB(s) = 80 s.
 
-  ==================  ==========================================================
-  rows                content
-  ==================  ==========================================================
-  SB(s) + 12w + k     S_(4k+1), S_(4k+3) of received word w, k = 0..11
-  SB(s) + 48 + 4w + m E_(33+4m), E_(35+4m): contribution of word w from its t = 16
-                      locator, m = 0..3
-  SB(s) + 64 + m      D0_(33+4m), D0_(35+4m), m = 0..3
-  SB(s) + 68 + m      D1_(33+4m), D1_(35+4m), m = 0..1
-  240 + 4q + m        nested syndromes S_(33+4m), S_(35+4m) of failed word q, m = 0..3
-                      (q = 0 for the lower-numbered failed word, 1 for the other)
-  248 + m             X_(41+4m), X_(43+4m), m = 0..1, kept for the t = 24 step
-  ==================  ==========================================================
+  ===================  ==========================================================
+  rows                 content
+  ===================  ==========================================================
+  SB(s) + 12w + k      S_(4k+1), S_(4k+3) of received word w, k = 0..11
+  SB(s) + 48 + 4w + m  E_(33+4m), E_(35+4m): contribution of word w from its t = 16
+                       locator, m = 0..3
+  SB(s) + 64 + m       D0_(33+4m), D0_(35+4m), m = 0..3
+  SB(s) + 68 + m       D1_(33+4m), D1_(35+4m), m = 0..1
+  240 + 4q + m         nested syndromes S_(33+4m), S_(35+4m) of failed word q, m = 0..3
+                       (q = 0 for the lower-numbered failed word, 1 for the other)
+  248 + m              X_(41+4m), X_(43+4m), m = 0..1, kept for the t = 24 step
+  ===================  ==========================================================
 
   Ports in priority order: 0 u_nested (read and write), 1 u_bm (read), 2 u_syndrome
   (write).
@@ -128,36 +128,36 @@ Channel side: input register, framer, FIFO write side and the reset handshakes o
 doc/interface.rst. Core side: FIFO read, parser, configuration registers, byte stream and
 the word-buffer writer.
 
-=====================  ====  ==============================================================
-signal                 dir   meaning
-=====================  ====  ==============================================================
-bs_valid               out   a group byte this cycle (at most one byte per cycle)
-bs_byte[7:0]           out   the byte
-bs_slot[1:0]           out   slot of the group
-bs_word[1:0]           out   word index
-bs_first, bs_last      out   first and last byte of the word
-bs_abort               out   one cycle: the group in bs_slot was cut; partial results are
-                             dropped
-slot_free              in    sched has a free slot
-slot_next[1:0]         in    the free slot to take
-grp_start              out   one cycle: a group header was taken into slot_next
-grp_tag[11:0]          out   with grp_start
-grp_nested_en          out   with grp_start: NESTED_EN at the header
-grp_pass_through       out   with grp_start: PASS_THROUGH at the header
-grp_refresh_limit[6:0] out   with grp_start: REFRESH_LIMIT at the header
-grp_end                out   one cycle: the last byte of the group in bs_slot was sent
-grp_abort              out   one cycle: the group in bs_slot was cut (with bs_abort)
-oq_push                out   one cycle: push an entry on the order queue
-oq_group               out   the entry is a group (slot in oq_slot), else a record
-oq_slot[1:0]           out   with oq_push
-oq_record[31:0]        out   with oq_push when oq_group is 0
-oq_full                in    the order queue cannot take an entry
-wr_req                 out   word-buffer write request, held until wr_accept
-wr_bank[2:0]           out   bank
-wr_row[7:0]            out   row
-wr_data[63:0]          out   data
-wr_accept              in    the write is done this cycle
-=====================  ====  ==============================================================
+======================  ====  ==============================================================
+signal                  dir   meaning
+======================  ====  ==============================================================
+bs_valid                out   a group byte this cycle (at most one byte per cycle)
+bs_byte[7:0]            out   the byte
+bs_slot[1:0]            out   slot of the group
+bs_word[1:0]            out   word index
+bs_first, bs_last       out   first and last byte of the word
+bs_abort                out   one cycle: the group in bs_slot was cut; partial results are
+                              dropped
+slot_free               in    sched has a free slot
+slot_next[1:0]          in    the free slot to take
+grp_start               out   one cycle: a group header was taken into slot_next
+grp_tag[11:0]           out   with grp_start
+grp_nested_en           out   with grp_start: NESTED_EN at the header
+grp_pass_through        out   with grp_start: PASS_THROUGH at the header
+grp_refresh_limit[6:0]  out   with grp_start: REFRESH_LIMIT at the header
+grp_end                 out   one cycle: the last byte of the group in bs_slot was sent
+grp_abort               out   one cycle: the group in bs_slot was cut (with bs_abort)
+oq_push                 out   one cycle: push an entry on the order queue
+oq_group                out   the entry is a group (slot in oq_slot), else a record
+oq_slot[1:0]            out   with oq_push
+oq_record[31:0]         out   with oq_push when oq_group is 0
+oq_full                 in    the order queue cannot take an entry
+wr_req                  out   word-buffer write request, held until wr_accept
+wr_bank[2:0]            out   bank
+wr_row[7:0]             out   row
+wr_data[63:0]           out   data
+wr_accept               in    the write is done this cycle
+======================  ====  ==============================================================
 
 The parser takes a group header only when slot_free and not oq_full, and a two-beat packet's
 header only when not oq_full. It pushes the group's entry at the header and a record at the

@@ -72,8 +72,8 @@ Routed figures of 914be99
 
 The flow's final report (OpenRCX parasitics, SS and FF together) gives a setup slack of
 -8.3 ps on one endpoint, a Chien path from u_chien.g_slot[11].u_slot.active[5] to
-u_chien.zero_sum[87] (2026-12-21-route-setup.txt), and a hold slack of +1.9 ps
-(2026-12-21-route-hold.txt). flow/checks/clock_tree.py on the routed database with the
+u_chien.zero_sum[87], and a hold slack of +1.9 ps (the path excerpts of this layout were
+later replaced by those of 2c62bc8). flow/checks/clock_tree.py on the routed database with the
 flow's SPEF reads:
 
 ===========  ==============  ==========  =========================

@@ -26,15 +26,26 @@ trunk rule             global route         +10.0   0          +15.0   0        
 trunk rule             detailed route       n/a     n/a        n/a     0         31     15,515  914be99
 frozen RTL             detailed placement   -35.3   -284.2     n/a     n/a       n/a    14,960  51850ed
 frozen RTL, spacing    global route         +2.6    0          +15.0   0         n/a    n/a     51a7078
+denser grid            clock tree           +20.5   0          +17.7   n/a       n/a    n/a     50a2377
+denser grid            global route         +20.7   0          +20.0   0         n/a    15,719  50a2377
+denser grid            detailed route       n/a     n/a        n/a     0         0      15,719  50a2377
+denser grid            ECO                  +26.6   0          +12.2   0         0      15,719  2c62bc8
+denser grid            sign-off             +31.0   0          +10.2   0         19849  15,596  2c62bc8
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for
 the runs before bea5a0d, and the router's own violation count at its last finished
 iteration after that (the second for bea5a0d, where the run was stopped, and the last,
 the 64th, for 914be99). The routing rows from bea5a0d on come from ``make
-signoff`` in a clean clone, the clock-tree rows of bea5a0d and 51d254b from scratch work
+signoff`` in a clean clone (the denser grid's at 12 threads), the clock-tree rows of bea5a0d and 51d254b from scratch work
 folders that started from the same placed database, and the frozen RTL's placement from
 the CI run at 4 threads.
+
+The sign-off row gives the sign-off command's slack (worst over modes and corners), its DRC
+markers in the classes that it judges, and its standard-cell and macro area. The ECO row is
+the ECO step's own figure, from OpenRCX parasitics at SS and FF, before it
+decided that nothing needed repair. The design area of the denser grid's run is the
+flow's own figure after global routing.
 
 The dirty sign-off ran on the third tree's layout with global routes only
 (SKIP_DETAILED_ROUTE = 1), so that every check that does not need wires could give its verdict. Every timing
@@ -56,3 +67,7 @@ Records:
   straps.
 - 2026-12-21-eco.rst: the ECO step on the routed database, and the rerouting version that
   was dropped.
+- 2026-12-21-signoff.rst: the full sign-off of the frozen RTL's layout, its misses and
+  their fixes.
+- 2026-12-21-route-setup.txt and 2026-12-21-route-hold.txt: the worst setup and hold paths
+  of that sign-off.

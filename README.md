@@ -9,32 +9,42 @@ for ASAP7 with a seven-layer metal stack (M1 to M7) at 900 MHz, with 12 SRAM mac
 
 ![routed bch_decoder, M2 to M7](runs/route.png)
 
-Routed layout of the run at 914be99, M2 to M7 only (`make routed-picture`): the Chien search
-in the north-west centre carries the densest M5 and M6 signal wiring, the word-buffer banks
-sit in two rows in the east with the output stage between them, and the syndrome and
-Berlekamp-Massey memories lie in the west. The placed design coloured by unit is
-runs/place.png.
+Routed layout of the run at 2c62bc8, M2 to M7 only (`make routed-picture`): the Chien search
+in the north-west centre carries the densest M5 and M6 signal wiring under the M5 and M6
+straps, the word-buffer banks sit in two rows in the east with the output stage between
+them, and the syndrome and Berlekamp-Massey memories lie in the west. The placed design
+coloured by unit is runs/place.png.
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit 51850ed (below). `make signoff` ran in a
-clean clone (started at 73b184d, restarted from the clock tree at 914be99, whose RTL is
-from before the freeze) through detailed routing, fill, the flow's final report and the
-GDS, and the sign-off command was part-way through that layout when the session ended.
-Routing left 31 violations. Of the checks that had reported, LVS, extraction at SS, TT and
-FF, clocks, SDC, constraints, exceptions, power, crossings, equivalence, structure, grid,
-placement, macros, bench and coverage pass; slack misses setup by 8.3 ps at one endpoint
-and hold by 2.6 ps at one other, 22 pins are 9 ps over the slew limit, and the IR drop is
-6.0% against 3%, worst at a memory in the middle of the core. The routing check finds the
-router's leftovers (33 rect-only marks on clock trunk wires, one spacing mark). DRC,
-mutants, gate simulation and the rtl comparison had not reported.
+Not signed off. RTL freeze is declared at commit 51850ed (below). `make signoff` ran to its
+end in a clean clone (started at 681344e, restarted at 50a2377 from the power grid and at
+2c62bc8 after fill, reusing every stage whose inputs had not changed): the flow to GDS, the
+sign-off command in func and shift at SS, TT and FF, and the project's own checks with their
+bad inputs. The verdict was SIGNOFF FAIL, with 18 checks passed
+(runs/2026-12-21-signoff.rst). Timing, slew, IR drop and the rtl comparison pass on every
+item. What failed:
+
+- routing and DRC: 25,051 routing-check marks (24,882 of them min-area), which the ECO step
+  caused by writing the database after an extraction that drops the router's patches
+  (detailed routing itself had ended with none), and 19,849 DRC markers in four classes,
+  taken to have the same cause;
+- LVS: four 6 nm M2 wire ends lost in streaming the GDS from the DEF;
+- clocks: one stray register with 88 ps of clock slew at TT, against 60;
+- crossings: one merged Gray-pointer flop that the configuration did not list.
+
+Each has a fix in the flow at the head of main (the ECO extracts in a session of its own, the
+final stage adds the database's wire shapes to the GDS, the clock repair re-homes stray
+registers, and the crossing entry lists the merged flop). The LVS and crossing fixes pass
+`signoff run --only` on this layout; the others need a new layout, and none has been signed
+with them yet.
 
 ### RTL freeze
 
 The RTL is frozen at 51850ed. Later RTL changes need a reason from a report, a review case
 or a failing test. At 52% utilization of the frozen scan netlist (8,405.9 um2 of cells and
 6,505.8 um2 of macros) the flow gives this outline, read back from the floorplan of the CI
-run at 51850ed:
+run at 51850ed and of every run since:
 
 | outline | width (um) | height (um) | area (um2) |
 |---|---|---|---|
@@ -46,33 +56,38 @@ track; the aspect ratio is 1.50 to 1.
 
 ### Targets
 
+Figures marked 2c62bc8 come from the `make signoff` run above: the sign-off command's own
+report (runs/signoff.csv holds its recorded figures) or the project's scripts on the same
+layout.
+
 | target | limit | figure | source |
 |---|---|---|---|
-| group latency (bench_group_cycles) | 4,300 cycles | 4,231 | CI at 51850ed |
-| nested latency (bench_max_nested_latency_cycles) | 4,500 cycles | 4,204 | CI at 51850ed |
-| line and branch coverage | 90% each | 99.67%, 98.17% | CI at 51850ed |
-| mutants caught, all and control | 85%, 70% | 90% (27 of 30), 80% (16 of 20) | CI at 51850ed |
-| cells | about 50,000 | 59,667 after synthesis (CHIEN_PAR = 10) | synthesis at 51850ed |
-| utilization and aspect at the floorplan | 52% +- 1, 1.5 to 1 | 52.01%, 1.50 | CI at 51850ed |
-| setup at 1.111 ns, func and shift | 0 ps | -8.3 ps in func at SS, one of 22,720 endpoints (u_chien.zero_sum[87]) | sign-off slack check on the routed layout of 914be99 |
-| hold, func and shift | 0 ps | -2.6 ps at FF and -0.1 ps at TT, one endpoint (scan_in[4] to u_syndrome.horner[62]) | as above |
-| slew | 0.32 ns at SS | 22 pins at 0.3294 ns | sign-off electrical check, 914be99 |
-| LVS | clean | passes | sign-off lvs check, 914be99 |
-| global-route overflow | 0 | 0 (20.1% of resources used) | make signoff run at 914be99 |
-| detailed-route violations | 0 | 31 after 64 iterations (30 rect-only on clock trunk wires, 1 spacing) | make signoff run at 914be99 |
-| core clock insertion delay | 350 ps | 319.7 ps routed at SS (TT 235.8, FF 188.8) | flow/checks/clock_tree.py on the routed database with the flow's SPEF, 914be99 |
-| core clock skew | 80 ps | 61.1 ps routed at SS (TT 46.5, FF 38.7) | as above |
-| port registers against the neighbours' 350 ps (RC-3) | aim | 78.0 ps short at SS, routed | as above |
-| SLVT share | 32% of cells | 7.08% | flow/checks/vt_share.py on the routed database, 914be99 |
-| M5, M6 and M7 tracks taken by power, and by signals | record (DR-11) | core 7.1/6.8/6.2% power, 6.8/8.0/0.4% signals; Chien region 7.0/7.2/5.8% power, 16.3/22.4/1.6% signals | flow/checks/track_share.py on the routed database, 914be99 |
-| nothing on M8, M9 or their vias in the GDS | none | none | flow/checks/gds_layers.py on the GDS of 914be99 |
-| IR drop | 3% | 6.03% on VDD, 5.85% on VSS, worst at u_errpos_ram1 (estimate: macro powers from the limits) | sign-off ir check on the routed layout of 914be99 |
+| group latency (bench_group_cycles) | 4,300 cycles | 4,231 | sign-off bench, 2c62bc8 |
+| nested latency (bench_max_nested_latency_cycles) | 4,500 cycles | 4,204 | as above |
+| line and branch coverage | 90% each | 99.67%, 98.17% | CI at 51850ed; sign-off coverage passes at 2c62bc8 |
+| mutants caught, all and control | 85%, 70% | 90% (27 of 30), 80% (16 of 20) | CI at 51850ed; sign-off mutants passes at 2c62bc8 |
+| cells | about 50,000 | 59,655 after synthesis (CHIEN_PAR = 10) | sign-off, 2c62bc8 |
+| utilization and aspect at the floorplan | 52% +- 1, 1.5 to 1 | 52.01%, 1.5004 | flow/checks/utilization.py, 2c62bc8 |
+| setup at 1.111 ns, func and shift | 0 ps | +31.0 ps (func, SS) | sign-off slack check, 2c62bc8 |
+| hold, func and shift | 0 ps | +10.2 ps (FF) | as above |
+| slew, capacitance, port buffers | 0.32 ns at SS | pass | sign-off electrical check, 2c62bc8 |
+| clock slew | 60 ps at TT | 88.0 ps at one register | sign-off clocks check, 2c62bc8 |
+| IR drop | 3% | 2.21% on VDD, 2.13% on VSS (estimate: macro powers from the limits) | sign-off ir check, 2c62bc8 |
+| LVS | clean | four wire ends missing from the GDS; passes with the database's wires added | sign-off lvs check, 2c62bc8 |
+| DRC | no class beyond a stock block's | four classes, 19,849 markers (see Status) | sign-off drc check, 2c62bc8 |
+| global-route overflow | 0 | 0 (21.5% of resources used) | make signoff run, 50a2377 |
+| detailed-route violations | 0 | 0 after six iterations | make signoff run, 50a2377 |
+| routing check after fill, ECO and final | no marker | 25,051 markers, from the lost patches | sign-off routing check, 2c62bc8 |
+| core clock insertion delay | 350 ps | 312.1 ps at SS (TT 234.5, FF 190.9) | flow/checks/clock_tree.py on the routed database with the flow's SPEF, 2c62bc8 |
+| core clock skew | 80 ps | 51.4 ps at SS (TT 43.4, FF 39.8) | as above |
+| port registers against the neighbours' 350 ps (RC-3) | aim | 75.7 ps short at SS | as above |
+| SLVT share | 32% of cells | 6.95% | flow/checks/vt_share.py, 2c62bc8 |
+| M5, M6 and M7 tracks taken by power, and by signals | record (DR-11) | core 13.3/13.9/6.2% power, 6.8/8.8/0.8% signals; Chien region 13.2/13.9/5.9% power, 16.8/22.6/3.4% signals | flow/checks/track_share.py, 2c62bc8 |
+| nothing on M8, M9 or their vias in the GDS | none | none | flow/checks/gds_layers.py, 2c62bc8 |
+| power | none | 57.2 mW (estimate) | sign-off power check, 2c62bc8 |
 
-Before routing, the same script read 343.1 to 395.3 ps of insertion on the three trees of
-this session (runs/2026-12-21-route-ndr.rst), since it then uses the platform's clock wire
-model; the routed figure, from extracted parasitics, is lower than every estimate. The
-routed figures are the flow's own extraction, not yet the sign-off command's. Bank figures
-rest on the fakerams' typical-only models.
+The clock figures are the flow's own extraction, and the bank figures rest on the fakerams'
+typical-only models.
 
 Closed, with the commit that the figures come from:
 
@@ -85,58 +100,42 @@ Closed, with the commit that the figures come from:
 - Testbench of 12 runs, all passing, with coverage and mutants as in the table; survivors
   and unreached code with their reasons in runs/2026-12-20-mutants.rst.
 - Synthesis that keeps the RTL's register names, so that the sign-off comparison with the
-  RTL can pair them (51850ed). On the synthesized database with the scan pins tied, the rtl
-  check passes: 6,103 of 7,331 registers proved equal and the rest without a difference in
-  64 random runs of 20,000 cycles.
+  RTL can pair them (51850ed); the rtl check passes on the routed layout of 2c62bc8.
 - Flow through detailed placement with every macro pin on the M4 tracks, the floorplan and
-  scan check, `signoff run --early` (lock, placement, sdc, constrained and exceptions
-  pass), the four-state simulation and the scan shift simulation through all nine chains,
-  each with its bad input (CI at 51850ed). Placed WNS at 51850ed is -35.3 ps at SS (4
-  threads), repaired after the clock tree.
-- Clock tree: gates of more than 250 registers cloned by location, and the tree balanced
-  after it (runs/2026-12-20-clock-gates.rst). Timing repair after the tree met setup and
-  hold at SS and FF together (+10.7 and +11.2 ps).
-- Global routing without overflow and with timing met, and the routed clock tree within
-  the insertion and skew caps at every corner (914be99).
+  scan check, `signoff run --early`, the four-state simulation and the scan shift
+  simulation through all nine chains, each with its bad input (CI).
+- Power grid: M5 straps at 2.7 um and M6 at 5.4 um for the small memories, whose sign-off
+  power is 4.05 mW each; IR drop 2.21% (runs/2026-12-21-ir-grid.rst, 2c62bc8).
+- Clock tree: gates of more than 250 registers cloned by location, the tree balanced after
+  it (runs/2026-12-20-clock-gates.rst), and double spacing on the trunk, which routes clean
+  (runs/2026-12-21-route-ndr.rst); insertion and skew within their caps at every corner.
+- Timing: setup, hold, slew, capacitance and port buffers pass sign-off at every corner in
+  both modes (2c62bc8), with repair margins of 20 ps and an ECO step on the routed database
+  (runs/2026-12-21-eco.rst).
+- Global routing without overflow and detailed routing without violation (50a2377).
 
 Open (each sign-off miss and each miss of an own script also stands in tb/pending with its
 figure):
 
-- Detailed routing. With the double-width clock rule on every clock net it did not
-  converge (22,837 violations after the second iteration). With the rule on the trunk only
-  it ended with 31 violations after 64 iterations (8,653 s at 12 threads), 30 of them
-  rect-only marks where double-width trunk wires on M4 and M5 meet vias
-  (runs/2026-12-21-route-ndr.rst). The rule is now double spacing at the default width
-  (51a7078); its run, on the frozen RTL, reached global routing without overflow (+2.6 ps
-  setup, +15.0 ps hold at SS and FF) and its detailed routing had not finished at the end
-  of the session.
-- IR drop: 6.03% on VDD at u_errpos_ram1 on the routed layout of 914be99, twice the 3%
-  limit and far above the grid's hand estimate (1.7%), which left out the path from the
-  M5 straps into the macros' M4 pins; not diagnosed further.
-- The sign-off run on the routed layout of 914be99 had not finished DRC, mutants,
-  gate simulation and the rtl comparison at the end of the session, so
-  `make signoff` has not run to its end and there is no complete sign-off report yet.
-- Routed setup misses by 8.3 ps on one Chien path (u_chien.g_slot[11].u_slot.active[5] to
-  u_chien.zero_sum[87], runs/2026-12-21-route-setup.txt), hold by 2.6 ps on one scan input
-  path at FF, and 22 pins are over the slew limit, all in the sign-off run at 914be99 (the
-  flow's own final report gave -8.3 and +1.9 ps, runs/2026-12-21-route-hold.txt); six scan
-  ports meet logic without a buffer. An ECO step on the routed database is not written yet.
-- The layouts of 914be99 and before are synthesized from the RTL before the freeze. The rtl
-  check failed on the last signed layout (945868c) for the reasons in tb/pending; the fix
-  at 51850ed passes it on a synthesized database, and no layout of it is signed yet.
-- Review case RC-3: the core port registers are clocked 78.0 ps before the neighbours'
-  350 ps at SS on the routed tree; the balance step aimed them on a wire model that proved
-  pessimistic.
-- The clock balance step (flow/scripts/clock_repair.tcl) finds the port registers and
-  their clock arrivals with its own Tcl, apart from flow/checks/clock_tree.py, which does
-  the same in Python; its limits (338 and 290 ps) were set on the M5 wire model, which the
-  routed tree showed to be pessimistic, and need setting again from routed figures.
+- A layout with the fixes for routing, DRC, LVS and clock slew (the ECO's separate
+  extraction, the GDS with the database's wires, the stray-register step) has not been
+  signed yet.
+- The V1 enclosure and M2 and M3 corner-spacing markers of the DRC deck are taken to come
+  from the lost patches, which only that layout can show.
+- The ECO step changes no wire: setup and slew by threshold-voltage swaps, hold by slower
+  flavours on the path. A detailed route of a routed database with new cells did not stay
+  local (runs/2026-12-21-eco.rst), so hold misses that swaps cannot mend have no fix yet.
+- Review case RC-3: the core port registers are clocked 75.7 ps before the neighbours'
+  350 ps at SS on the routed tree; the balance step aims them on a wire model that reads
+  the routed tree about 20% slow, and its limits (338 and 290 ps) need setting again from
+  routed figures. The step also finds the port registers with its own Tcl, apart from
+  flow/checks/clock_tree.py, which does the same in Python.
 - Mutants that survive and code that no input reaches, with their reasons, are in
   runs/2026-12-20-mutants.rst; some of it is logic that never acts.
 - In the func constraints scan_en is timed from a clk_core reference into clk_ch flops
   as well, and needs its own entry.
-- CI took 38 minutes in a clean clone at 51850ed with 4 flow threads on a loaded machine,
-  above the 20 minutes aimed at; global placement and synthesis are most of it.
+- CI took 38 minutes in a clean clone (at cb67a7a, 4 flow threads), above the 20 minutes
+  aimed at; global placement and synthesis are most of it.
 
 ## Using it
 
