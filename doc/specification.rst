@@ -353,7 +353,8 @@ of 914be99, repaired to 10 ps of setup and 15 ps of hold, sign-off still found o
 path 8.3 ps short and one hold path 2.6 ps short.
 
 An ECO step on the routed database then takes what is left. It extracts the wires with the
-rules that sign-off uses and reads them at both corners. Setup is repaired to 10 ps of
+rules that sign-off uses, in a session of its own because extraction drops the router's
+patches from the database in memory, and reads them at both corners. Setup is repaired to 10 ps of
 slack by threshold-voltage swaps alone, and a pin over the slew limit gets the next faster
 flavour of its driver. A hold path within 10 ps gets the next slower flavour of one cell on
 it, where setup keeps 50 ps through that cell. Every flavour of a cell has the same layout,

@@ -57,3 +57,11 @@ buffers every scan port. The other was not looked at.
 The 22 slew misses were the loads of one net. The ECO's extraction uses the rules that
 sign-off uses, but its worst hold (+4.1 ps) is 6.7 ps better than sign-off's (-2.6 ps at
 FF), so the 10 ps margin is thin for hold. Sign-off has not yet run on an ECO result.
+
+The first full run with this step (2c62bc8) showed that the extraction drops the router's
+patches from the database in memory: the database that the step wrote kept 3 of the routed
+layout's 103,669 patches, and sign-off's routing check then found 25,051 marks, 24,882 of
+them min-area. The step now runs the extraction in a session of its own and reads the SPEF
+back; on the same routed database its output kept all 103,669 patches (counted as RECT
+entries in a DEF written from each database).
+
