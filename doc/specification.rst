@@ -332,6 +332,11 @@ registers are halved along the longer side of their bounding box until each grou
 clock, enable and test enable. On one gate the Chien unit's 1,375 flops sat five buffer
 levels below it, and the tree builder padded every other branch to that depth.
 
+A register more than 40 um from its leaf buffer is moved to the nearest leaf below the
+same clock gate or port, or, where none is that near, gets a buffer of its own beside it. The
+tree builder had hung one clk_ch register, placed by the west edge beside the core logic it
+feeds, on a leaf whose other sinks sat 119 um east, and its clock pin saw 88 ps of slew at TT.
+
 After the tree is built, three moves balance it, measured on the late arrival at SS. A
 clock gate whose registers come after 338 ps is hung one level higher. A leaf whose
 registers arrive before 290 ps gets a buffer stage of its own. The core port registers

@@ -1,6 +1,12 @@
 Full sign-off of the frozen RTL
 ===============================
 
+Two runs of ``make signoff`` on the frozen RTL: the first found the misses below, and the
+second, with their fixes, ended in SIGNOFF PASS.
+
+First run (2c62bc8)
+-------------------
+
 Run: ``make signoff`` in a clean clone at 12 flow threads and 8 sign-off jobs. It started at
 681344e, was restarted at 50a2377 from the power grid (the denser grid, a buffer on each scan
 port and the wider repair margins; synthesis and floorplan were reused, since their inputs
@@ -79,3 +85,39 @@ The project's own figures on this layout: core insertion 312.1 ps at SS (TT 234.
 Chien region 13.2%, 13.9% and 5.9% (signals 16.8%, 22.6% and 3.4%).
 
 The worst paths are in 2026-12-21-route-setup.txt and 2026-12-21-route-hold.txt.
+
+Second run (f74dfd2): SIGNOFF PASS
+----------------------------------
+
+Run: ``make signoff`` in a second clone, started at 49fce34 with the first run's results
+through placement copied in (their inputs are the same, and the content stamps kept them),
+so the flow ran from the clock tree on at 12 threads. The clone moved to f74dfd2 during
+the clock tree step; that changed only the ECO script, which ran later, and documents. The
+pending list was cut to the RC-3 row before sign-off, since every other row was for a miss
+that this layout should no longer have. Stage times: clock tree 480 s, global route 664 s,
+detailed route 2,795 s (29,899, 7,491, 6,348, 295, 31, 1 and 0 violations), ECO 145 s
+(setup +19.8 ps, hold +11.8 ps, no slew miss on its own extraction, database kept), final
+report 388 s, GDS 17 s with 604,844 wire shapes added, sign-off 2,098 s.
+
+The clock repair moved seven u_wbuf.u_bank5 registers (40.5 to 44.0 um from their leaf) to
+a nearer leaf and gave u_ingest.u_framer.wr_data[15] (120.0 um away) a buffer of its own.
+
+The verdict::
+
+    SIGNOFF PASS bch_decoder: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults, record
+
+Lock is not applicable in the clone, which has no lock beside it; ``signoff lock`` in the
+project passes. Figures: setup +29.5 ps (func, SS; the worst path runs from scan_en to a
+clock gate), hold +10.6 ps (func and shift, FF), IR drop 2.21% on VDD and 2.13% on VSS,
+power 57.2 mW (the last three estimates, on the memories' typical-only models), 464,198 um
+of wire. The DRC deck ran, as the command runs it, on 66 of the die's 330 windows, and
+35,879 markers lie in 16 rules that stock blocks also break, which it does not judge.
+
+The project's own checks on this layout all passed, each also failing on its bad input:
+core insertion 313.0 ps at SS (TT 235.2, FF 191.4), skew 52.4 ps (44.0, 40.2), the port
+registers 75.6 ps before 350 ps at SS (RC-3, an aim); SLVT share 6.94%; nothing on M8, M9 or
+their vias; power on 13.3%, 13.9% and 6.2% of the core's M5, M6 and M7 tracks and on 13.2%,
+13.9% and 5.9% of the Chien region's; the floorplan at 52.01% and 1.5004 to 1; the scan shift
+simulation through all nine chains and the four-state simulation.
+

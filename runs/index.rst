@@ -31,13 +31,19 @@ denser grid            global route         +20.7   0          +20.0   0        
 denser grid            detailed route       n/a     n/a        n/a     0         0      15,719  50a2377
 denser grid            ECO                  +26.6   0          +12.2   0         0      15,719  2c62bc8
 denser grid            sign-off             +31.0   0          +10.2   0         19849  15,596  2c62bc8
+stray sinks            clock tree           +19.9   0          +17.7   n/a       n/a    n/a     49fce34
+stray sinks            global route         +20.9   0          +20.0   0         n/a    15,719  49fce34
+stray sinks            detailed route       n/a     n/a        n/a     0         0      15,719  49fce34
+stray sinks            ECO                  +19.8   0          +11.8   0         0      15,719  f74dfd2
+stray sinks            sign-off (PASS)      +29.5   0          +10.6   0         0      15,596  f74dfd2
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for
 the runs before bea5a0d, and the router's own violation count at its last finished
 iteration after that (the second for bea5a0d, where the run was stopped, and the last,
 the 64th, for 914be99). The routing rows from bea5a0d on come from ``make
-signoff`` in a clean clone (the denser grid's at 12 threads), the clock-tree rows of bea5a0d and 51d254b from scratch work
+signoff`` in a clean clone (the denser grid's at 12 threads; the stray-sink run in a second
+clone that took the first one's stages through placement), the clock-tree rows of bea5a0d and 51d254b from scratch work
 folders that started from the same placed database, and the frozen RTL's placement from
 the CI run at 4 threads.
 

@@ -9,7 +9,7 @@ for ASAP7 with a seven-layer metal stack (M1 to M7) at 900 MHz, with 12 SRAM mac
 
 ![routed bch_decoder, M2 to M7](runs/route.png)
 
-Routed layout of the run at 2c62bc8, M2 to M7 only (`make routed-picture`): the Chien search
+Routed layout of the run at f74dfd2, M2 to M7 only (`make routed-picture`): the Chien search
 in the north-west centre carries the densest M5 and M6 signal wiring under the M5 and M6
 straps, the word-buffer banks sit in two rows in the east with the output stage between
 them, and the syndrome and Berlekamp-Massey memories lie in the west. The placed design
@@ -17,27 +17,24 @@ coloured by unit is runs/place.png.
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit 51850ed (below). `make signoff` ran to its
-end in a clean clone (started at 681344e, restarted at 50a2377 from the power grid and at
-2c62bc8 after fill, reusing every stage whose inputs had not changed): the flow to GDS, the
-sign-off command in func and shift at SS, TT and FF, and the project's own checks with their
-bad inputs. The verdict was SIGNOFF FAIL, with 18 checks passed
-(runs/2026-12-21-signoff.rst). Timing, slew, IR drop and the rtl comparison pass on every
-item. What failed:
+Signed off: `make signoff` ended in SIGNOFF PASS on the layout of f74dfd2, with 27 checks
+passed in func and shift at SS, TT and FF (runs/2026-12-21-signoff.rst). The code of the
+flow at the head of main is that of f74dfd2. RTL freeze is declared at commit 51850ed
+(below).
 
-- routing and DRC: 25,051 routing-check marks (24,882 of them min-area), which the ECO step
-  caused by writing the database after an extraction that drops the router's patches
-  (detailed routing itself had ended with none), and 19,849 DRC markers in four classes,
-  taken to have the same cause;
-- LVS: four 6 nm M2 wire ends lost in streaming the GDS from the DEF;
-- clocks: one stray register with 88 ps of clock slew at TT, against 60;
-- crossings: one merged Gray-pointer flop that the configuration did not list.
+That run started in a clone at 49fce34 with the results through placement of the run
+before it copied in, which the content stamps kept, and ran the flow from the clock tree
+on, then sign-off and the project's own checks with their bad inputs. The run before it
+(2c62bc8) was a full `make signoff` from a clean clone, restarted twice and reusing every
+stage whose inputs had not changed. It ended in SIGNOFF FAIL, and its misses set the last
+fixes: the ECO step now extracts in a session of its own (its extraction had dropped the
+router's patches, leaving 25,051 routing and 19,849 DRC marks), the final stage adds the
+database's wire shapes to the GDS (four 6 nm wire ends were lost on the way through the
+DEF), the clock repair re-homes stray registers (one had 88 ps of clock slew at TT, against
+60), and the crossing entry lists a merged Gray-pointer flop.
 
-Each has a fix in the flow at the head of main (the ECO extracts in a session of its own, the
-final stage adds the database's wire shapes to the GDS, the clock repair re-homes stray
-registers, and the crossing entry lists the merged flop). The LVS and crossing fixes pass
-`signoff run --only` on this layout; the others need a new layout, and none has been signed
-with them yet.
+What sign-off does not cover is listed under Open below; the one target of the project's
+own scripts that is missed is the RC-3 aim for the port registers' clock arrival.
 
 ### RTL freeze
 
@@ -56,35 +53,35 @@ track; the aspect ratio is 1.50 to 1.
 
 ### Targets
 
-Figures marked 2c62bc8 come from the `make signoff` run above: the sign-off command's own
+Figures marked f74dfd2 come from the `make signoff` run above: the sign-off command's own
 report (runs/signoff.csv holds its recorded figures) or the project's scripts on the same
 layout.
 
 | target | limit | figure | source |
 |---|---|---|---|
-| group latency (bench_group_cycles) | 4,300 cycles | 4,231 | sign-off bench, 2c62bc8 |
+| group latency (bench_group_cycles) | 4,300 cycles | 4,231 | sign-off bench, f74dfd2 |
 | nested latency (bench_max_nested_latency_cycles) | 4,500 cycles | 4,204 | as above |
-| line and branch coverage | 90% each | 99.67%, 98.17% | CI at 51850ed; sign-off coverage passes at 2c62bc8 |
-| mutants caught, all and control | 85%, 70% | 90% (27 of 30), 80% (16 of 20) | CI at 51850ed; sign-off mutants passes at 2c62bc8 |
-| cells | about 50,000 | 59,655 after synthesis (CHIEN_PAR = 10) | sign-off, 2c62bc8 |
-| utilization and aspect at the floorplan | 52% +- 1, 1.5 to 1 | 52.01%, 1.5004 | flow/checks/utilization.py, 2c62bc8 |
-| setup at 1.111 ns, func and shift | 0 ps | +31.0 ps (func, SS) | sign-off slack check, 2c62bc8 |
-| hold, func and shift | 0 ps | +10.2 ps (FF) | as above |
-| slew, capacitance, port buffers | 0.32 ns at SS | pass | sign-off electrical check, 2c62bc8 |
-| clock slew | 60 ps at TT | 88.0 ps at one register | sign-off clocks check, 2c62bc8 |
-| IR drop | 3% | 2.21% on VDD, 2.13% on VSS (estimate: macro powers from the limits) | sign-off ir check, 2c62bc8 |
-| LVS | clean | four wire ends missing from the GDS; passes with the database's wires added | sign-off lvs check, 2c62bc8 |
-| DRC | no class beyond a stock block's | four classes, 19,849 markers (see Status) | sign-off drc check, 2c62bc8 |
-| global-route overflow | 0 | 0 (21.5% of resources used) | make signoff run, 50a2377 |
-| detailed-route violations | 0 | 0 after six iterations | make signoff run, 50a2377 |
-| routing check after fill, ECO and final | no marker | 25,051 markers, from the lost patches | sign-off routing check, 2c62bc8 |
-| core clock insertion delay | 350 ps | 312.1 ps at SS (TT 234.5, FF 190.9) | flow/checks/clock_tree.py on the routed database with the flow's SPEF, 2c62bc8 |
-| core clock skew | 80 ps | 51.4 ps at SS (TT 43.4, FF 39.8) | as above |
-| port registers against the neighbours' 350 ps (RC-3) | aim | 75.7 ps short at SS | as above |
-| SLVT share | 32% of cells | 6.95% | flow/checks/vt_share.py, 2c62bc8 |
-| M5, M6 and M7 tracks taken by power, and by signals | record (DR-11) | core 13.3/13.9/6.2% power, 6.8/8.8/0.8% signals; Chien region 13.2/13.9/5.9% power, 16.8/22.6/3.4% signals | flow/checks/track_share.py, 2c62bc8 |
-| nothing on M8, M9 or their vias in the GDS | none | none | flow/checks/gds_layers.py, 2c62bc8 |
-| power | none | 57.2 mW (estimate) | sign-off power check, 2c62bc8 |
+| line and branch coverage | 90% each | 99.67%, 98.17% | CI at 51850ed; sign-off coverage passes at f74dfd2 |
+| mutants caught, all and control | 85%, 70% | 90% (27 of 30), 80% (16 of 20) | CI at 51850ed; sign-off mutants passes at f74dfd2 |
+| cells | about 50,000 | 59,655 after synthesis (CHIEN_PAR = 10) | sign-off, f74dfd2 |
+| utilization and aspect at the floorplan | 52% +- 1, 1.5 to 1 | 52.01%, 1.5004 | flow/checks/utilization.py, f74dfd2 |
+| setup at 1.111 ns, func and shift | 0 ps | +29.5 ps (func, SS) | sign-off slack check, f74dfd2 |
+| hold, func and shift | 0 ps | +10.6 ps (FF) | as above |
+| slew, capacitance, port buffers | 0.32 ns at SS | pass | sign-off electrical check, f74dfd2 |
+| clock slew | 60 ps at TT | pass | sign-off clocks check, f74dfd2 |
+| IR drop | 3% | 2.21% on VDD, 2.13% on VSS (estimate: macro powers from the limits) | sign-off ir check, f74dfd2 |
+| LVS | clean | pass | sign-off lvs check, f74dfd2 |
+| DRC | no class beyond a stock block's | pass (66 of 330 windows, as the command samples them) | sign-off drc check, f74dfd2 |
+| routing check | no marker | pass | sign-off routing check, f74dfd2 |
+| global-route overflow | 0 | 0 (21.5% of resources used) | make signoff run, f74dfd2 |
+| detailed-route violations | 0 | 0 after seven iterations | make signoff run, f74dfd2 |
+| core clock insertion delay | 350 ps | 313.0 ps at SS (TT 235.2, FF 191.4) | flow/checks/clock_tree.py on the routed database with the flow's SPEF, f74dfd2 |
+| core clock skew | 80 ps | 52.4 ps at SS (TT 44.0, FF 40.2) | as above |
+| port registers against the neighbours' 350 ps (RC-3) | aim | 75.6 ps short at SS | as above |
+| SLVT share | 32% of cells | 6.94% | flow/checks/vt_share.py, f74dfd2 |
+| M5, M6 and M7 tracks taken by power, and by signals | record (DR-11) | core 13.3/13.9/6.2% power, 6.8/8.8/0.8% signals; Chien region 13.2/13.9/5.9% power, 16.8/22.5/3.3% signals | flow/checks/track_share.py, f74dfd2 |
+| nothing on M8, M9 or their vias in the GDS | none | none | flow/checks/gds_layers.py, f74dfd2 |
+| power | none | 57.2 mW (estimate) | sign-off power check, f74dfd2 |
 
 The clock figures are the flow's own extraction, and the bank figures rest on the fakerams'
 typical-only models.
@@ -100,41 +97,43 @@ Closed, with the commit that the figures come from:
 - Testbench of 12 runs, all passing, with coverage and mutants as in the table; survivors
   and unreached code with their reasons in runs/2026-12-20-mutants.rst.
 - Synthesis that keeps the RTL's register names, so that the sign-off comparison with the
-  RTL can pair them (51850ed); the rtl check passes on the routed layout of 2c62bc8.
+  RTL can pair them (51850ed); the rtl check passes at f74dfd2.
 - Flow through detailed placement with every macro pin on the M4 tracks, the floorplan and
   scan check, `signoff run --early`, the four-state simulation and the scan shift
   simulation through all nine chains, each with its bad input (CI).
 - Power grid: M5 straps at 2.7 um and M6 at 5.4 um for the small memories, whose sign-off
-  power is 4.05 mW each; IR drop 2.21% (runs/2026-12-21-ir-grid.rst, 2c62bc8).
+  power is 4.05 mW each; IR drop 2.21% (runs/2026-12-21-ir-grid.rst, f74dfd2).
 - Clock tree: gates of more than 250 registers cloned by location, the tree balanced after
-  it (runs/2026-12-20-clock-gates.rst), and double spacing on the trunk, which routes clean
-  (runs/2026-12-21-route-ndr.rst); insertion and skew within their caps at every corner.
-- Timing: setup, hold, slew, capacitance and port buffers pass sign-off at every corner in
-  both modes (2c62bc8), with repair margins of 20 ps and an ECO step on the routed database
-  (runs/2026-12-21-eco.rst).
-- Global routing without overflow and detailed routing without violation (50a2377).
+  it (runs/2026-12-20-clock-gates.rst), stray registers re-homed, and double spacing on the
+  trunk, which routes clean (runs/2026-12-21-route-ndr.rst); insertion and skew within their
+  caps at every corner.
+- Timing: setup, hold, slew, capacitance, clock slew and port buffers pass sign-off at every
+  corner in both modes, with repair margins of 20 ps and an ECO step on the routed database
+  that swaps threshold-voltage flavours only (runs/2026-12-21-eco.rst).
+- Layout: global routing without overflow, detailed routing without violation, and the
+  routing, DRC and LVS checks of sign-off passing (f74dfd2).
+- `make signoff` to SIGNOFF PASS, with the figures recorded in runs/signoff.csv (f74dfd2).
 
-Open (each sign-off miss and each miss of an own script also stands in tb/pending with its
-figure):
+Open (each miss of an own script also stands in tb/pending with its figure):
 
-- A layout with the fixes for routing, DRC, LVS and clock slew (the ECO's separate
-  extraction, the GDS with the database's wires, the stray-register step) has not been
-  signed yet.
-- The V1 enclosure and M2 and M3 corner-spacing markers of the DRC deck are taken to come
-  from the lost patches, which only that layout can show.
-- The ECO step changes no wire: setup and slew by threshold-voltage swaps, hold by slower
-  flavours on the path. A detailed route of a routed database with new cells did not stay
-  local (runs/2026-12-21-eco.rst), so hold misses that swaps cannot mend have no fix yet.
-- Review case RC-3: the core port registers are clocked 75.7 ps before the neighbours'
-  350 ps at SS on the routed tree; the balance step aims them on a wire model that reads
-  the routed tree about 20% slow, and its limits (338 and 290 ps) need setting again from
-  routed figures. The step also finds the port registers with its own Tcl, apart from
-  flow/checks/clock_tree.py, which does the same in Python.
+- Review case RC-3: the core port registers are clocked 75.6 ps before the
+  neighbours' 350 ps at SS on the routed tree; the balance step aims them on a wire model
+  that reads the routed tree about 20% slow, and its limits (338 and 290 ps) need setting
+  again from routed figures. The step also finds the port registers with its own Tcl, apart
+  from flow/checks/clock_tree.py, which does the same in Python.
+- The ECO step changes no wire. A detailed route of a routed database with new cells did
+  not stay local (runs/2026-12-21-eco.rst), so a hold miss that swaps cannot mend would
+  have no fix after routing.
+- The signed layout's run did not start from a clean checkout: its stages through placement
+  came from the run before, whose inputs they share. A `make signoff` from scratch at the
+  head of main has not been run since.
+- The sign-off DRC samples 66 of the die's 330 windows; the others were not checked.
 - Mutants that survive and code that no input reaches, with their reasons, are in
   runs/2026-12-20-mutants.rst; some of it is logic that never acts.
 - In the func constraints scan_en is timed from a clk_core reference into clk_ch flops
-  as well, and needs its own entry.
-- CI took 38 minutes in a clean clone (at cb67a7a, 4 flow threads), above the 20 minutes
+  as well, and needs its own entry. The worst setup path of the signed layout runs from
+  scan_en to a clock gate (+29.5 ps).
+- CI took 34 minutes in a clean clone (at 93f0b96, 4 flow threads), above the 20 minutes
   aimed at; global placement and synthesis are most of it.
 
 ## Using it
