@@ -66,9 +66,9 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $eco_margin -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 
-# A slew miss takes the next faster flavour of the driver (RVT to LVT to SLVT)
-proc faster_master {master} {
-  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+# Flavour steps by cell-name suffix
+proc other_flavour {master steps} {
+  foreach {from to} $steps {
     if {[string match *$from [$master getName]]} {
       set name [string range [$master getName] 0 end-[string length $from]]$to
       return [[ord::get_db] findMaster $name]
@@ -76,6 +76,10 @@ proc faster_master {master} {
   }
   return "NULL"
 }
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+
+# A slew miss takes the next faster flavour of the driver (RVT to LVT to SLVT)
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
@@ -97,7 +101,7 @@ foreach line [split $violators "\n"] {
 }
 set swapped 0
 dict for {name driver} $drivers {
-  set master [faster_master [$driver getMaster]]
+  set master [other_flavour [$driver getMaster] $faster]
   if {$master ne "NULL"} {
     $driver swapMaster $master
     incr swapped
@@ -109,15 +113,6 @@ utl::info FLW 973 "Slew: $swapped of [dict size $drivers] drivers moved to a fas
 # RVT) of a cell on its path, wherever setup keeps 50 ps through that cell.
 # Scan paths from one flop's output straight to the next one's SI offer only
 # the launching flop.
-proc slower_master {master} {
-  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-    if {[string match *$from [$master getName]]} {
-      set name [string range [$master getName] 0 end-[string length $from]]$to
-      return [[ord::get_db] findMaster $name]
-    }
-  }
-  return "NULL"
-}
 proc flop_has_room {instance} {
   foreach pin [get_pins -of_objects $instance] {
     if {[get_property $pin lib_pin_name] ni {D SI}} {
@@ -155,7 +150,7 @@ for {set round 1} {$round <= 10} {incr round} {
       if {![flop_has_room [$pin instance]]} {
         continue
       }
-      set master [slower_master [$inst getMaster]]
+      set master [other_flavour [$inst getMaster] $slower]
       if {$master ne "NULL"} {
         dict set chosen [$inst getName] [list $inst $master]
         break
