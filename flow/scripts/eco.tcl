@@ -125,7 +125,6 @@ proc flop_has_room {instance} {
   }
   return 1
 }
-set hold_swaps 0
 for {set round 1} {$round <= 10} {incr round} {
   # Paths go stale with the first swap, so the cells are chosen first
   set paths [lmap end [find_timing_paths -path_delay min -slack_max $eco_margin \
@@ -162,7 +161,6 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   set swaps [dict size $chosen]
   utl::info FLW 975 "Hold, round $round: [llength $paths] endpoints within $eco_margin ps, $swaps cells slower"
-  incr hold_swaps $swaps
   if {$swaps == 0} {
     break
   }

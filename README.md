@@ -19,9 +19,9 @@ coloured by unit is runs/place.png.
 
 Signed off: `make signoff` ended in SIGNOFF PASS on the layout of f74dfd2, with 27 checks
 passed in func and shift at SS, TT and FF (runs/2026-12-21-signoff.rst). The flow's code at
-the head of main differs from f74dfd2 only in one merged procedure of the ECO script, which
-made the same swaps as before on the routed database of 914be99; on the signed layout the
-ECO step changed nothing. RTL freeze is declared at commit 51850ed (below).
+the head of main differs from f74dfd2 only in a tidying of the ECO script (one merged
+procedure, one unused counter gone), which made the same swaps as before on the routed
+database of 914be99; on the signed layout the ECO step changed nothing. RTL freeze is declared at commit 51850ed (below).
 
 That run started in a clone at 49fce34 with the results through placement of the run
 before it copied in, which the content stamps kept, and ran the flow from the clock tree
