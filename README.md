@@ -156,6 +156,36 @@ off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Ica
 Verilog, KLayout with its Python module, and Python 3.11 with pytest. The seven-layer
 platform is derived from the installed ASAP7 kit at build time (flow/platform).
 
+## Seven-layer platform
+
+The product's stack ends at M7, so neither the flow nor sign-off reads the ASAP7 kit as
+installed. `flow/platform/derive_platform.py` builds a copy of the kit's platform with M8, M9
+and everything above them taken out, and it is handed off with the block so that chip
+integration works on the same stack. `make platform` runs it on the kit in
+`$(FLOW_HOME)/platforms/asap7` (FLOW_HOME is /opt/orfs/flow unless given) and writes
+`build/platform/asap7_7lm`, which the flow takes as its PLATFORM_DIR and sign-off names in
+signoff/bch_decoder.toml. Every target that needs the platform makes it first, and it is
+derived again only when the script or one of the kit files it edits has changed. By hand,
+`python3 flow/platform/derive_platform.py OUT --kit KIT` writes OUT from another copy of the
+kit.
+
+| kit file | what is removed |
+|---|---|
+| lef/asap7_tech_1x_201209.lef | layers V7, M8, V8, M9, V9 and Pad, vias VIA78, VIA89 and VIA9Pad, via rules M8_M7, M9_M8 and Pad_M9 |
+| openRoad/make_tracks.tcl | the routing tracks of M8, M9 and Pad |
+| setRC.tcl | the via resistances of V7 and V8 |
+| rcx_patterns.rules | every extraction table that names metal 8, 9 or 10 (M8, M9 and Pad), with LayerCount set to 7 to match |
+| KLayout/asap7.lyt | the layer map entries of M8 and M9 (with their label and pin layers) and of V7, V8 and V9, the connections through V7, V8 and V9, and their symbols |
+| KLayout/asap7.lyp | the display entries of GDS layers 75, 80, 85, 90 and 95 (V7, M8, V8, M9 and V9) |
+| openlane/ | left out whole, since the flow does not use it and it describes nine layers |
+
+Every other file of the derived platform is a link to the kit's own. The kit's grid
+scripts (openRoad/pdn) use nothing above M6, so they are linked unchanged, and the block's
+grid is built by its own script (flow/scripts/pdn.tcl). The script adds and retunes nothing.
+It stops with an error when the kit no longer holds what it expects to remove, or when the
+result still names a removed layer. Because it only removes, the kit's DRC and
+LVS decks apply to the derived stack unchanged. Signals route on M2 to M7.
+
 ## Where things are
 
 | folder | content |
