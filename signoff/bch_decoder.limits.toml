@@ -85,3 +85,8 @@ max = 4300
 [[goal]]
 figure = "bench_max_nested_latency_cycles"
 max = 4500
+
+# Outline at RTL freeze: 52% utilization of the frozen scan netlist, 1.5:1 east to west
+[[goal]]
+figure = "die_area_um2"
+max = 30500
