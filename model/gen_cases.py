@@ -85,12 +85,104 @@ def make_group(rng, tag, counts, **outcome):
                  **outcome)
 
 
+def _product_mod(a, b, modulus):
+    """a b modulo a monic polynomial; polynomials over GF(2^14) as lists, constant first."""
+    product = [0] * (len(a) + len(b) - 1)
+    for i, x in enumerate(a):
+        for k, y in enumerate(b):
+            product[i + k] ^= gf.mul(x, y)
+    degree = len(modulus) - 1
+    for top in range(len(product) - 1, degree - 1, -1):
+        c = product[top]
+        for i in range(degree + 1):
+            product[top - degree + i] ^= gf.mul(c, modulus[i])
+    return (product + [0] * degree)[:degree]
+
+
+def _x_power_mod(exponent, modulus):
+    result = [1]
+    base = [0, 1]
+    while exponent:
+        if exponent & 1:
+            result = _product_mod(result, base, modulus)
+        base = _product_mod(base, base, modulus)
+        exponent >>= 1
+    return result
+
+
+def cube_root_codeword(rng):
+    """33 field elements whose power sums vanish for j = 1..32, so they are the support of a
+    word of the t = 16 code at its full length 2^14 - 1. The cube roots x of a cube y = a^3
+    have power sums a^j for j a multiple of 3 and 0 otherwise, so the cube roots of 11 cubes
+    whose power sums vanish for k = 1..10 will do. We draw six cubes, the t = 5 iteration
+    gives the locator of the five that cancel their power sums, and the draw is kept when
+    that locator divides y^((2^14 - 1) / 3) - 1, which makes its roots five distinct cubes
+    (a few thousand draws)."""
+    cube_order = gf.ORDER // 3
+    cubes = [gf.alpha(3 * i) for i in range(cube_order)]
+    while True:
+        drawn = rng.sample(cubes, 6)
+        odd = {k: 0 for k in range(1, 10, 2)}
+        for y in drawn:
+            for k in odd:
+                odd[k] ^= gf.power(y, k)
+        state = decoder.iterate(decoder.State(), decoder.syndrome_table(odd), 5)
+        if state.length != 5 or len(state.lam) != 6:
+            continue
+        scale = gf.inv(state.lam[0])
+        reversed_locator = [gf.mul(c, scale) for c in reversed(state.lam)]
+        if _x_power_mod(cube_order, reversed_locator) != [1, 0, 0, 0, 0]:
+            continue
+        rest = [gf.alpha(gf.ORDER - 1 - p) for p in decoder.chien(state.lam, gf.ORDER)]
+        if len(rest) != 5 or set(rest) & set(drawn):
+            continue
+        roots = []
+        for y in drawn + rest:
+            for i in range(3):
+                roots.append(gf.alpha(gf.LOG[y] // 3 + i * cube_order))
+        return roots
+
+
+def short_locator_pattern(rng, word, roots):
+    """24 error positions of a word whose syndromes up to S_32 are those of ten other
+    positions, some of them past the end of the word. Its t = 16 pass therefore ends at L = 10
+    and fails, with B of degree 22, so that every field of the saved state is in use, and its
+    resume to 24 finds the 24 errors. The roots and zero make a word of the extended code,
+    whose syndromes stay zero under x -> a x + b, so we look for an image with no point at
+    zero and 24 points inside the word, and take those as the errors."""
+    n = bch.WORD_LENGTHS[word]
+    while True:
+        a = rng.randrange(1, gf.ORDER + 1)
+        b = rng.randrange(gf.ORDER + 1)
+        image = [gf.mul(a, x) ^ b for x in roots + [0]]
+        if 0 in image:
+            continue
+        inside = [n - 1 - gf.LOG[x] for x in image if gf.LOG[x] < n]
+        if len(inside) < 24 or len(inside) == len(image):
+            continue
+        positions = sorted(rng.sample(inside, 24))
+        odd = bch.syndromes_of_positions(positions, n, range(1, 2 * decoder.FIRST_T, 2))
+        state = decoder.iterate(decoder.State(), decoder.syndrome_table(odd), decoder.FIRST_T)
+        if state.length == 10 and len(state.b) == 23 and len(decoder.chien(state.lam, n)) < 10:
+            return positions
+
+
 def nested_pairs(rng, tag):
     plan = [((0, 3), (20, 24)), ((0, 3), (24, 20)), ((0, 3), (22, 20)), ((0, 3), (20, 22)),
             ((1, 2), (22, 20)), ((1, 2), (24, 20)), ((0, 1), (20, 22)), ((0, 1), (20, 20))]
     for g, (pair, pair_counts) in enumerate(plan):
         counts = others(rng, dict(zip(pair, pair_counts)), low=1)
         yield make_group(rng, tag + g, counts, nested_words=pair)
+
+    # A word that fails its first pass at L = 10 and decodes on the resume to 24, so the
+    # resume needs the whole saved state. First it fails alone, then with word 0 at 20 errors.
+    roots = cube_root_codeword(rng)
+    errors = [random_positions(rng, w, c) for w, c in enumerate(others(rng, {1: 0}, low=1))]
+    errors[1] = short_locator_pattern(rng, 1, roots)
+    yield Group(tag + len(plan), random_data(rng), errors, nested_words=(1,))
+    errors = [random_positions(rng, w, c) for w, c in enumerate(others(rng, {0: 20, 3: 0}, low=1))]
+    errors[3] = short_locator_pattern(rng, 3, roots)
+    yield Group(tag + len(plan) + 1, random_data(rng), errors, nested_words=(0, 3))
 
 
 def single24(rng, tag):

@@ -5,7 +5,7 @@ import pytest
 
 from model import bch, decoder, gen_cases, gf, packets
 
-GROUPS = {"clean": 2, "workload": 6, "nested": 8, "single24": 2, "uncorrectable": 3,
+GROUPS = {"clean": 2, "workload": 6, "nested": 10, "single24": 2, "uncorrectable": 3,
           "burst": 3, "parity": 2, "nottried": 2, "beyond": 3, "overload": 4, "pairs": 2}
 
 
@@ -152,6 +152,37 @@ def test_pairs_word_2_is_tried_first_and_word_3_extends_exactly():
     state = first_pass(first.received()[2])
     extension = decoder.extend(state.lam, state.length, decoder.syndrome_table(odd), 33, 47)
     assert extension != {j: odd[j] for j in range(33, 48, 2)}
+
+
+def test_cube_roots_make_a_codeword_of_weight_33():
+    roots = gen_cases.cube_root_codeword(random.Random(4))
+    assert len(set(roots)) == 33 and 0 not in roots
+    for j in range(1, 33):
+        total = 0
+        for x in roots:
+            total ^= gf.power(x, j)
+        assert total == 0
+
+
+def test_short_locator_words_need_the_whole_saved_state():
+    groups = list(gen_cases.nested_pairs(random.Random(gen_cases.SETS["nested"][0]), 0))
+    for group, word in ((groups[8], 1), (groups[9], 3)):
+        n = bch.WORD_LENGTHS[word]
+        assert len(group.errors[word]) == 24
+        odd = bch.syndromes_of_positions(group.errors[word], n)
+        state = first_pass(group.received()[word])
+        assert state.length == 10 and len(state.b) - 1 == 22
+        assert len(decoder.chien(state.lam, n)) < 10
+        table = decoder.syndrome_table(odd)
+        resumed = decoder.iterate(state.copy(), table, decoder.LAST_T, b_limit=23)
+        assert decoder.search(resumed, decoder.LAST_T, n) == group.errors[word]
+
+        # the top coefficient of B matters: with B_18 in its place the resume fails
+        wrong = state.copy()
+        wrong.b = list(wrong.b)
+        wrong.b[22] = wrong.b[18]
+        resumed = decoder.iterate(wrong, table, decoder.LAST_T, b_limit=23)
+        assert decoder.search(resumed, decoder.LAST_T, n) is None
 
 
 def test_past_end_pattern_that_does_not_fit_is_refused():
