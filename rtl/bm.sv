@@ -338,20 +338,20 @@ module bm
           state_wdata <= save_data;
         end
 
+        // We sit on port 0 of the state arbiter, which grants every request in its own
+        // cycle, so one row is written per cycle without waiting for state_gnt.
         SAVE: begin
-          if (state_gnt) begin
-            if (save_select == write_rows) begin
-              state_req <= 1'b0;
-              state_we <= 1'b0;
-              phase <= IDLE;
-              done <= 1'b1;
-              bm_deg <= length;
-              bm_fail <= (length > {1'b0, t_target});
-            end else begin
-              save_row <= save_select;
-              state_addr <= write_base + {3'b0, save_select};
-              state_wdata <= save_data;
-            end
+          if (save_select == write_rows) begin
+            state_req <= 1'b0;
+            state_we <= 1'b0;
+            phase <= IDLE;
+            done <= 1'b1;
+            bm_deg <= length;
+            bm_fail <= (length > {1'b0, t_target});
+          end else begin
+            save_row <= save_select;
+            state_addr <= write_base + {3'b0, save_select};
+            state_wdata <= save_data;
           end
         end
 

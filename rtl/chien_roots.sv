@@ -3,8 +3,9 @@
 // Every cycle the data roots of one evaluation cycle are packed in lane order into the next
 // free FIFO entries, and the FIFO sends two positions per row to the error-position memory.
 // The FIFO is indexed from 0 in every pass and keeps the evaluation cycle and lane of each
-// root, so a position is only formed at the two read ports. A locator that is not zero has
-// at most 24 roots, so the first 24 data roots are kept and any further ones are dropped.
+// root, so a position is only formed at the two read ports. Lambda_0 is never zero and the
+// degree is 24 at most, so a pass finds at most 24 roots among its distinct positions. The
+// FIFO therefore has 24 entries, and neither count needs saturating.
 module chien_roots #(
   parameter int PAR = 10
 ) (
@@ -39,8 +40,8 @@ module chien_roots #(
   logic [COUNT_W-1:0] root_count;
   logic [DEPTH-1:0]   entry_we;
   logic [LANE_W-1:0]  entry_source [DEPTH];
-  logic [6:0]         roots_sum;
-  logic [5:0]         positions_sum;
+  logic [5:0]         roots_sum;
+  logic [4:0]         positions_sum;
   logic [4:0]         available;
   logic [3:0]         pair;
   logic [13:0]        position_first;
@@ -72,8 +73,8 @@ module chien_roots #(
     end
   end
 
-  assign roots_sum = 7'(roots) + 7'(root_count);
-  assign positions_sum = 6'(positions) + 6'(data_count);
+  assign roots_sum = roots + 6'(root_count);
+  assign positions_sum = positions + 5'(data_count);
 
   // two positions per row
   assign available = positions - read_ptr;
@@ -112,7 +113,7 @@ module chien_roots #(
       read_ptr <= '0;
     end else begin
       if (valid) begin
-        positions <= positions_sum > 6'(DEPTH) ? 5'(DEPTH) : positions_sum[4:0];
+        positions <= positions_sum;
       end
       if (write_pair || write_last) begin
         read_ptr <= read_ptr + (write_pair ? 5'd2 : 5'd1);
@@ -126,7 +127,7 @@ module chien_roots #(
       rows <= '0;
     end else begin
       if (valid) begin
-        roots <= roots_sum > 7'd63 ? 6'd63 : roots_sum[5:0];
+        roots <= roots_sum;
       end
       if (write_pair || write_last) begin
         rows <= rows + 6'd1;

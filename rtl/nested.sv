@@ -272,13 +272,13 @@ module nested
           end
         end
 
+        // Port 0 of the syndrome arbiter is granted in the cycle of its request, so a row
+        // is written every cycle.
         WRITE: begin
-          if (synd_gnt) begin
-            step <= step + 5'd1;
-            if (last_write) begin
-              phase <= IDLE;
-              nx_done <= 1'b1;
-            end
+          step <= step + 5'd1;
+          if (last_write) begin
+            phase <= IDLE;
+            nx_done <= 1'b1;
           end
         end
 

@@ -53,13 +53,15 @@ module ram_arb #(
 
   assign mem_ce = |req;
 
-  // read data returns two cycles after the grant
+  // rvalid follows every grant by two cycles, writes included. The clients that also
+  // write (u_nested on the syndrome memory, u_bm on the state memory) tell their own reads
+  // apart with their own tags.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_stage1 <= '0;
       read_stage2 <= '0;
     end else begin
-      read_stage1 <= gnt & ~we;
+      read_stage1 <= gnt;
       read_stage2 <= read_stage1;
     end
   end
