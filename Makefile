@@ -76,7 +76,7 @@ endef
 # exception that names the old instance would lose it.
 SCAN_SWAP = $(OPENROAD) -exit -no_init -no_splash -log $(LOGS)/1_3_scan_swap.log flow/scripts/scan_swap.tcl
 
-SYNTH_INPUTS := $(VERILOG_FILES) $(CONFIG) flow/stages/synth.mk flow/constraints/func.sdc $(PLATFORM_DIR).sha \
+SYNTH_INPUTS := $(VERILOG_FILES) $(CONFIG) flow/stages/synth.mk flow/constraints/func.sdc flow/constraints/impl.sdc $(PLATFORM_DIR).sha \
   flow/scripts/scan_rules.tcl flow/scripts/scan_swap.tcl flow/scripts/synth_memories.tcl
 FLOORPLAN_INPUTS := $(CONFIG) flow/stages/floorplan.mk
 PLACE_INPUTS := $(CONFIG) flow/stages/place.mk
@@ -85,7 +85,7 @@ $(eval $(call step,synth,$(RESULTS)/1_synth.odb,$(SYNTH_INPUTS),do-yosys-canonic
   SCAN_DB=$(RESULTS)/1_synth.odb $(SCAN_SWAP)))
 
 $(eval $(call step,floorplan,$(RESULTS)/2_1_floorplan.odb,\
-  $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOORPLAN_INPUTS) flow/scripts/floorplan_size.tcl,do-2_1_floorplan))
+  $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOORPLAN_INPUTS),do-2_1_floorplan))
 
 $(eval $(call step,macro_place,$(RESULTS)/2_2_floorplan_macro.odb,\
   $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_1_floorplan.sdc $(FLOORPLAN_INPUTS) flow/scripts/macro_place.tcl,do-2_2_floorplan_macro))

@@ -15,7 +15,7 @@ endif
 # Design
 export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/bch_pkg.sv \
   $(filter-out $(PROJECT_ROOT)/rtl/bch_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
-export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+export SDC_FILE = $(FLOW_DIR)/constraints/impl.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # Memories

@@ -14,6 +14,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk_ch]
 # Test pins
 # scan_mode is static and low in operation; it only bypasses the reset synchronizers.
 set_case_analysis 0 [get_ports scan_mode]
+# scan_en is static and low in operation, so every scan flop takes D and every
+# clock gate follows its enable. Its shift paths are timed in shift.sdc, and
+# the flow repairs them through impl.sdc.
+set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -49,7 +53,9 @@ set_output_delay {*}$core_outside -min 0 [get_ports {out_data[*] out_valid out_l
 set_output_delay {*}$core_outside -max 555 [get_ports {stat_data[*] stat_valid}]
 set_output_delay {*}$core_outside -min 0 [get_ports {stat_data[*] stat_valid}]
 
-# Scan, south; scan_en stays free here so that the flow also repairs shift paths
+# Scan, south
+# The input delays stay for the port budgets, though scan_en is held by case
+# analysis here and the scan inputs reach only the flops' scan pins.
 set core_scan_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 500 $core_scan_in
