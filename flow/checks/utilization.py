@@ -8,7 +8,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import measure
 
 UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.5
+
+# The outline frozen with the RTL, width and height in um
+FROZEN = {"core": (207.414, 138.240), "die": (213.894, 142.560)}
 
 # Taps, fillers and decaps are left out of the synthesized cell area
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER")
@@ -75,16 +79,16 @@ def body(outcome, arguments):
     outcome.figure("die_area_um2", die_area)
     outcome.figure("die_aspect", die_width / die_height, 4)
 
-    # Within one row: the core holds exactly 52% once one row more or less
-    # is allowed, and each outline's height is within one row of width / 1.5.
-    # The floorplan snaps the height to rows and the width to sites, so a
-    # correct outline is always inside these bounds.
-    one_row = core_width * row
-    target_area = (start["cells"] + start["macros"]) / UTILIZATION
-    if abs(core_area - target_area) > one_row:
-        outcome.miss(f"utilization at the floorplan {100 * utilization:.2f}%: the core is "
-                     f"{core_area - target_area:+.1f} um2 from 52%, more than one row ({one_row:.1f} um2)")
+    # The frozen outline, held to 52% of the netlist within one point, and
+    # each outline's height within one row of width / 1.5
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        outcome.miss(f"utilization at the floorplan {100 * utilization:.2f}%, more than "
+                     f"{100 * UTILIZATION_TOLERANCE:.0f} point from {100 * UTILIZATION:.0f}%")
     for name, width, height in (("core", core_width, core_height), ("die", die_width, die_height)):
+        frozen_width, frozen_height = FROZEN[name]
+        if abs(width - frozen_width) > 0.0005 or abs(height - frozen_height) > 0.0005:
+            outcome.miss(f"{name} {width:.3f} x {height:.3f} um differs from the frozen "
+                         f"{frozen_width:.3f} x {frozen_height:.3f} um")
         if abs(height - width / ASPECT) > row:
             outcome.miss(f"{name} {width:.3f} x {height:.3f} um is {width / height:.4f}:1, "
                          f"its height more than one row ({row:.3f} um) from width / {ASPECT}")
