@@ -36,6 +36,7 @@ stray sinks            global route         +20.9   0          +20.0   0        
 stray sinks            detailed route       n/a     n/a        n/a     0         0      15,719  49fce34
 stray sinks            ECO                  +19.8   0          +11.8   0         0      15,719  f74dfd2
 stray sinks            sign-off (PASS)      +29.5   0          +10.6   0         0      15,596  f74dfd2
+unused logic removed   synthesis            n/a     n/a        n/a     n/a       n/a    n/a     037694d
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for
@@ -77,3 +78,5 @@ Records:
   their fixes.
 - 2026-12-21-route-setup.txt and 2026-12-21-route-hold.txt: the worst setup and hold paths
   of that sign-off.
+- 2026-12-21-unused-logic.rst: logic that never acts, removed from the frozen RTL, with
+  coverage and synthesis before and after.
