@@ -39,12 +39,14 @@ we                out   write (else read)
 addr              out   row (8 bits for synd, 7 for state)
 wdata             out   row data (32 or 64 bits)
 gnt               in    the access is made in this cycle (combinational from req)
-rvalid            in    read data of this client's read granted two cycles earlier
+rvalid            in    this client's access granted two cycles earlier, read or write
 rdata             in    read data, shared by all clients; valid only with the own rvalid
 ================  ====  =======================================================================
 
 A read-only client drives we and wdata to 0. The arbiter grants the lowest-numbered
-requesting port. It drives its wrapper with mem_ce, mem_we, mem_addr and mem_wdata,
+requesting port. A client that both reads and writes (u_nested on the syndrome memory, u_bm
+on the state memory) sees rvalid after its writes too, and takes read data only under its
+own read tags. It drives its wrapper with mem_ce, mem_we, mem_addr and mem_wdata,
 and hands the wrapper's read data to every client.
 
 Group slots and word numbering
