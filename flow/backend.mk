@@ -42,7 +42,7 @@ $(BACKEND_RESULTS)/3_place.sdc: $(BACKEND_RESULTS)/3_place.odb
 endif
 
 CTS_INPUTS := $(BACKEND_RESULTS)/3_place.odb $(BACKEND_RESULTS)/3_place.sdc $(CONFIG) flow/stages/cts.mk \
-  flow/constraints/func.sdc flow/scripts/clock_prepare.tcl flow/scripts/clock_repair.tcl
+  flow/constraints/func.sdc flow/constraints/impl.sdc flow/scripts/clock_prepare.tcl flow/scripts/clock_repair.tcl
 ROUTE_INPUTS := $(CONFIG) flow/stages/route.mk
 FINISH_INPUTS := $(CONFIG) flow/stages/finish.mk
 

@@ -24,6 +24,7 @@ FINAL_RESULTS = $(or $(ECO_RESULTS),$(RESULTS))
 FINAL_DB ?= $(FINAL_RESULTS)/6_final.odb
 FINAL_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 FINAL_GDS ?= $(FINAL_RESULTS)/6_final.gds
+PORT_REGISTERS ?= $(LATE_RESULTS)/port_registers.txt
 
 .PHONY: checks checks-bad
 checks: check-clock-tree check-utilization check-vt-share check-gds-layers check-track-share
@@ -37,11 +38,11 @@ check-settings:
 .PHONY: check-clock-tree check-clock-tree-cts
 check-clock-tree: check-settings
 	$(ON_DATABASE) flow/checks/clock_tree.py --db $(FINAL_DB) --spef $(FINAL_SPEF) --settings $(CHECK_SETTINGS) \
-	  --openroad $(OPENROAD) --threads $(NUM_CORES) --report $(CHECKS)/clock_tree.rpt
+	  --port-registers $(PORT_REGISTERS) --openroad $(OPENROAD) --threads $(NUM_CORES) --report $(CHECKS)/clock_tree.rpt
 
 check-clock-tree-cts: check-settings
 	$(ON_DATABASE) flow/checks/clock_tree.py --db $(CTS_DB) --settings $(CHECK_SETTINGS) \
-	  --openroad $(OPENROAD) --threads $(NUM_CORES) --report $(CHECKS)/clock_tree_cts.rpt
+	  --port-registers $(PORT_REGISTERS) --openroad $(OPENROAD) --threads $(NUM_CORES) --report $(CHECKS)/clock_tree_cts.rpt
 
 # Outline and utilization
 .PHONY: check-utilization
@@ -97,7 +98,8 @@ endef
 .PHONY: check-clock-tree-bad check-utilization-bad check-vt-share-bad check-gds-layers-bad check-track-share-bad
 check-clock-tree-bad: $(BAD)/layout_bad.odb $(BAD)/layout_bad.sdc
 	$(call expect_miss,clock_tree,$(ON_DATABASE) flow/checks/clock_tree.py --db $(BAD)/layout_bad.odb \
-	  --sdc $(BAD)/layout_bad.sdc --settings $(CHECK_SETTINGS) --openroad $(OPENROAD) --threads $(NUM_CORES) \
+	  --sdc $(BAD)/layout_bad.sdc --port-registers $(BAD)/layout_bad_port_registers.txt \
+	  --settings $(CHECK_SETTINGS) --openroad $(OPENROAD) --threads $(NUM_CORES) \
 	  --report $(BAD)/clock_tree.rpt)
 
 check-utilization-bad: $(BAD)/layout_bad.odb

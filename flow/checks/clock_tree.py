@@ -15,8 +15,10 @@ INSERTION_LIMIT_PS = 350.0
 SKEW_LIMIT_PS = 80.0
 
 # The neighbours balance their trees to this insertion, and our port budgets
-# count from the mean arrival at our port registers.
+# count from the mean arrival at our core port registers (review case RC-3).
 NEIGHBOUR_INSERTION_PS = 350.0
+PORT_MEAN_FLOOR_PS = 330.0
+PORT_MEAN_CORNER = "ss"
 
 CORNERS = {"ss": "WC_NLDM_LIB_FILES", "tt": "TC_NLDM_LIB_FILES", "ff": "BC_NLDM_LIB_FILES"}
 
@@ -25,12 +27,7 @@ CHANNEL_CLOCK = "clk_ch"
 BANK_MASTER = "fakeram_256x64"
 BANKS = 8
 
-# Ports whose registers set the mean arrival, by clock and bus name
-PORTS = {
-    CORE_CLOCK: {"in": ["out_ready", "stat_ready"],
-                 "out": ["out_data", "out_valid", "out_last", "stat_data", "stat_valid"]},
-    CHANNEL_CLOCK: {"in": ["ch_data", "ch_valid"], "out": ["ch_ready"]},
-}
+CLOCKS = (CORE_CLOCK, CHANNEL_CLOCK)
 
 # Early and late arrival of the clock's rising edge at each named pin, in
 # seconds, one line a pin; "-" where the pin has none. The path tags name
@@ -120,35 +117,6 @@ def trace_clock(design, block, port):
     return found
 
 
-def port_registers(block, registers, port, direction):
-    """Registers on the paths of a port: those that drive an output or take an input through logic."""
-    found = set()
-    wanted = "OUTPUT" if direction == "out" else "INPUT"
-    stack = [block.findBTerm(port).getNet()]
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net is None or net.getName() in seen:
-            continue
-        seen.add(net.getName())
-        for iterm in net.getITerms():
-            if iterm.getIoType() != wanted:
-                continue
-            inst = iterm.getInst()
-            master = inst.getMaster()
-            if inst.getName() in registers:
-                if iterm.getSigType() != "CLOCK":
-                    found.add(inst.getName())
-            elif master.isBlock() or master.getName().startswith("ICG"):
-                continue
-            elif direction == "out":
-                stack += [term.getNet() for term in inst.getITerms()
-                          if term.getIoType() == "INPUT" and term.getSigType() == "SIGNAL"]
-            else:
-                stack.append(output_net(inst))
-    return sorted(found)
-
-
 def session(arguments):
     import openroad
 
@@ -190,7 +158,7 @@ def session(arguments):
 
     # The tool's own summary; it also brings the arrivals up to date
     facts = {"corner": arguments.session, "parasitics": parasitics, "clocks": {}}
-    traces = {clock: trace_clock(design, block, clock) for clock in PORTS}
+    traces = {clock: trace_clock(design, block, clock) for clock in CLOCKS}
     for clock, trace in traces.items():
         if trace is None:
             raise measure.CannotRun(f"no clock port {clock}")
@@ -199,7 +167,6 @@ def session(arguments):
             tcl(f"report_clock_latency -clock {clock}")
         finally:
             trace["tool_report"] = design.evalTclString("sta::redirect_string_end")
-    registers = {sink["inst"] for trace in traces.values() if trace for sink in trace["sinks"] if not sink["macro"]}
     for clock, trace in traces.items():
         pins = [sink["pin"] for sink in trace["sinks"]] + [gate["pin"] for gate in trace["gates"]]
         reply = tcl(f"rising_arrivals {clock} {{" + " ".join("{" + pin + "}" for pin in pins) + "}")
@@ -209,17 +176,6 @@ def session(arguments):
         for item, (early, late) in zip(trace["sinks"] + trace["gates"], values):
             item["early"] = early
             item["late"] = late
-        ports = {}
-        for direction, buses in PORTS[clock].items():
-            for bterm in block.getBTerms():
-                name = bterm.getName()
-                if name.split("[")[0] in buses:
-                    ports[name] = {"direction": direction, "registers": port_registers(block, registers, name, direction)}
-        missing = [bus for buses in PORTS[clock].values() for bus in buses
-                   if not any(name.split("[")[0] == bus for name in ports)]
-        if missing:
-            raise measure.CannotRun(f"no port {' '.join(missing)}")
-        trace["ports"] = ports
         facts["clocks"][clock] = trace
     with open(arguments.facts, "w") as file:
         json.dump(facts, file)
@@ -309,21 +265,34 @@ def judge_clock(outcome, corner, clock, trace, label):
         if spread(sinks)[3] > SKEW_LIMIT_PS:
             outcome.miss(f"skew {spread(sinks)[3]:.1f} ps at {corner}, above {SKEW_LIMIT_PS:.0f} ps")
 
-    # Port registers: their mean arrival is what the port budgets count from,
-    # taken midway between early and late as the SDC's own reference is.
-    by_name = {item["inst"]: item for item in sinks}
-    found = set()
-    for port, entry in trace["ports"].items():
-        if not entry["registers"]:
-            raise measure.CannotRun(f"port {port} reaches no register on {clock}")
-        for name in entry["registers"]:
-            if name not in by_name:
-                raise measure.CannotRun(f"register {name} of port {port} is not on {clock}")
-            found.add(name)
-    port_mean = statistics.fmean(midway(by_name[name]) for name in found)
-    outcome.figure(f"{label}_port_mean_{corner}_ps", port_mean)
-    outcome.figure(f"{label}_port_offset_{corner}_ps", port_mean - NEIGHBOUR_INSERTION_PS)
-    return rows, len(trace["ports"]), len(found), port_mean
+    return rows
+
+
+def judge_ports(outcome, corner, trace, names):
+    """Mean arrival of the core port registers, midway between early and late as the SDC's own reference is."""
+    by_name = {item["inst"]: item for item in trace["sinks"]}
+    missing = [name for name in names if name not in by_name]
+    if missing:
+        raise measure.CannotRun(f"{len(missing)} listed port registers are not on {CORE_CLOCK}, such as {missing[0]}")
+    port_mean = statistics.fmean(midway(by_name[name]) for name in names)
+    latest = max(by_name[name]["late"] for name in names)
+    outcome.figure(f"core_port_mean_{corner}_ps", port_mean)
+    outcome.figure(f"core_port_offset_{corner}_ps", port_mean - NEIGHBOUR_INSERTION_PS)
+    if corner == PORT_MEAN_CORNER and not PORT_MEAN_FLOOR_PS <= port_mean <= NEIGHBOUR_INSERTION_PS:
+        outcome.miss(f"core port registers' mean arrival {port_mean:.1f} ps at {corner}, outside "
+                     f"{PORT_MEAN_FLOOR_PS:.0f} to {NEIGHBOUR_INSERTION_PS:.0f} ps")
+    return [corner, len(names), f"{port_mean:.1f}", f"{latest:.1f}", f"{port_mean - NEIGHBOUR_INSERTION_PS:+.1f}"]
+
+
+def read_port_registers(path):
+    """The flow's list of core port registers, one instance name a line."""
+    with open(measure.existing(path, "port register list")) as file:
+        names = [line.strip() for line in file if line.strip() and not line.startswith("#")]
+    if not names:
+        raise measure.CannotRun(f"{path} lists no port register")
+    if len(set(names)) != len(names):
+        raise measure.CannotRun(f"{path} lists a register twice")
+    return names
 
 
 def body(outcome, arguments):
@@ -331,6 +300,10 @@ def body(outcome, arguments):
     outcome.read("SDC", arguments.sdc)
     outcome.read("settings", arguments.settings)
     outcome.read("parasitics", arguments.spef or "estimated from placement")
+    if not arguments.port_registers:
+        raise measure.CannotRun("no port register list given (--port-registers)")
+    outcome.read("port registers", arguments.port_registers)
+    port_names = read_port_registers(arguments.port_registers)
     for path, what in ((arguments.db, "database"), (arguments.sdc, "SDC"), (arguments.settings, "settings file")):
         measure.existing(path, what)
     if arguments.spef:
@@ -350,10 +323,9 @@ def body(outcome, arguments):
     for corner in corners:
         for clock, label in ((CORE_CLOCK, "core"), (CHANNEL_CLOCK, "channel")):
             trace = facts[corner]["clocks"][clock]
-            clock_rows, port_count, register_count, port_mean = judge_clock(outcome, corner, clock, trace, label)
-            rows += clock_rows
-            ports.append([corner, clock, port_count, register_count, f"{port_mean:.1f}",
-                          f"{port_mean - NEIGHBOUR_INSERTION_PS:+.1f}"])
+            rows += judge_clock(outcome, corner, clock, trace, label)
+            if clock == CORE_CLOCK:
+                ports.append(judge_ports(outcome, corner, trace, port_names))
             if not trace["tree_cells"]:
                 text = f"no clock tree at {corner}: {clock} reaches its {len(trace['sinks'])} sinks through no buffer"
                 if clock == CORE_CLOCK:
@@ -378,8 +350,9 @@ def body(outcome, arguments):
                   ["gate", "sinks"] + corners,
                   [[name, entry["sinks"]] + [entry.get(corner, "-") for corner in corners]
                    for name, entry in sorted(gates.items())])
-    outcome.table(f"Port registers, mean of early and late arrival, and its distance from {NEIGHBOUR_INSERTION_PS:.0f} ps",
-                  ["corner", "clock", "ports", "registers", "mean", "offset"], ports)
+    outcome.table(f"Core port registers, mean of early and late arrival, latest late arrival, "
+                  f"and the mean's distance from {NEIGHBOUR_INSERTION_PS:.0f} ps",
+                  ["corner", "registers", "mean", "latest", "offset"], ports)
     outcome.note("insertion and skew use the late arrival with the SDC's derates; bank clock pins load the tree "
                  "with the fakerams' typical-only pin capacitance at every corner, so their arrivals are estimates")
     outcome.note(f"parasitics: {facts[corners[0]]['parasitics']}")
@@ -390,6 +363,8 @@ def main():
     parser.add_argument("--db", required=True, help="database after clock tree synthesis (4_cts.odb or 6_final.odb)")
     parser.add_argument("--settings", required=True, help="the flow's resolved variables (vars.sh)")
     parser.add_argument("--sdc", default=os.path.join(measure.REPOSITORY, "flow", "constraints", "func.sdc"))
+    parser.add_argument("--port-registers",
+                        help="the core port registers that the clock tree step lists (port_registers.txt)")
     parser.add_argument("--spef", help="parasitics of a routed database; without it they are estimated from placement")
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--report", default=os.path.join(measure.REPOSITORY, "build", "checks", "clock_tree.rpt"))

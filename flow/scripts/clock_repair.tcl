@@ -141,6 +141,11 @@ if {$buffered} {
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+
+# From here on clock wires are estimated with the resistance and capacitance
+# per micron that the routed tree of an earlier run gave (cts.mk). With M5's
+# own figures the estimate read that tree 34 ps slow on average.
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 estimate_parasitics -placement
 
 report_clock_skew
@@ -148,22 +153,23 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Tree balance
-# The tree builder leaves the core sinks between about 270 and 355 ps at SS.
-# Three moves follow, each measured on the late arrival at SS. A clock gate
-# whose registers come latest is hung one level higher. A leaf whose
-# registers come earliest gets a buffer stage of its own. Then the core port
-# registers are moved towards 350 ps, the figure that the neighbours' trees
-# are balanced to: a port register clocked earlier than theirs loses hold at
-# their inputs and setup at ours. A port leaf gets another stage only while
-# that keeps it under port_ceiling, which leaves room under the 350 ps cap
-# for the routed wires.
-set gate_limit 338e-12
-set leaf_floor 290e-12
-set port_ceiling 338e-12
-set stage_delay 28e-12
+# The tree builder leaves the core sinks between about 260 and 320 ps at SS.
+# A clock gate whose registers come latest is hung one level higher, and a
+# leaf whose registers come earliest gets a buffer stage of its own. The
+# neighbours balance their trees to 350 ps, and a port register clocked
+# earlier than theirs loses hold at their inputs and setup at ours, so the
+# whole core tree is then raised by a stage at its root and the core port
+# registers' leaves get stages of their own, each while every sink stays
+# under its ceiling. All figures are late arrivals at SS.
+set gate_limit 300e-12
+set leaf_floor 255e-12
+set root_ceiling 330e-12
+set port_floor 340e-12
+set port_ceiling 342e-12
 set stage_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set port_stage_delay 20e-12
 set port_stage_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set root_buffers {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 proc late_clock_arrival {pin_name clock} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
@@ -231,6 +237,7 @@ proc add_stage {block master net pins label} {
   }
   $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
   $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 proc label_of {name} {
@@ -310,12 +317,15 @@ proc port_registers {block port direction} {
   return [dict keys $found]
 }
 
+# The core port registers, written for the clock check at the end of the flow.
+# The scan chains' first and last flops count too: sign-off holds every
+# register on a port path within 30 ps of their mean.
 set port_registers {}
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
-  if {[regexp {^(out_data|out_valid|out_last|stat_data|stat_valid)} $port]} {
+  if {[regexp {^(out_data|out_valid|out_last|stat_data|stat_valid|scan_out\[[0-7]\])} $port]} {
     set direction out
-  } elseif {$port in {out_ready stat_ready}} {
+  } elseif {[regexp {^(out_ready|stat_ready|scan_in\[[0-7]\])$} $port]} {
     set direction in
   } else {
     continue
@@ -324,20 +334,62 @@ foreach bterm [$block getBTerms] {
     dict set port_registers $name 1
   }
 }
+set file [open $::env(RESULTS_DIR)/port_registers.txt w]
+puts $file "# core port registers of bch_decoder, written by flow/scripts/clock_repair.tcl"
+puts $file [join [lsort [dict keys $port_registers]] "\n"]
+close $file
 utl::info FLW 960 "[dict size $port_registers] core port registers"
 
-# Early leaves one stage later
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![is_register $inst] || [dict exists $port_registers [$inst getName]]} {
-    continue
+# Late arrival at every core register and macro clock pin, by instance
+proc core_arrivals {block {estimate 1}} {
+  if {$estimate} {
+    estimate_parasitics -placement
   }
-  set pin [$inst findITerm CLK]
-  set arrival [late_clock_arrival [pin_name $pin] clk_core]
-  if {$arrival ne ""} {
-    dict lappend leaves [[$pin getNet] getName] [list $pin $arrival]
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[is_register $inst]} {
+      set pin [$inst findITerm CLK]
+    } elseif {[[$inst getMaster] isBlock]} {
+      set pin [$inst findITerm clk]
+    } else {
+      continue
+    }
+    set arrival [late_clock_arrival [pin_name $pin] clk_core]
+    if {$arrival ne ""} {
+      dict set arrivals [$inst getName] [list $pin $arrival]
+    }
+  }
+  return $arrivals
+}
+
+proc latest_other {arrivals port_registers} {
+  set latest 0
+  dict for {name entry} $arrivals {
+    if {![dict exists $port_registers $name] && [lindex $entry 1] > $latest} {
+      set latest [lindex $entry 1]
+    }
+  }
+  return $latest
+}
+
+proc remove_stage {buffer net pins} {
+  set stage [[$buffer findITerm Y] getNet]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $stage
+}
+
+# Early leaves one stage later
+set arrivals [core_arrivals $block]
+set leaves {}
+dict for {name entry} $arrivals {
+  lassign $entry pin arrival
+  if {[is_register [$pin getInst]] && ![dict exists $port_registers $name]} {
+    dict lappend leaves [[$pin getNet] getName] $entry
   }
 }
 set delayed 0
@@ -359,16 +411,58 @@ dict for {net_name members} $leaves {
 utl::info FLW 963 "Tree balance: $lifted clock gates lifted, $delayed early leaves delayed"
 detailed_placement
 
-# Port registers, one stage a round
-for {set round 1} {$round <= 4} {incr round} {
+# Whole core tree later
+# Each round puts one stage between the clock port and the tree, and tries
+# the buffers from the fastest to the slowest, keeping the slowest one that
+# leaves every other core sink under root_ceiling. The stage stands at the
+# port, so that the port's own drive sees one short wire.
+set clock_net [[$block findBTerm clk_core] getNet]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set root_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - 2 * $micron)}]
+set root_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - 2 * $micron)}]
+for {set round 1} {$round <= 3} {incr round} {
+  set latest [latest_other [core_arrivals $block] $port_registers]
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    lappend loads $iterm
+  }
+  set buffer [add_stage $block [[ord::get_db] findMaster [lindex $root_buffers 0]] $clock_net $loads "clk_core_root$round"]
+  $buffer setLocation $root_x $root_y
+  set kept ""
   estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  foreach master_name $root_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    set raised [latest_other [core_arrivals $block 0] $port_registers]
+    if {$raised > $root_ceiling} {
+      break
+    }
+    set kept [list $master_name $raised]
+  }
+  if {$kept eq ""} {
+    remove_stage $buffer $clock_net $loads
+    utl::info FLW 965 [format "Core root, round %d: no stage fits, latest other sink %.1f ps" $round [expr {$latest * 1e12}]]
+    break
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $kept 0]]
+  utl::info FLW 965 [format "Core root, round %d: %s, latest other sink %.1f to %.1f ps" $round [lindex $kept 0] \
+    [expr {$latest * 1e12}] [expr {[lindex $kept 1] * 1e12}]]
+}
+detailed_placement
+
+# Port registers, one stage a round
+# A leaf group gets a stage while its mean is under port_floor; a stage that
+# takes the group's latest register over port_ceiling is taken out again, and
+# that group is left as it is.
+set finished {}
+for {set round 1} {$round <= 4} {incr round} {
+  set arrivals [core_arrivals $block]
   set groups {}
   foreach name [dict keys $port_registers] {
-    set pin [[$block findInst $name] findITerm CLK]
-    dict lappend groups [[$pin getNet] getName] [list $pin [late_clock_arrival [pin_name $pin] clk_core]]
+    set pin [lindex [dict get $arrivals $name] 0]
+    dict lappend groups [[$pin getNet] getName] [dict get $arrivals $name]
   }
-  set added 0
+  set stages {}
   dict for {net_name members} $groups {
     set total 0
     set pins {}
@@ -376,18 +470,87 @@ for {set round 1} {$round <= 4} {incr round} {
       set total [expr {$total + [lindex $member 1]}]
       lappend pins [lindex $member 0]
     }
-    if {$total / [llength $members] + $port_stage_delay > $port_ceiling} {
+    if {$total / [llength $members] >= $port_floor || [dict exists $finished $net_name]} {
       continue
     }
-    add_stage $block $port_stage_buffer [$block findNet $net_name] $pins "[label_of $net_name]_port$round"
-    incr added
+    set net [$block findNet $net_name]
+    set buffer [add_stage $block $port_stage_buffer $net $pins "[label_of $net_name]_port$round"]
+    lappend stages [list $buffer $net $pins]
   }
-  utl::info FLW 961 "Port registers, round $round: [dict size $groups] leaf groups, $added buffered"
+  set arrivals [core_arrivals $block]
+  set removed 0
+  foreach stage $stages {
+    lassign $stage buffer net pins
+    foreach pin $pins {
+      if {[lindex [dict get $arrivals [[$pin getInst] getName]] 1] > $port_ceiling} {
+        remove_stage $buffer $net $pins
+        dict set finished [$net getName] 1
+        incr removed
+        break
+      }
+    }
+  }
+  set added [expr {[llength $stages] - $removed}]
+  utl::info FLW 961 "Port registers, round $round: [dict size $groups] leaf groups, $added buffered, $removed taken out again"
   if {!$added} {
     break
   }
   detailed_placement
 }
+
+# Port registers, fine steps
+# A whole stage moves a group by about 18 ps. A group still under port_floor
+# whose leaf has a stage of ours gets that buffer in weaker sizes, each a few
+# ps slower, and keeps the weakest that leaves its latest register under
+# port_ceiling. A size changes no wire, so the parasitics stay as estimated.
+set weaker {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set arrivals [core_arrivals $block]
+set groups {}
+foreach name [dict keys $port_registers] {
+  set pin [lindex [dict get $arrivals $name] 0]
+  dict lappend groups [[$pin getNet] getName] [dict get $arrivals $name]
+}
+set resized 0
+dict for {net_name members} $groups {
+  set total 0
+  set pins {}
+  foreach member $members {
+    set total [expr {$total + [lindex $member 1]}]
+    lappend pins [pin_name [lindex $member 0]]
+  }
+  set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+  if {$total / [llength $members] >= $port_floor || ![string match *_port* [$driver getName]]} {
+    continue
+  }
+  set original [[$driver getMaster] getName]
+  set kept $original
+  foreach master_name $weaker {
+    $driver swapMaster [[ord::get_db] findMaster $master_name]
+    sta::worst_slack_cmd max
+    set latest 0
+    foreach pin $pins {
+      set latest [expr {max($latest, [late_clock_arrival $pin clk_core])}]
+    }
+    if {$latest > $port_ceiling} {
+      break
+    }
+    set kept $master_name
+  }
+  $driver swapMaster [[ord::get_db] findMaster $kept]
+  if {$kept ne $original} {
+    incr resized
+  }
+}
+utl::info FLW 961 "Port registers, fine steps: [dict size $groups] leaf groups, $resized stage buffers made weaker"
+
+set total 0
+set arrivals [core_arrivals $block]
+foreach name [dict keys $port_registers] {
+  set total [expr {$total + [lindex [dict get $arrivals $name] 1]}]
+}
+utl::info FLW 966 [format "Core port registers: mean %.1f ps, latest other sink %.1f ps" \
+  [expr {$total / [dict size $port_registers] * 1e12}] [expr {[latest_other $arrivals $port_registers] * 1e12}]]
 estimate_parasitics -placement
 
 # Setup and hold at the slow and fast corners together

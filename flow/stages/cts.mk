@@ -11,7 +11,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_prepare.tcl
 # built, so that the port budgets count from the registers' mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_repair.tcl
-export CONSTRAINTS_SDC = $(FLOW_DIR)/constraints/func.sdc
+export CONSTRAINTS_SDC = $(FLOW_DIR)/constraints/impl.sdc
 
 # The fakerams ask 50 ps of hold at every corner, and sign-off extracts its
 # own parasitics, so hold and setup are repaired to a margin. The first routed
@@ -19,3 +19,12 @@ export CONSTRAINTS_SDC = $(FLOW_DIR)/constraints/func.sdc
 # hold by 3 ps at sign-off.
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 20
+
+# Clock wire resistance (kohm/um) and capacitance (fF/um) for the estimates
+# of the tree balance and the repair after it, fitted by
+# flow/checks/clock_wire_fit.py to the routed tree of f74dfd2 and the flow's
+# SPEF: with them the estimate reads that tree's 6,936 core sinks within 0.5 ps
+# on average (each from -7.8 to +8.3 ps), where M5's own figures read them
+# 34 ps late.
+export CLOCK_WIRE_RES = 0.0118
+export CLOCK_WIRE_CAP = 0.1291

@@ -150,10 +150,13 @@ for index, name in enumerate(("VDD", "VSS")):
 # A link in the way is removed rather than written through, so that no
 # database of the flow can be overwritten by this file.
 os.makedirs(arguments.out, exist_ok=True)
-for name in ("layout_bad.odb", "layout_bad.sdc"):
+for name in ("layout_bad.odb", "layout_bad.sdc", "layout_bad_port_registers.txt"):
     if os.path.lexists(os.path.join(arguments.out, name)):
         os.remove(os.path.join(arguments.out, name))
 odb.write_db(db, os.path.join(arguments.out, "layout_bad.odb"))
 with open(os.path.join(arguments.out, "layout_bad.sdc"), "w") as file:
     file.write(SDC)
+with open(os.path.join(arguments.out, "layout_bad_port_registers.txt"), "w") as file:
+    file.write("# core port registers of the bad layout\n")
+    file.write("".join(f"u_output.port{index}\n" for index in range(5)))
 print(f"wrote {arguments.out}/layout_bad.odb and layout_bad.sdc")
