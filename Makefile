@@ -164,6 +164,7 @@ include flow/backend.mk
 include tests/xprop/xprop.mk
 include tests/scan/scan.mk
 include flow/checks/checks.mk
+include flow/views.mk
 
 # Continuous integration: the model, the function checks of sign-off (with coverage), and the flow
 # through placement with its checks. The two long halves run side by side.
@@ -198,7 +199,7 @@ ci-signoff:
 
 ci-place: place check-floorplan check-floorplan-bad early xprop xprop-bad scan-shift scan-shift-bad
 
-# Layout picture by unit (flops carry their unit's name; other cells are grey)
+# Layout picture by unit, with the memories, the Chien region and the south corridor
 PYTHON_EXE ?= /opt/eda/bin/python3
 PICTURE_DB ?= $(RESULTS)/3_place.odb
 PICTURE ?= $(BUILD)/picture/layout.png
@@ -206,7 +207,7 @@ PICTURE ?= $(BUILD)/picture/layout.png
 picture:
 	@mkdir -p $(dir $(PICTURE))
 	$(OPENROAD) -python -exit -no_splash flow/picture/dump_boxes.py $(PICTURE_DB) $(BUILD)/picture/boxes.json
-	$(PYTHON_EXE) flow/picture/draw.py $(BUILD)/picture/boxes.json $(PICTURE) 800
+	$(PYTHON_EXE) flow/picture/draw.py $(BUILD)/picture/boxes.json $(PICTURE) 900
 
 # Routed layout picture from the GDS, in the platform's layer colours
 ROUTED_PICTURE ?= $(BUILD)/picture/routed.png
@@ -222,12 +223,14 @@ routed-picture: $(ECO_RESULTS)/6_final.gds
 # runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS := check-floorplan check-floorplan-bad checks checks-bad xprop xprop-bad scan-shift scan-shift-bad
+OWN_CHECKS := check-floorplan check-floorplan-bad checks checks-bad xprop xprop-bad scan-shift scan-shift-bad \
+  views-check views-check-bad
 
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds || { echo "signoff: the flow stopped before GDS"; status=1; }; \
+	$(MAKE) --no-print-directory views || { echo "signoff: the views were not all built"; status=1; }; \
 	mkdir -p $(SIGNOFF_OUT); \
 	signoff run signoff/bch_decoder.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record 2>&1 | tee $(SIGNOFF_OUT).log; \
 	tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || { echo "signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
