@@ -337,18 +337,47 @@ same clock gate or port, or, where none is that near, gets a buffer of its own b
 tree builder had hung one clk_ch register, placed by the west edge beside the core logic it
 feeds, on a leaf whose other sinks sat 119 um east, and its clock pin saw 88 ps of slew at TT.
 
-After the tree is built, three moves balance it, measured on the late arrival at SS. A
-clock gate whose registers come after 338 ps is hung one level higher. A leaf whose
-registers arrive before 290 ps gets a buffer stage of its own. The core port registers
-then get one more stage wherever that keeps them under 338 ps, which moves them towards
-the neighbours' 350 ps and leaves room under the cap for the routed wires. The targets are an insertion delay of at
-most 350 ps and a skew of at most 80 ps at every corner, across the eight banks and the
-gated branches. The port budgets count from the mean clock arrival at the registers, and
-the neighbours' trees are balanced to 350 ps, so the registers at the ports should see
-close to 350 ps of insertion delay.
+After the tree is built, it is balanced on the late arrival at SS, with the clock wires
+estimated at 0.0118 kohm and 0.1291 fF per micron. Those two figures were fitted to the
+routed tree of f74dfd2 and its SPEF by the project's clock-wire fit, which read that tree
+within 0.2 ps on average. M5's own figures, which the tree builder uses, read it 34 ps late,
+so a balance made with them left the registers about 20% earlier than it aimed.
+
+The balance takes four steps. A clock gate whose registers come after 300 ps is hung one
+level higher, and a leaf whose registers arrive before 255 ps on average gets a buffer
+stage of its own. A stage at the clk_core port then raises the whole core tree, in the
+slowest buffer size that keeps every other core sink under 330 ps. Last, the leaves of
+the core port registers get stages of their own, and then weaker sizes of those stage
+buffers, until each group's mean reaches 340 ps or its latest register would pass 342 ps.
+Raising only the port branches would have stretched the spread between the earliest
+sinks (about 260 ps from the tree builder) and the port registers (340 ps) to the 80 ps
+limit. Raising the root first moves everything together and leaves the port stages a
+short step.
+
+The core port registers are the registers that drive an output or take an input through
+logic alone, on clk_core, together with the first and last flop of each scan chain. The
+balance step writes their list (port_registers.txt), and the clock check at the end of
+the flow reads the same list.
+
+The 350 ps contract is the core clock's. The neighbours balance their clk_core trees to
+350 ps, so the core port registers must see a mean arrival between 330 and 350 ps at SS,
+with every core sink at most 350 ps and a skew of at most 80 ps at SS, TT and FF, across
+the eight banks and the gated branches. A port register clocked earlier than the
+neighbours' launches data into their hold window and takes setup from our own input
+budgets. The port budgets count from the mean clock arrival at the registers. The channel
+port registers (clk_ch) have no neighbour contract and are held only to sign-off's rule on
+registers of port paths, which keeps each within 30 ps or 5% of their mean.
 
 Timing closure
 --------------
+
+Sign-off times two modes, each from its own constraints. In func, scan_en is held at 0 by
+case analysis, since it is static in operation, while its input delay stays for the port
+budget. In shift, scan_en and scan_mode are held at 1 and both clocks run at 10 ns. The flow
+reads a third file, impl.sdc, which takes the functional constraints and leaves scan_en
+free again, so that repair sees the shift paths too, at the functional clock. Before this split the worst func setup path of the
+signed layout ran from scan_en into a clock-gate test enable (+29.5 ps at SS) and the worst
+hold path from scan_in[2] into a scan input (+10.6 ps at FF).
 
 Timing is repaired after the tree, with the constraints read again so that the port
 budgets count from the built tree, and again after global routing, at SS and FF together.
