@@ -37,6 +37,7 @@ stray sinks            detailed route       n/a     n/a        n/a     0        
 stray sinks            ECO                  +19.8   0          +11.8   0         0      15,719  f74dfd2
 stray sinks            sign-off (PASS)      +29.5   0          +10.6   0         0      15,596  f74dfd2
 unused logic removed   synthesis            n/a     n/a        n/a     n/a       n/a    n/a     037694d
+mutant survivors       mutants, coverage    n/a     n/a        n/a     n/a       n/a    n/a     3aa3cdc
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for
