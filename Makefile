@@ -163,6 +163,7 @@ include flow/backend.mk
 # Own checks beside the flow
 include tests/xprop/xprop.mk
 include tests/scan/scan.mk
+include tests/gating/gating.mk
 include flow/checks/checks.mk
 include flow/views.mk
 
@@ -224,7 +225,7 @@ routed-picture: $(ECO_RESULTS)/6_final.gds
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-floorplan check-floorplan-bad checks checks-bad xprop xprop-bad scan-shift scan-shift-bad \
-  views-check views-check-bad
+  views-check views-check-bad gating gating-bad
 
 .PHONY: signoff
 signoff:
