@@ -198,7 +198,7 @@ ci-signoff:
 	signoff lock
 	signoff run signoff/bch_decoder.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci-function
 
-ci-place: place check-floorplan check-floorplan-bad early xprop xprop-bad scan-shift scan-shift-bad
+ci-place: place check-floorplan check-floorplan-bad early xprop xprop-bad scan-shift scan-shift-bad gating gating-bad
 
 # Layout picture by unit, with the memories, the Chien region and the south corridor
 PYTHON_EXE ?= /opt/eda/bin/python3
