@@ -130,16 +130,45 @@ The reasons come from reading the RTL. No tool proved any of them.
        than four cycles after the start.
      - ck_load_deg never differed from deg_q during a load
 
+Mutants 20 and 22 are now seen by the clock-gate check of the project (``make gating``),
+which runs beside the sign-off bench and not in it. It simulates bch_decoder from the RTL in
+Verilator on the clean and single24 cases and holds each of the 15 gated clocks to the work
+of its unit, read from that unit's own ports and state. Its bad case (``make gating-bad``)
+applies each of the two mutants to a scratch copy of the RTL. The sign-off mutant check
+simulates only the sign-off bench, so its draws above still count 20 and 22 as survivors.
+The runs were made at d131421, whose RTL is that of this record:
+
+=================  =====================  ==================================================
+RTL                result                 figures for the mutated bank
+=================  =====================  ==================================================
+as it is           pass, 15 of 15 gates   banks 1 and 2 each 764 busy and 19,958 idle cycles
+mutant 20          fail on bank 1 only    clock in 19,958 of 19,958 idle cycles
+mutant 22          fail on bank 2 only    test_en at 1 in 20,789 cycles with scan_en at 0,
+                                          clock in 19,958 idle cycles, none in 32 shift cycles
+=================  =====================  ==================================================
+
+Each run covered 20,791 core cycles with four groups. The check took 56 s and its bad case
+110 s, both at three threads. The bad runs reported::
+
+    ERROR u_wbuf.u_gate1 idle: gated clock ran in idle cycle 38 (en 1, test_en 0)
+    gating: failed on u_wbuf.u_gate1 with 19958 cycles of idle errors, as it must
+    ERROR u_wbuf.u_gate2 test_en: test_en 1 with scan_en 0 in cycle 3
+    gating: failed on u_wbuf.u_gate2 with 20789 cycles of test_en errors, as it must
+
 Not checked
 -----------
 
-- Whether each gated clock stays stopped while its unit has no work (the gate enable is
-  the unit's activity ORed with rst, in the unit contracts) is checked by no bench. The
-  same holds for the order of BM jobs between groups (u_sched in the unit contracts), which
-  the bench sees only through records and data. A bench probe of either would have to read
-  the design's internals. The sign-off design check refuses that (``fail bench/inside: 1
-  places where the bench reaches inside the design``, tried on a scratch copy), and the
-  mutant check simulates a flattened mutated netlist in which such a path does not exist.
+- The order of BM jobs between groups (u_sched in the unit contracts) is checked by no
+  bench, and the bench sees it only through records and data. A probe of it in the sign-off
+  bench would have to read the design's internals. The sign-off design check refuses that
+  (``fail bench/inside: 1 places where the bench reaches inside the design``, tried on a
+  scratch copy), and the mutant check simulates a flattened mutated netlist in which such a
+  path does not exist.
+- Whether each gated clock stays stopped while its unit has no work is checked only by the
+  clock-gate check above, outside sign-off. Its idea of work follows the terms of each
+  unit's own enable, so it shows that every gate is wired and behaves as the unit contracts
+  state, but not that a unit never needs its clock in a cycle that those terms call idle.
+  It holds scan_mode at 0 in its shift cycles, and it has no reset in mid-traffic.
 - No run starves the syndrome port, since no input can.
 - The three-group case in which mutant 28 breaks the stated priority was not built. The
   bench could see it only as timing, and it checks no cycle counts beyond its figures.
