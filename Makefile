@@ -167,38 +167,77 @@ include tests/gating/gating.mk
 include flow/checks/checks.mk
 include flow/views.mk
 
-# Continuous integration: the model, the function checks of sign-off (with coverage), and the flow
-# through placement with its checks. The two long halves run side by side.
+# Continuous integration: the model, the function checks of sign-off (with coverage), and the
+# flow through global placement with its checks. Every part runs in one parallel make, so that
+# a check starts as soon as what it reads is built.
 CI_LOGS := $(BUILD)/ci
 CI_CORES ?= 8
+CI_JOBS ?= 6
+CI_SLOTS ?= 8
 
-# The platform is derived once, before the two halves start, because the sign-off corners
-# name its extraction rules and the two must not derive it at the same time.
-.PHONY: ci ci-model ci-function ci-signoff ci-place
-ci: ci-model platform
+# Global placement leaves cells off the rows and their new supply pins unconnected, so CI
+# legalizes a copy of it before the keep-out, tap and supply checks. Resizing and the
+# improvement passes of detailed placement run in make place, not here.
+CI_DB := $(RESULTS)/3_3_place_gp_legal.odb
+
+.PHONY: ci ci-model ci-function ci-signoff ci-place ci-layout ci-supply ci-check-floorplan ci-early ci-xprop \
+  ci-gating ci-scan
+ci:
 	@mkdir -p $(CI_LOGS)
-	@$(MAKE) --no-print-directory ci-signoff > $(CI_LOGS)/function.log 2>&1 & function_job=$$!; \
-	$(MAKE) --no-print-directory ci-place NUM_CORES=$(CI_CORES) > $(CI_LOGS)/place.log 2>&1 & place_job=$$!; \
-	status=0; \
-	wait $$function_job || status=1; \
-	tail -n 40 $(CI_LOGS)/function.log; \
-	wait $$place_job || status=1; \
-	grep -E "^== |FIGURE|SIGNOFF|miss|failed|FAIL|Error" $(CI_LOGS)/place.log | tail -n 80; \
-	tail -n 15 $(CI_LOGS)/place.log; \
-	if [ $$status -ne 0 ]; then echo "ci: failed (logs in $(CI_LOGS))"; exit 1; fi; \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -O -j $(CI_SLOTS) ci-model ci-signoff ci-place NUM_CORES=$(CI_CORES) \
+	  > $(CI_LOGS)/ci.log 2>&1; status=$$?; \
+	grep -E "^== |^(PASS|FAIL|N/A) |FIGURE|SIGNOFF|^miss|failed|FAIL|Error|rror:|not remade" $(CI_LOGS)/ci.log | tail -n 120; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then echo "ci: failed (log in $(CI_LOGS)/ci.log)"; exit 1; fi; \
 	echo "ci: passed"
 
 ci-model:
-	$(PYTHON) -m pytest model -q
-	$(PYTHON) -m model.decoder tests/cases/*.hex
+	@/usr/bin/time -f "== model: %e s" $(SHELL) -c '$(PYTHON) -m pytest model -q && $(PYTHON) -m model.decoder tests/cases/*.hex'
 
 ci-function: platform ci-signoff
 
-ci-signoff:
+# The sign-off corners name the derived platform's extraction rules
+ci-signoff: platform
 	signoff lock
-	signoff run signoff/bch_decoder.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci-function
+	@/usr/bin/time -f "== function checks: %e s" signoff run signoff/bch_decoder.toml \
+	  --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function
 
-ci-place: place check-floorplan check-floorplan-bad early xprop xprop-bad scan-shift scan-shift-bad gating gating-bad
+ci-place: ci-supply ci-check-floorplan check-floorplan-bad ci-early ci-xprop ci-scan ci-gating
+
+# A flow step hands ORFS several targets that must run in order, so the flow runs in a make
+# of its own without parallel jobs
+ci-layout: platform
+	$(MAKE) --no-print-directory -j1 $(CI_DB)
+
+$(CI_DB): $(RESULTS)/3_3_place_gp.odb .ci/legalize.tcl
+	@/usr/bin/time -f "== legalize: %e s" env GP_DB=$< LEGAL_DB=$@ \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 -log $(LOGS)/3_3_legalize.log .ci/legalize.tcl > /dev/null
+
+ci-supply: ci-layout
+	@/usr/bin/time -f "== supply: %e s" env LEGAL_DB=$(CI_DB) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 .ci/supply.tcl
+
+ci-check-floorplan: ci-layout
+	$(ORFS) vars >/dev/null
+	$(CHECK) --openroad $(OPENROAD) --floorplan $(RESULTS)/2_1_floorplan.odb --placed $(CI_DB) \
+	  --settings $(WORK)/objects/asap7/bch_decoder/base/vars.sh --write $(WORK)/floorplan_facts_ci.json
+
+# The flow's cores are free by now
+ci-early: ci-layout
+	@/usr/bin/time -f "== early: %e s" signoff run signoff/bch_decoder.toml --early $(CI_DB) -j $(CI_CORES)
+
+ci-xprop:
+	@/usr/bin/time -f "== xprop: %e s" $(MAKE) --no-print-directory xprop xprop-bad
+
+# Each Verilator build takes three cores, so the runs go one at a time
+ci-gating:
+	@/usr/bin/time -f "== gating: %e s" $(MAKE) --no-print-directory -j1 gating gating-bad
+
+# The chains are stitched after global placement, and the legalized copy sits beside
+# their record (scan_chains.json)
+ci-scan: ci-layout
+	@/usr/bin/time -f "== scan shift: %e s" $(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_DB=$(CI_DB)
 
 # Layout picture by unit, with the memories, the Chien region and the south corridor
 PYTHON_EXE ?= /opt/eda/bin/python3
