@@ -337,21 +337,22 @@ same clock gate or port, or, where none is that near, gets a buffer of its own b
 tree builder had hung one clk_ch register, placed by the west edge beside the core logic it
 feeds, on a leaf whose other sinks sat 119 um east, and its clock pin saw 88 ps of slew at TT.
 
-After the tree is built, it is balanced on the late arrival at SS, with the clock wires
-estimated at 0.0118 kohm and 0.1291 fF per micron. Those two figures were fitted to the
+After the tree is built, it is balanced at SS on the arrival midway between the early and
+the late arrival, which is the reference that the port budgets count from, with the clock
+wires estimated at 0.0118 kohm and 0.1291 fF per micron. Those two figures were fitted to the
 routed tree of f74dfd2 and its SPEF by the project's clock-wire fit, which read that tree
 within 0.2 ps on average. M5's own figures, which the tree builder uses, read it 34 ps late,
 so a balance made with them left the registers about 20% earlier than it aimed.
 
-The balance takes four steps. A clock gate whose registers come after 300 ps is hung one
-level higher, and a leaf whose registers arrive before 255 ps on average gets a buffer
+The balance takes four steps. A clock gate whose registers come after 280 ps is hung one
+level higher, and a leaf whose registers arrive before 258 ps on average gets a buffer
 stage of its own. A stage at the clk_core port then raises the whole core tree, in the
-slowest buffer size that keeps every other core sink under 330 ps. Last, the leaves of
+slowest buffer size that keeps every other core sink under 336 ps. Last, the leaves of
 the core port registers get stages of their own, and then weaker sizes of those stage
-buffers, until each group's mean reaches 340 ps or its latest register would pass 342 ps.
+buffers, until each group's mean reaches 340 ps or its latest register would pass 344 ps.
 Raising only the port branches would have stretched the spread between the earliest
-sinks (about 260 ps from the tree builder) and the port registers (340 ps) to the 80 ps
-limit. Raising the root first moves everything together and leaves the port stages a
+sinks (about 235 ps after the tree builder) and the port registers (340 ps) past the
+80 ps limit. Raising the root first moves everything together and leaves the port stages a
 short step.
 
 The core port registers are the registers that drive an output or take an input through
@@ -362,7 +363,10 @@ the flow reads the same list.
 The 350 ps contract is the core clock's. The neighbours balance their clk_core trees to
 350 ps, so the core port registers must see a mean arrival between 330 and 350 ps at SS,
 with every core sink at most 350 ps and a skew of at most 80 ps at SS, TT and FF, across
-the eight banks and the gated branches. A port register clocked earlier than the
+the eight banks and the gated branches. All three are taken midway between the early and
+the late arrival, on the same basis as the port reference. The late arrival, with the 5%
+derate, runs about 7% above it, so a port mean of 330 ps on the late arrival alone would
+leave the registers near 308 ps by the reference that the neighbours' budgets meet. A port register clocked earlier than the
 neighbours' launches data into their hold window and takes setup from our own input
 budgets. The port budgets count from the mean clock arrival at the registers. The channel
 port registers (clk_ch) have no neighbour contract and are held only to sign-off's rule on

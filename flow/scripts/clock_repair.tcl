@@ -160,33 +160,46 @@ report_worst_slack -min
 # earlier than theirs loses hold at their inputs and setup at ours, so the
 # whole core tree is then raised by a stage at its root and the core port
 # registers' leaves get stages of their own, each while every sink stays
-# under its ceiling. All figures are late arrivals at SS.
-set gate_limit 300e-12
-set leaf_floor 255e-12
-set root_ceiling 330e-12
+# under its ceiling. All figures are at SS, midway between the early and the
+# late arrival, which is the reference that the port budgets count from. The
+# late arrival runs about 7% above it.
+set gate_limit 280e-12
+set leaf_floor 258e-12
+set root_ceiling 336e-12
 set port_floor 340e-12
-set port_ceiling 342e-12
+set port_ceiling 344e-12
 set stage_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set port_stage_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set root_buffers {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
-proc late_clock_arrival {pin_name clock} {
+# With the slow and fast corners loaded, the fast corner's early arrival must
+# not mix into the midway, so only the slow scene's paths count
+set ::balance_scene [expr {"slow" in [sta::get_scenes] ? "slow" : [lindex [sta::get_scenes] 0]}]
+
+proc clock_arrival {pin_name clock} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set edge [[sta::find_clock $clock] time rise]
-  set late ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop" [$path tag]]} {
-      set time [expr {[$path arrival] - $edge}]
-      if {$late eq "" || $time > $late} {
-        set late $time
+  set bounds {}
+  foreach side {min max} {
+    set best ""
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ (\\S+) \\S+ $clock \\^ \\(clock prop" [$path tag] -> scene] && $scene eq $::balance_scene} {
+        set time [expr {[$path arrival] - $edge}]
+        if {$best eq "" || ($side eq "max" && $time > $best) || ($side eq "min" && $time < $best)} {
+          set best $time
+        }
       }
     }
+    $paths finish
+    if {$best eq ""} {
+      return ""
+    }
+    lappend bounds $best
   }
-  $paths finish
-  return $late
+  return [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2}]
 }
 
 proc is_register {inst} {
@@ -240,8 +253,10 @@ proc add_stage {block master net pins label} {
   return $buffer
 }
 
+# Net names keep the escapes of their brackets, and a backslash left in a new
+# net's name breaks the SPEF that the ECO step reads back
 proc label_of {name} {
-  return [string map {. _ [ _ ] _ $ _ / _} $name]
+  return [string map {. _ [ _ ] _ $ _ / _ \\ {}} $name]
 }
 
 # Late gates one level up
@@ -254,7 +269,7 @@ foreach gate [$block getInsts] {
   }
   set latest 0
   foreach sink [clock_sinks_below [[$gate findITerm GCLK] getNet]] {
-    set arrival [late_clock_arrival [pin_name $sink] clk_core]
+    set arrival [clock_arrival [pin_name $sink] clk_core]
     if {$arrival ne "" && $arrival > $latest} {
       set latest $arrival
     }
@@ -340,7 +355,7 @@ puts $file [join [lsort [dict keys $port_registers]] "\n"]
 close $file
 utl::info FLW 960 "[dict size $port_registers] core port registers"
 
-# Late arrival at every core register and macro clock pin, by instance
+# Clock arrival at every core register and macro clock pin, by instance
 proc core_arrivals {block {estimate 1}} {
   if {$estimate} {
     estimate_parasitics -placement
@@ -355,7 +370,7 @@ proc core_arrivals {block {estimate 1}} {
     } else {
       continue
     }
-    set arrival [late_clock_arrival [pin_name $pin] clk_core]
+    set arrival [clock_arrival [pin_name $pin] clk_core]
     if {$arrival ne ""} {
       dict set arrivals [$inst getName] [list $pin $arrival]
     }
@@ -530,7 +545,7 @@ dict for {net_name members} $groups {
     sta::worst_slack_cmd max
     set latest 0
     foreach pin $pins {
-      set latest [expr {max($latest, [late_clock_arrival $pin clk_core])}]
+      set latest [expr {max($latest, [clock_arrival $pin clk_core])}]
     }
     if {$latest > $port_ceiling} {
       break
