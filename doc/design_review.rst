@@ -126,10 +126,14 @@ as it stands is in the README.
        balanced to 350 ps. A tree that closes at 250 ps leaves an output hold miss and an
        input setup shortfall of about 100 ps that sign-off does not see.
      - serious
-     - The clock tree aims the port registers' insertion delay at 350 ps, within the cap, so
-       the mean arrival that the port budgets count from equals the neighbours' latency.
-     - flow/checks/clock_tree.py, which reports the port registers' mean arrival and its
-       offset from 350 ps at every corner; the tree balance step moves them towards it
+     - After the tree is built, a stage at the clock port raises the whole core tree and the
+       core port registers' leaves get stages of their own, until the port registers' mean
+       arrival at SS (midway between early and late, as the port reference is) is between
+       330 and 350 ps with every core sink at most 350 ps. The balance step writes the list
+       of port registers that the check reads.
+     - flow/checks/clock_tree.py on the routed database with the flow's SPEF, which misses a
+       port mean outside 330 to 350 ps at SS, any core sink above 350 ps, or a skew above
+       80 ps at SS, TT or FF; its bad case must miss
    * - RC-4
      - The FIFO flush after a channel reset skipped complete packets already taken at the
        port, so a group complete at the port was aborted and a register write vanished
