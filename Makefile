@@ -187,7 +187,8 @@ ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -O -j $(CI_SLOTS) ci-model ci-signoff ci-place NUM_CORES=$(CI_CORES) \
 	  > $(CI_LOGS)/ci.log 2>&1; status=$$?; \
-	grep -E "^== |^(PASS|FAIL|N/A) |FIGURE|SIGNOFF|^miss|failed|FAIL|Error|rror:|not remade" $(CI_LOGS)/ci.log | tail -n 120; \
+	grep -E "^== .*: |^(PASS|FAIL|N/A) |^figures:|SIGNOFF|^[a-z_-]+: PASS|FAIL|misses$$|as it must|PSM-0040|lie on one|Error|rror:|not remade" \
+	  $(CI_LOGS)/ci.log; \
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then echo "ci: failed (log in $(CI_LOGS)/ci.log)"; exit 1; fi; \
 	echo "ci: passed"
