@@ -94,3 +94,20 @@ rcx = "build/platform/asap7_7lm/rcx_patterns.rules"
 name = "FF"
 role = "fast"
 rcx = "build/platform/asap7_7lm/rcx_patterns.rules"
+
+# hand-off views, committed from the signed run (make views) and compared with each rebuild
+[[rebuilt]]
+built = "build/views/bch_decoder.lef"
+committed = "views/bch_decoder.lef"
+
+[[rebuilt]]
+built = "build/views/bch_decoder_SS.lib"
+committed = "views/bch_decoder_SS.lib"
+
+[[rebuilt]]
+built = "build/views/bch_decoder_TT.lib"
+committed = "views/bch_decoder_TT.lib"
+
+[[rebuilt]]
+built = "build/views/bch_decoder_FF.lib"
+committed = "views/bch_decoder_FF.lib"
