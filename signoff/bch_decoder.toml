@@ -34,8 +34,8 @@ reason = "scan_mode bypasses the reset synchronizers for test, and both resets a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingest.u_fifo.write_gray", "u_ingest.u_fifo.read_gray", "u_ingest.u_fifo.read_count[4]"]
-reason = "Gray-coded FIFO pointers, one bit per sync_2ff: the write pointer counts beats and the read pointer counts pairs of beats. The top Gray bit of the read pointer equals read_count[4], so synthesis merges the two flops and read_count[4] drives that bit's synchronizer"
+from = ["u_ingest.u_fifo.write_gray", "u_ingest.u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit per sync_2ff: the write pointer counts beats and the read pointer counts pairs of beats. The top Gray bit of the read pointer equals read_count[4]. Synthesis merged the two flops in the netlist of f74dfd2, where read_count[4] drove that synchronizer and was listed here, and keeps them apart in the netlist of a12fe0b"
 
 [[crossing]]
 scheme = "synchroniser"

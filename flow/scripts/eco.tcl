@@ -55,16 +55,10 @@ if {!$open} {
 # Only threshold-voltage swaps: every flavour of a cell has the same layout,
 # so the routed wires stay as they are. Detailed routing of the routed
 # database with 19 new cells, as hold buffers would need, stood at 2.2 million
-# violations 80% into its first iteration, for reasons not found.
-
-# The router tracks the nets of swapped cells, and without this a swap crashes
-# it (SIGSEGV in GlobalRouter::addDirtyNet)
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-}
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin $eco_margin -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+# violations 80% into its first iteration, for reasons not found. The swaps
+# are made on the database directly: repair_timing needs the incremental
+# global router, which took the wires off every net of a swapped cell (13
+# nets open after three swaps on the routed database of a12fe0b).
 
 # Flavour steps by cell-name suffix
 proc other_flavour {master steps} {
@@ -78,6 +72,54 @@ proc other_flavour {master steps} {
 }
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+
+proc routed_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set routed_before [routed_nets $block]
+
+# A setup miss within the margin takes the next faster flavour of every
+# logic cell on its path whose output keeps 20 ps of hold
+for {set round 1} {$round <= 10} {incr round} {
+  set paths [lmap end [find_timing_paths -path_delay max -slack_max $eco_margin \
+    -group_path_count 1000 -endpoint_path_count 1] {[$end path] pins}]
+  set chosen [dict create]
+  foreach pins $paths {
+    foreach pin $pins {
+      if {![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $hold] || $hold < 20} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"
+          || [regexp {^(SDFH|DFF|ASYNC|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set master [other_flavour [$inst getMaster] $faster]
+      if {$master ne "NULL"} {
+        dict set chosen [$inst getName] [list $inst $master]
+      }
+    }
+  }
+  dict for {name entry} $chosen {
+    [lindex $entry 0] swapMaster [lindex $entry 1]
+  }
+  set swaps [dict size $chosen]
+  utl::info FLW 976 "Setup, round $round: [llength $paths] endpoints within $eco_margin ps, $swaps cells faster"
+  if {$swaps == 0} {
+    break
+  }
+}
 
 # A slew miss takes the next faster flavour of the driver (RVT to LVT to SLVT)
 sta::redirect_string_begin
@@ -170,6 +212,12 @@ report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 report_check_types -max_slew -violators
 report_state "After the ECO" $eco_margin
+
+# A swap must leave every routed net its wires
+set routed_after [routed_nets $block]
+if {$routed_after != $routed_before} {
+  utl::error FLW 977 "[expr {$routed_before - $routed_after}] routed nets lost their wires in the ECO"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
