@@ -81,3 +81,6 @@ Records:
   of that sign-off.
 - 2026-12-21-unused-logic.rst: logic that never acts, removed from the frozen RTL, with
   coverage and synthesis before and after.
+- 2026-12-21-track-share.rst: the M5 to M7 track share of power and signals on the routed
+  layout of a12fe0b, for the core, the Chien region and the south corridor, against the
+  global route and the grid pitches.
