@@ -38,6 +38,15 @@ stray sinks            ECO                  +19.8   0          +11.8   0        
 stray sinks            sign-off (PASS)      +29.5   0          +10.6   0         0      15,596  f74dfd2
 unused logic removed   synthesis            n/a     n/a        n/a     n/a       n/a    n/a     037694d
 mutant survivors       mutants, coverage    n/a     n/a        n/a     n/a       n/a    n/a     3aa3cdc
+clean run, late basis  clock tree           +19.9   0          +19.0   n/a       n/a    n/a     09e7135
+clean run, late basis  detailed route       n/a     n/a        n/a     0         0      n/a     09e7135
+clean run, midway      clock tree           +22.4   0          +17.1   n/a       n/a    15,238  a12fe0b
+clean run, midway      global route         n/a     n/a        n/a     0         n/a    15,793  a12fe0b
+clean run, midway      detailed route       n/a     n/a        n/a     0         0      15,793  a12fe0b
+clean run, midway      ECO                  +16.4   0          +12.2   0         0      15,793  a12fe0b
+clean run, midway      sign-off (FAIL)      n/a     n/a        n/a     0         n/a    n/a     a12fe0b
+clean run, own swaps   ECO                  +23.4   0          +12.2   0         0      15,793  b7b0c61
+clean run, own swaps   sign-off (PASS)      +23.4   0          +6.7    0         0      15,671  b7b0c61
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for
@@ -58,6 +67,12 @@ flow's own figure after global routing.
 The dirty sign-off ran on the third tree's layout with global routes only
 (SKIP_DETAILED_ROUTE = 1), so that every check that does not need wires could give its verdict. Every timing
 check stopped there because extraction found no routed net.
+
+The clean-run rows come from one ``make signoff`` at 12 threads in a clean clone, which
+started at 09e7135 and was restarted in the same work folder from the clock tree at a12fe0b
+and from the ECO step at b7b0c61 (2026-12-21-closure.rst). Its first clock-tree row has no
+area figure, and its first sign-off was stopped for the restart once three checks had
+failed.
 
 Records:
 
@@ -84,3 +99,10 @@ Records:
 - 2026-12-21-track-share.rst: the M5 to M7 track share of power and signals on the routed
   layout of a12fe0b, for the core, the Chien region and the south corridor, against the
   global route and the grid pitches.
+- 2026-12-21-clock-arrival.rst: the core port registers brought to the neighbours' 350 ps
+  (RC-3), with the balance and the clock check on one basis.
+- 2026-12-21-scan-constraints.rst: scan_en and the scan inputs by mode, with
+  2026-12-21-paths-before.txt and 2026-12-21-paths-after.txt, the worst paths of each mode
+  before and after.
+- 2026-12-21-closure.rst: the sign-off from a clean checkout, its two restarts and their
+  causes, and the figures against the layout of f74dfd2.
