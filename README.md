@@ -7,42 +7,39 @@ through the group's shared nested parity, and returns corrected data (64 bits a 
 with one 32-bit status record per group. The block is the flat level `bch_decoder`, built
 for ASAP7 with a seven-layer metal stack (M1 to M7) at 900 MHz, with 12 SRAM macros.
 
-![routed bch_decoder, M2 to M7](runs/route.png)
+![bch_decoder by unit](runs/layout.png)
 
-Routed layout of the run at f74dfd2, M2 to M7 only (`make routed-picture`): the Chien search
-in the north-west centre carries the densest M5 and M6 signal wiring under the M5 and M6
-straps, the word-buffer banks sit in two rows in the east with the output stage between
-them, and the syndrome and Berlekamp-Massey memories lie in the west. The placed design
-coloured by unit is runs/place.png.
+The signed layout of the run at b7b0c61 (`make picture` on its final database), with
+the cells coloured by unit. Registers carry their unit's name, and every other cell takes
+the unit of its net neighbours, so the colours of unnamed logic are inferred. The eight
+word-buffer banks (B0 to B7) and the four small memories (hatched) are outlined, and so
+are the Chien region and the south corridor below it.
 
 ## Status
 
-Signed off: `make signoff` ended in SIGNOFF PASS on the layout of f74dfd2, with 27 checks
-passed in func and shift at SS, TT and FF (runs/2026-12-21-signoff.rst). The flow's code at
-the head of main differs from f74dfd2 only in a tidying of the ECO script (one merged
-procedure, one unused counter gone), which made the same swaps as before on the routed
-database of 914be99; on the signed layout the ECO step changed nothing. RTL freeze is declared at commit 51850ed (below).
+Signed off: `make signoff NUM_CORES=12` from a clean checkout ended in SIGNOFF PASS at
+b7b0c61, with 28 checks passed in func and shift at SS, TT and FF and the recorded figures
+in runs/signoff.csv (runs/2026-12-21-closure.rst). The run started at 09e7135 and was
+restarted twice in its own work folder from the stage whose inputs had changed: at a12fe0b
+from the clock tree, after the balance step and the clock check were put on one basis,
+and at b7b0c61 from the ECO step, whose setup swaps had taken the wires off 13 nets. No
+stage came from another run. Every figure below comes from that run unless another is
+named. The commits after b7b0c61 change documents, records, CI targets and the committed
+views of this run, and nothing that the flow or sign-off reads for the layout.
 
-That run started in a clone at 49fce34 with the results through placement of the run
-before it copied in, which the content stamps kept, and ran the flow from the clock tree
-on, then sign-off and the project's own checks with their bad inputs. The run before it
-(2c62bc8) was a full `make signoff` from a clean clone, restarted twice and reusing every
-stage whose inputs had not changed. It ended in SIGNOFF FAIL, and its misses set the last
-fixes: the ECO step now extracts in a session of its own (its extraction had dropped the
-router's patches, leaving 25,051 routing and 19,849 DRC marks), the final stage adds the
-database's wire shapes to the GDS (four 6 nm wire ends were lost on the way through the
-DEF), the clock repair re-homes stray registers (one had 88 ps of clock slew at TT, against
-60), and the crossing entry lists a merged Gray-pointer flop.
-
-What sign-off does not cover is listed under Open below; the one target of the project's
-own scripts that is missed is the RC-3 aim for the port registers' clock arrival.
+Release 1.0 has not been made yet. It needs a `make signoff` at the release commit and
+`signoff run signoff/bch_decoder.toml --release` on its results.
 
 ### RTL freeze
 
 The RTL is frozen at 51850ed. Later RTL changes need a reason from a report, a review case
-or a failing test. At 52% utilization of the frozen scan netlist (8,405.9 um2 of cells and
-6,505.8 um2 of macros) the flow gives this outline, read back from the floorplan of the CI
-run at 51850ed and of every run since:
+or a failing test. One change has been made since: 037694d removed logic that never acts
+(the ~we term of ram_arb's read tag, the refused-grant arms of u_bm and u_nested on arbiter
+port 0, and the root and position count saturation in chien_roots), with the mutant record
+and the coverage report as its reason (runs/2026-12-21-unused-logic.rst). The outline is a
+contract with integration and stays the frozen one. The floorplan takes it as numbers, and
+flow/checks/utilization.py holds the floorplan to 52% of the core within one point and the
+outline to these figures:
 
 | outline | width (um) | height (um) | area (um2) |
 |---|---|---|---|
@@ -54,88 +51,114 @@ track; the aspect ratio is 1.50 to 1.
 
 ### Targets
 
-Figures marked f74dfd2 come from the `make signoff` run above: the sign-off command's own
-report (runs/signoff.csv holds its recorded figures) or the project's scripts on the same
-layout.
-
 | target | limit | figure | source |
 |---|---|---|---|
-| group latency (bench_group_cycles) | 4,300 cycles | 4,231 | sign-off bench, f74dfd2 |
+| group latency (bench_group_cycles) | 4,300 cycles | 4,231 | sign-off bench, b7b0c61 |
 | nested latency (bench_max_nested_latency_cycles) | 4,500 cycles | 4,204 | as above |
-| line and branch coverage | 90% each | 99.67%, 98.17% | CI at 51850ed; sign-off coverage passes at f74dfd2 |
-| mutants caught, all and control | 85%, 70% | 90% (27 of 30), 80% (16 of 20) | CI at 51850ed; sign-off mutants passes at f74dfd2 |
-| cells | about 50,000 | 59,655 after synthesis (CHIEN_PAR = 10) | sign-off, f74dfd2 |
-| utilization and aspect at the floorplan | 52% +- 1, 1.5 to 1 | 52.01%, 1.5004 | flow/checks/utilization.py, f74dfd2 |
-| setup at 1.111 ns, func and shift | 0 ps | +29.5 ps (func, SS) | sign-off slack check, f74dfd2 |
-| hold, func and shift | 0 ps | +10.6 ps (FF) | as above |
-| slew, capacitance, port buffers | 0.32 ns at SS | pass | sign-off electrical check, f74dfd2 |
-| clock slew | 60 ps at TT | pass | sign-off clocks check, f74dfd2 |
-| IR drop | 3% | 2.21% on VDD, 2.13% on VSS (estimate: macro powers from the limits) | sign-off ir check, f74dfd2 |
-| LVS | clean | pass | sign-off lvs check, f74dfd2 |
-| DRC | no class beyond a stock block's | pass (66 of 330 windows, as the command samples them) | sign-off drc check, f74dfd2 |
-| routing check | no marker | pass | sign-off routing check, f74dfd2 |
-| global-route overflow | 0 | 0 (21.5% of resources used) | make signoff run, f74dfd2 |
-| detailed-route violations | 0 | 0 after seven iterations | make signoff run, f74dfd2 |
-| core clock insertion delay | 350 ps | 313.0 ps at SS (TT 235.2, FF 191.4) | flow/checks/clock_tree.py on the routed database with the flow's SPEF, f74dfd2 |
-| core clock skew | 80 ps | 52.4 ps at SS (TT 44.0, FF 40.2) | as above |
-| port registers against the neighbours' 350 ps (RC-3) | aim | 75.6 ps short at SS | as above |
-| SLVT share | 32% of cells | 6.94% | flow/checks/vt_share.py, f74dfd2 |
-| M5, M6 and M7 tracks taken by power, and by signals | record (DR-11) | core 13.3/13.9/6.2% power, 6.8/8.8/0.8% signals; Chien region 13.2/13.9/5.9% power, 16.8/22.5/3.3% signals | flow/checks/track_share.py, f74dfd2 |
-| nothing on M8, M9 or their vias in the GDS | none | none | flow/checks/gds_layers.py, f74dfd2 |
-| power | none | 57.2 mW (estimate) | sign-off power check, f74dfd2 |
+| line and branch coverage | 90% each | 99.67%, 98.61% | sign-off coverage, b7b0c61 |
+| mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 80% (16 of 20) | sign-off mutants, b7b0c61 |
+| cells | about 50,000 | 59,494 after synthesis (CHIEN_PAR = 10) | sign-off size, b7b0c61 |
+| die area (goal) | 30,500 um2 | 30,492.7 um2 | sign-off goals, b7b0c61 |
+| utilization and aspect at the floorplan | 52% +- 1, 1.5 to 1 | 52.03%, 1.5004 | flow/checks/utilization.py, b7b0c61 |
+| setup at 1.111 ns, func and shift | 0 ps | +23.4 ps (func, SS) | sign-off slack, b7b0c61 |
+| hold, func and shift | 0 ps | +6.7 ps (FF) | as above |
+| slew, capacitance, port buffers | 0.32 ns at SS | pass | sign-off electrical, b7b0c61 |
+| clock slew | 60 ps at TT | 37.7 ps | sign-off clocks, b7b0c61 |
+| port-path registers from the clock's mean (func) | 5% of the period (55.6 ps) | 49.5 ps (clk_core, SS), 11.7 ps (clk_ch) | as above |
+| IR drop | 3% | 2.22% on VDD, 2.14% on VSS (estimate: macro powers from the limits) | sign-off ir, b7b0c61 |
+| LVS | clean | pass | sign-off lvs, b7b0c61 |
+| DRC | no class beyond a stock block's | pass (66 of 330 windows, as the command samples them) | sign-off drc, b7b0c61 |
+| routing check | no marker | pass | sign-off routing, b7b0c61 |
+| global-route overflow | 0 | 0 (22.2% of resources used) | make signoff run at a12fe0b |
+| detailed-route violations | 0 | 0 | as above |
+| core clock insertion delay (midway arrival) | 350 ps | 340.0 ps at SS (TT 250.8, FF 202.6) | flow/checks/clock_tree.py on the routed database with the flow's SPEF, b7b0c61 |
+| core clock skew (midway arrival) | 80 ps | 71.9 ps at SS (TT 55.0, FF 47.7) | as above |
+| core port registers' mean arrival at SS (RC-3) | 330 to 350 ps | 333.2 ps (TT 244.5, FF 194.4, which the contract does not bound) | as above |
+| SLVT share | 32% of cells | 6.88% | flow/checks/vt_share.py, b7b0c61 |
+| M5, M6 and M7 tracks taken by power, and by signals | record (DR-11) | core 13.3/13.9/6.2% power, 7.1/9.5/0.7% signals; Chien region 13.2/13.9/5.9% power, 16.0/23.8/2.9% signals | flow/checks/track_share.py, b7b0c61 |
+| nothing on M8, M9 or their vias in the GDS | none | none | flow/checks/gds_layers.py, b7b0c61 |
+| views read back against the RTL and the flat layout | match | pins and directions match; input setup and hold equal, output late within 0.4 ps, output early 27.1 ps later in the model at SS (12.3 at FF) | flow/checks/views_check.py, b7b0c61 |
+| power | none | 57.7 mW (estimate) | sign-off power, b7b0c61 |
 
-The clock figures are the flow's own extraction, and the bank figures rest on the fakerams'
-typical-only models.
+The clock figures are the flow's own extraction, taken midway between the early and the
+late arrival, the basis of the port reference; the latest late arrival is in the check's
+report. The bank figures rest on the fakerams' typical-only models.
 
-Closed, with the commit that the figures come from:
+### Closed
 
 - Specification, interface, unit contracts, integration notes and the design review
   table (doc/).
-- Reference model with 126 tests, including the DR-1 extension test (model/), and the
+- Reference model with its tests, including the DR-1 extension test (model/), and the
   generated case sets (tests/cases/).
 - RTL of every unit at full size; CHIEN_PAR = 10 from the cell count
-  (runs/2026-12-20-chien-par.rst).
-- Testbench of 12 runs, all passing, with coverage and mutants as in the table; survivors
-  and unreached code with their reasons in runs/2026-12-20-mutants.rst.
-- Synthesis that keeps the RTL's register names, so that the sign-off comparison with the
-  RTL can pair them (51850ed); the rtl check passes at f74dfd2.
-- Flow through detailed placement with every macro pin on the M4 tracks, the floorplan and
-  scan check, `signoff run --early`, the four-state simulation and the scan shift
-  simulation through all nine chains, each with its bad input (CI).
-- Power grid: M5 straps at 2.7 um and M6 at 5.4 um for the small memories, whose sign-off
-  power is 4.05 mW each; IR drop 2.21% (runs/2026-12-21-ir-grid.rst, f74dfd2).
-- Clock tree: gates of more than 250 registers cloned by location, the tree balanced after
-  it (runs/2026-12-20-clock-gates.rst), stray registers re-homed, and double spacing on the
-  trunk, which routes clean (runs/2026-12-21-route-ndr.rst); insertion and skew within their
-  caps at every corner.
-- Timing: setup, hold, slew, capacitance, clock slew and port buffers pass sign-off at every
-  corner in both modes, with repair margins of 20 ps and an ECO step on the routed database
-  that swaps threshold-voltage flavours only (runs/2026-12-21-eco.rst).
-- Layout: global routing without overflow, detailed routing without violation, and the
-  routing, DRC and LVS checks of sign-off passing (f74dfd2).
-- `make signoff` to SIGNOFF PASS, with the figures recorded in runs/signoff.csv (f74dfd2).
+  (runs/2026-12-20-chien-par.rst). The logic that never acted is gone
+  (runs/2026-12-21-unused-logic.rst).
+- Testbench of 12 runs, all passing, with coverage and mutants as in the table. Every
+  survivor of both draws is listed with the reason no port shows it
+  (runs/2026-12-21-mutants.rst). The clock-gate enables of survivors 20 and 22 are seen by
+  the own clock-gate check (`make gating`), since the sign-off bench may not reach inside
+  the design.
+- Constraints by mode: scan_en is held at 0 in func and times at 10 ns in shift, and the
+  flow repairs both through its own impl.sdc (runs/2026-12-21-scan-constraints.rst).
+- RC-3: the core port registers' mean clock arrival is 333.2 ps at SS on the routed tree,
+  from one list of port registers that the balance step writes and the clock check reads
+  (runs/2026-12-21-clock-arrival.rst).
+- The outline is the frozen one, given to the floorplan as numbers.
+- Clock tree, power grid, timing, routing, DRC and LVS as in the table; the ECO step swaps
+  flavours on the database itself and stops if a routed net loses its wires
+  (runs/2026-12-21-closure.rst).
+- Hand-off views built by `make views`, read back by `make views-check`, and the LEF and
+  timing models committed in views/ under `[[rebuilt]]`.
+- `make signoff` from a clean checkout to SIGNOFF PASS (b7b0c61), with every own check and
+  its bad input.
 
-Open (each miss of an own script also stands in tb/pending with its figure):
+### Open
 
-- Review case RC-3: the core port registers are clocked 75.6 ps before the
-  neighbours' 350 ps at SS on the routed tree; the balance step aims them on a wire model
-  that reads the routed tree about 20% slow, and its limits (338 and 290 ps) need setting
-  again from routed figures. The step also finds the port registers with its own Tcl, apart
-  from flow/checks/clock_tree.py, which does the same in Python.
+- Release 1.0: the release run and `signoff run --release` have not been made.
+- The scan inputs still reach the SI pins in func, where sign-off times them although SE
+  is 0. That path is the worst hold path of both modes (+6.7 ps at FF). A func constraint
+  for the scan inputs was not tried.
+- The RC-3 port mean stands 3.2 ps above its 330 ps floor, less than the estimate's error
+  at a single sink (up to 8.3 ps), and the wire figures of the balance step were fitted on
+  the tree of f74dfd2, not on this one. The port registers sit 43 ps after the tree's mean,
+  which leaves sign-off's port-path rule 6.1 ps of room at SS.
+- The timing models give the east outputs an early arrival 12 to 27 ps later than the flat
+  layout (SS to FF), so a top that times hold from them reads that much too much margin;
+  views_check reports the gap without judging it, and its cause was not found.
 - The ECO step changes no wire. A detailed route of a routed database with new cells did
   not stay local (runs/2026-12-21-eco.rst), so a hold miss that swaps cannot mend would
   have no fix after routing.
-- The signed layout's run did not start from a clean checkout: its stages through placement
-  came from the run before, whose inputs they share. A `make signoff` from scratch at the
-  head of main has not been run since.
 - The sign-off DRC samples 66 of the die's 330 windows; the others were not checked.
-- Mutants that survive and code that no input reaches, with their reasons, are in
-  runs/2026-12-20-mutants.rst; some of it is logic that never acts.
-- In the func constraints scan_en is timed from a clk_core reference into clk_ch flops
-  as well, and needs its own entry. The worst setup path of the signed layout runs from
-  scan_en to a clock gate (+29.5 ps).
-- CI took 34 minutes in a clean clone (at 93f0b96, 4 flow threads), above the 20 minutes
-  aimed at; global placement and synthesis are most of it.
+- The rtl check rests on random cycles for 1,346 of 22,737 compare points.
+- The Chien region holds only part of the Chien unit's cells, and the south corridor is
+  nearly empty (runs/layout.png).
+- CI time: CI took 34 minutes in a clean clone at 93f0b96 against about 20 aimed at. The
+  CI targets now stop the flow at global placement and overlap the checks; the clean-clone
+  time of the new targets is in runs/2026-12-21-ci-time.rst where it has been measured.
+
+## Hand-off views
+
+`make views` writes the views of the block from the final database into build/views, and
+`make signoff` builds them after the GDS. Each is rebuilt from committed files alone.
+
+| view | file | made by | committed |
+|---|---|---|---|
+| layout | bch_decoder.gds, M1 to M7 only | the flow's GDS stage (make gds) | no |
+| abstract | bch_decoder.lef: outline, signal pins on their side and layer, the M7 supply straps as pins, obstructions over M1 to M7 | flow/scripts/views_abstract.tcl | views/bch_decoder.lef |
+| timing models | bch_decoder_SS.lib, _TT.lib, _FF.lib, each written in a session with one corner, from the functional constraints without the port driving cell | flow/scripts/views_model.tcl | views/ |
+| netlist | bch_decoder.v | the flow's final stage | no |
+| parasitics | bch_decoder_SS.spef, _TT.spef, _FF.spef | flow/scripts/views_extract.tcl, with the extraction rules that sign-off uses | no |
+| constraints | bch_decoder_func.sdc, bch_decoder_shift.sdc | flow/scripts/views_sdc.tcl | no (sources in flow/constraints) |
+
+The committed LEF and Liberty files name their generator on their first line, and
+signoff/bch_decoder.toml lists them under `[[rebuilt]]`, so every sign-off run compares
+them with the ones it has just built. `make views-check` (flow/checks/views_check.py) reads
+the abstract and the models back into OpenROAD and OpenSTA with the block as a macro,
+compares their pins and directions with the RTL's ports and the placed pins, and times a
+path through a port register from each model against the same path in the flat database.
+Sign-off does not judge a block's Liberty against its layout, so this script stands in for
+that. `make views-check-bad` shows it failing on a renamed and a missing pin, a turned pin
+and a setup arc 30 ps late.
 
 ## Using it
 
@@ -143,13 +166,23 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the sign-off command's function checks (lock,
-design, bench, coverage, mutants), and the layout flow from RTL through detailed placement with the
-floorplan and scan check, `signoff run --early` on the placed database, the four-state
-simulation and the scan shift simulation, each with its bad input.
+It runs the reference model's tests; the sign-off command's lock, design, bench, coverage and
+mutants checks; and the layout flow from RTL through global placement, failing on an
+unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply.
+On a legalized copy of the global placement it runs the floorplan and scan check,
+`signoff run --early`, the supply check, the four-state simulation, the scan shift
+simulation through all nine chains and the clock-gate check, each with its bad input. All
+parts run in one parallel make (runs/2026-12-21-ci-time.rst gives where the time goes).
 
-Other targets: `make place` (flow through placement), `make signoff` (the whole flow to
-GDS, the sign-off command and the project's own checks; hours, outside CI), `make picture`.
+The full sign-off, outside CI, is
+
+    make signoff NUM_CORES=12
+
+It runs the flow from RTL to GDS (a few hours at 12 threads, which the recorded runs
+used; results repeat exactly only at the same thread count), the views, the sign-off
+command in every mode and corner with `--record`, and the project's own checks with their
+bad inputs, and fails unless every part passes. Other targets: `make place` (flow through
+placement), `make views`, `make picture PICTURE_DB=...` (the layout picture above).
 
 Tools needed: the `signoff` command (the project's sign-off: only SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus
@@ -197,4 +230,5 @@ LVS decks apply to the derived stack unchanged. Signals route on M2 to M7.
 | tests/ | case files, four-state and scan shift simulations, unit benches |
 | flow/ | platform derivation, constraints by mode, flow settings and hooks, own checks |
 | signoff/ | sign-off configuration and the locked limits |
-| runs/ | run table, run records, layout pictures and report excerpts |
+| runs/ | run table, run records, the layout picture and report excerpts |
+| views/ | the abstract LEF and timing models of the signed layout (make views) |
