@@ -121,7 +121,7 @@ report. The bank figures rest on the fakerams' typical-only models.
 - The RC-3 port mean stands 3.2 ps above its 330 ps floor, less than the estimate's error
   at a single sink (up to 8.3 ps), and the wire figures of the balance step were fitted on
   the tree of f74dfd2, not on this one. The port registers sit 43 ps after the tree's mean,
-  which leaves sign-off's port-path rule 6.1 ps of room at SS.
+  which leaves sign-off's port-path rule 6.0 ps of room at SS.
 - The timing models give the east outputs an early arrival 12 to 27 ps later than the flat
   layout (SS to FF), so a top that times hold from them reads that much too much margin;
   views_check reports the gap without judging it, and its cause was not found.
