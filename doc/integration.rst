@@ -6,8 +6,12 @@ copy is a flat hard block of 213.894 x 142.560 um on the seven-layer stack (M1 t
 takes the channel stream on its west edge on clk_ch, and returns corrected data and one
 status record per group on its east edge on clk_core. Its supply pins are M7 straps.
 
-The figures below come from the layout signed off at f74dfd2 (``make signoff``, SIGNOFF
-PASS, recorded in runs/2026-12-21-signoff.rst) unless another run is named. That layout is
+The figures below come from the run at a12fe0b unless another run is named. That is
+``make signoff`` from a clean checkout at a12fe0b, restarted from the clock tree after a
+fix in the balance step, and again from the ECO step at b7b0c61, whose changes are the ECO
+script and the sign-off configuration. It ended in SIGNOFF PASS with 28 checks passed in
+func and shift at SS, TT and FF, and the project's own checks passed with their bad
+inputs. The sign-off command's recorded figures are in runs/signoff.csv. This layout is
 the reference for integration until the next sign-off run replaces it.
 
 Seven-layer stack
@@ -27,8 +31,8 @@ Pins
 
 Signal pins are on M4 on the east and west edges and on M5 on the south edge. Each is
 0.024 um along the edge and 0.084 um deep. The north edge has no pin. Positions are pin
-centres in um along the edge from the die's south-west corner, read from the signed database
-with ``openroad -python flow/scripts/pin_table.py 6_final.odb`` (f74dfd2).
+centres in um along the edge from the die's south-west corner, read from the final database
+with ``openroad -python -exit flow/scripts/pin_table.py 6_final.odb`` (run at a12fe0b).
 
 =====  =====  ===============  ====  ====  ================
 edge   layer  port             dir   pins  position (um)
@@ -39,24 +43,26 @@ west   M4     rst_ch_n         in    1     85.356
 west   M4     clk_ch           in    1     85.644
 west   M4     ch_ready         out   1     85.740
 south  M5     scan_in[8:0]     in    9     8.268 to 9.036
-south  M5     scan_out[8:0]    out   9     46.668 to 52.812
+south  M5     scan_out[8:0]    out   9     43.020 to 53.484
 south  M5     scan_en          in    1     54.924
 south  M5     scan_mode        in    1     55.020
 south  M5     rst_core_n       in    1     111.852
 south  M5     clk_core         in    1     111.948
-east   M4     out_data[63:0]   out   64    51.372 to 64.044
-east   M4     out_ready        in    1     62.988
-east   M4     out_valid        out   1     63.084
-east   M4     out_last         out   1     63.564
+east   M4     out_data[63:0]   out   64    51.372 to 63.948
+east   M4     out_ready        in    1     59.724
+east   M4     out_valid        out   1     60.012
+east   M4     out_last         out   1     60.396
 east   M4     stat_data[31:0]  out   32    88.044 to 91.212
 east   M4     stat_valid       out   1     88.140
 east   M4     stat_ready       in    1     88.236
 =====  =====  ===============  ====  ====  ================
 
-The pin placer did not keep the bits of a bus in index order, and the single-bit ports sit
-among the bus bits (ch_valid lies between ch_data[0] and ch_data[1]). The chip must
-therefore route to each pin where it is. ``--pins`` lists every pin on its own row, in
-order along each edge.
+The pins were placed again in this run, and scan_out, out_data, out_ready, out_valid and
+out_last moved against the layout of f74dfd2. The pin placer does not keep the bits of a
+bus in index order, and the single-bit ports sit among the bus bits (ch_valid lies between
+ch_data[0] and ch_data[1], out_ready between out_data[4] and out_data[1]). The chip must
+therefore route to each pin where it is, and take the positions from the abstract of the
+same run. ``--pins`` lists every pin on its own row, in order along each edge.
 
 Clocks
 ------
@@ -64,53 +70,77 @@ Clocks
 clk_core (900 MHz) and clk_ch (450 MHz, from the flash interface) are asynchronous to each
 other. In scan shift both run at 10 ns.
 
-The neighbours on the east edge balance their clk_core trees to 350 ps of insertion delay,
-and the block's port budgets count from the mean clock arrival at its own port registers.
-Our core port registers should therefore see close to 350 ps. This contract is the core
-clock's alone. The channel-side port registers have no insertion target and are held only
-to sign-off's rule on registers of port paths: at every corner, each must be clocked
-within 5% of the period from their mean arrival (in func, 55.6 ps on clk_core and
-111.1 ps on clk_ch).
+The neighbours on the east edge balance their clk_core trees to 350 ps of insertion delay
+at SS. Our core port registers are balanced to meet them. These are the 183 clk_core
+registers that drive an output or take an input through logic alone, with the first and
+last flop of each scan chain. Their mean arrival must lie between 330 and 350 ps at SS,
+with every core sink at most 350 ps and a skew of at most 80 ps at SS, TT and FF. All three
+are taken midway between the early and the late arrival. This contract is the core clock's
+alone. The channel-side port registers have no insertion target and are held only to
+sign-off's rule on registers of port paths: at every corner, each must be clocked within
+5% of the period from their mean arrival (in func, 55.6 ps on clk_core and 111.1 ps on
+clk_ch).
 
-On the signed layout the core port registers are clocked well before 350 ps. Review case
-RC-3 (doc/design_review.rst) set the aim, and the README lists it as open. The table holds
-every clock figure of the run at f74dfd2 that integration depends on, and will be replaced
-by the figures of the next sign-off run.
+The clock check passes on this layout, and with it review case RC-3 is closed. The core
+port registers' mean arrival is 333.2 ps at SS, 16.8 ps before the neighbours' 350 ps.
 
-========  ======  =========  =====  =========  ==========  ==========  =========
-clock     corner  insertion  skew   port regs  against     sign-off's  farthest
-                  max (ps)   (ps)   mean (ps)  350 ps      mean (ps)   from it
-========  ======  =========  =====  =========  ==========  ==========  =========
-clk_core  SS      313.0      52.4   274.4      -75.6       266.1       27.3
-clk_core  TT      235.2      44.0   200.8      -149.2      194.2       26.1
-clk_core  FF      191.4      40.2   159.2      -190.8      153.8       25.7
-clk_ch    SS      200.4      31.0   163.1      (none)      164.3       24.1
-clk_ch    TT      154.0      28.3   122.2      (none)      121.9       22.8
-clk_ch    FF      128.8      26.7   100.3      (none)      99.4        21.7
-========  ======  =========  =====  =========  ==========  ==========  =========
+========  ======  =========  =====  =========  =========  =======  ==========  =========
+clock     corner  insertion  skew   latest     port regs  against  sign-off's  farthest
+                  (ps)       (ps)   late (ps)  mean (ps)  350 ps   mean (ps)   from it
+========  ======  =========  =====  =========  =========  =======  ==========  =========
+clk_core  SS      340.0      71.9   366.9      333.2      -16.8    290.5       49.5
+clk_core  TT      250.8      55.0   268.1      244.5      -105.5   212.6       38.2
+clk_core  FF      202.6      47.7   215.7      194.4      -155.6   168.6       34.0
+clk_ch    SS      169.1      17.2   180.8      (none)     (none)   157.3       11.7
+clk_ch    TT      125.5      14.8   134.2      (none)     (none)   114.9       10.6
+clk_ch    FF      102.5      13.5   109.4      (none)     (none)   92.5        10.0
+========  ======  =========  =====  =========  =========  =======  ==========  =========
 
-Run: f74dfd2. Insertion and skew are the late arrival over every sink of the tree, and the
-port registers' mean is the mean of early and late arrival over the 167 clk_core registers
-(18 on clk_ch) at the data ports. These come from flow/checks/clock_tree.py on the final
-database with the flow's own SPEF. The last two columns come from sign-off's clocks check,
-whose mean is the reference that the port budgets were timed from. In func, sign-off counts
-6,906 clk_core registers on port paths (183 in shift, where scan_en is held by case
-analysis), so its mean is not the same as ours.
+Run: a12fe0b. The first six columns come from flow/checks/clock_tree.py on the final
+database with the flow's own SPEF. Insertion (the latest sink), skew and the port mean are
+taken midway between early and late arrival with the SDC's derates, over the 6,936 sinks of
+clk_core (the eight banks among them) and the 326 of clk_ch. The latest late arrival is the
+latest sink's late arrival with the 5% derate, about 8% above the midway insertion. At SS it
+reaches 366.9 ps at u_output.skid_data[0], so a chip that measures insertion on the late
+arrival will read more than 350 ps. The specification's 350 ps applies midway, like the port
+reference. The offset at TT and FF is shown against the same 350 ps, although the
+specification gives the neighbours' figure at SS alone.
 
-At the east edge the offset works in two directions. An input (out_ready, stat_ready) that
-uses its whole budget arrives later than the block was timed for, by 350 ps less sign-off's
-mean (83.9 ps at SS). Outputs (out_*, stat_*) change earlier by the same amount, which helps
-the neighbours' setup and takes from their hold margin. Until the offset is closed, the
-chip should time the east interface with the block's own arrivals, from its final netlist
-and SPEF, and not from the 350 ps contract.
+The last two columns come from sign-off's clocks check, in both modes. Its mean is the mean
+arrival of every register of the clock, with the memories left out, and the SDC's port
+reference is the register nearest that mean (u_sched.slot_row[2][4] on clk_core,
+290.5 ps at SS). The farthest column is the port register farthest from that mean among the
+183 on clk_core and 20 on clk_ch (u_output.skid_data[0], at 340 ps at SS). It leaves
+6.0 ps below sign-off's 55.6 ps limit at SS, so the core port registers cannot be raised
+much further without missing that rule.
+
+At the east edge the port budgets are timed from that reference, 290.5 ps at SS, while the
+neighbours' edge comes at 350 ps, 59.5 ps later. An input (out_ready, stat_ready) that uses
+its whole budget therefore arrives 59.5 ps later than sign-off timed it. An output (out_*,
+stat_*) has 59.5 ps more setup time at the neighbour than sign-off saw, and 59.5 ps less
+hold margin. Sign-off's worst east-edge paths at SS cover that shift:
+
+=====================================  =========  ==============
+path at SS (run at a12fe0b)            sign-off   against 350 ps
+=====================================  =========  ==============
+out_ready setup (u_output.skid_last)   +185.8 ps  +126.3 ps
+output hold (out_data[60])             +135.9 ps  +76.4 ps
+output setup (stat_valid)              +202.2 ps  +261.7 ps
+=====================================  =========  ==============
+
+At FF sign-off's worst output hold is +69.3 ps (out_data[60]) on a reference of 168.6 ps,
+so it holds while the neighbours' arrival at FF stays below 237.9 ps. The specification
+gives no FF figure for the neighbours, and the chip should check the east interface with
+their own FF arrival, or time it flat with the block's final netlist and SPEF.
 
 Port budgets
 ------------
 
-The budgets are the specification's (signoff/bch_decoder.limits.toml) and the constraints
-set exactly these values (flow/constraints/func.sdc and shift.sdc). Each counts from the
-mean clock arrival at the block's port registers of its clock. Every input is driven by a
-BUFx4_ASAP7_75t_R and every output drives 5 fF. All minimum delays are 0 ps.
+The budgets are the specification's, and the constraints of each mode set exactly these
+values (flow/constraints/func.sdc and shift.sdc). Each counts from the SDC's port reference
+of its clock, which is described above (290.5 ps for clk_core and 157.3 ps for clk_ch at
+SS, run at a12fe0b). Every input is driven by a BUFx4_ASAP7_75t_R and every output drives
+5 fF. All minimum delays are 0 ps.
 
 =================  ==========================================  ========  ========  ========
 interface          ports                                       clock     in (ps)   out (ps)
@@ -125,9 +155,17 @@ core test          scan_en, scan_mode, scan_in[7:0],           clk_core  500    
 channel test       scan_in[8], scan_out[8]                     clk_ch    500       500
 =================  ==========================================  ========  ========  ========
 
-In scan shift both clocks run at 10 ns, and every port has 3,000 ps in and out against its
-own domain's clock. rst_core_n and rst_ch_n are asynchronous and have no budget at the
-boundary. Inside, the path from each reset pin to its synchronizer is bounded to 1,111 ps.
+In func, scan_en and scan_mode are held at 0 by case analysis, since both are static in
+operation. Their input delays stay in the constraints for the budget, but no functional
+path is timed from them. The scan inputs still reach the SI pins of the scan flops in func,
+because the kit's checks at SI carry no condition, and the block's worst hold path is such a
+path (+6.7 ps at FF from scan_in[1], run at a12fe0b). It is the same path that shift times,
+where the scan inputs do toggle.
+
+In scan shift both clocks run at 10 ns, scan_en and scan_mode are held at 1, and every port
+has 3,000 ps in and out against its own domain's clock. rst_core_n and rst_ch_n are
+asynchronous and have no budget at the boundary. Inside, the path from each reset pin to
+its synchronizer is bounded to 1,111 ps.
 
 Data and status
 ---------------
@@ -179,9 +217,10 @@ channel cycles in simulation at 2:1).
        belongs to the next packet whose header is forwarded. Firmware writes DECODE_CTRL and
        REFRESH_LIMIT again if it uses other values.
 
-The cycle behaviour is in the interface specification (doc/interface.rst, Resets). The
-testbench runs reset_ch and reset_core assert each reset alone in mid-traffic with short
-and long pulses, and both pass in sign-off's bench check at f74dfd2.
+The cycle behaviour is in the interface specification, section Resets. The testbench runs
+reset_ch and reset_core assert each reset alone in mid-traffic with short and long pulses.
+Both pass in sign-off's bench check of the run at a12fe0b, and its gatesim check passes
+them on the synthesized and the final netlist.
 
 Test
 ----
@@ -198,11 +237,11 @@ core0-7  scan_in[0] to 7  scan_out[0] to 7  clk_core  863 each, 6,904 in all
 channel  scan_in[8]       scan_out[8]       clk_ch    305
 =======  ===============  ================  ========  ======================
 
-The chains are stitched by location after global placement, and the flow writes their
-order to scan_chains.json in the base results, from the flop next to scan_in to the one next
-to scan_out. The 41 other registers are on no chain: the seven flops with an asynchronous
-clear (the first two stages of each reset synchronizer, ch_ready, out_valid and
-stat_valid) and 34 synchronizer flops.
+Run: a12fe0b. The chains are stitched by location after global placement, and the flow
+writes their order to scan_chains.json in the base results, from the flop next to scan_in
+to the one next to scan_out. The 41 other registers are on no chain: the seven flops with an
+asynchronous clear (the first two stages of each reset synchronizer, ch_ready, out_valid
+and stat_valid) and 34 synchronizer flops.
 
 ASAP7's scan flop (SDFH) has only an inverted output, so every stage inverts the bit that it
 passes on. The test pattern generator must take the chain order and this inversion from
@@ -210,9 +249,10 @@ the chain record. For example, since every chain has an odd length, a bit shifte
 scan_in[0] leaves scan_out[0] 863 shifts later as its complement.
 
 The scan shift simulation (``make scan-shift``) passes through all nine chains of the
-placed netlist at f74dfd2. The same simulation on that run's final netlist, with the
-buffers that the later stages added (``python3 tests/scan/run_scan.py`` on eco/6_final.odb
-with the chain record of base), also passes on all nine chains.
+placed netlist of the run at a12fe0b. The same simulation on that run's final netlist, with
+the buffers that the later stages added (``python3 tests/scan/run_scan.py`` on
+eco/6_final.odb with the chain record of base), also passes on all nine chains and
+7,209 flops.
 
 Supply and IR drop
 ------------------
@@ -223,33 +263,35 @@ so each VDD strap lies 0.64 um east of a VSS strap. The straps run from y = 2.15
 140.409 um and stop 2.151 um inside the north and south die edges. The stack has no layer
 above M7, so the chip's grid must join the straps on M7 itself.
 
-Sign-off feeds each rail at its ten straps as ideal sources at 0.7 V and finds a static drop
-of 15.4 mV (2.21%) on VDD and 14.9 mV (2.13%) on VSS, both worst at u_errpos_ram1, with the
-power of the workload below (f74dfd2). The 3% per rail is shared between the levels,
-because the chip grid's drop to the straps adds to the block's. The block takes 2.21% on
-VDD and 2.13% on VSS, which leaves the chip 0.79% (5.5 mV) to the VDD straps and 0.87%
-(6.1 mV) to the VSS straps of each copy at this power. These figures rest on the macros'
-typical-only models and are estimates. The grid and its IR history are in
-runs/2026-12-21-ir-grid.rst (first measured on the layout of 914be99).
+Sign-off feeds each rail at its ten straps as ideal sources at 0.7 V. With the power of the
+workload below, it finds a static drop of 15.5 mV (2.22%) on VDD and 15.0 mV (2.14%) on
+VSS, both worst at u_errpos_ram1 (run at a12fe0b). The 3% per rail is shared between the
+levels, because the chip grid's drop to the straps adds to the block's. The block takes
+2.22% on VDD and 2.14% on VSS, which leaves the chip 0.78% (5.5 mV) to the VDD straps and
+0.86% (6.0 mV) to the VSS straps of each copy at this power. These figures rest on the
+macros' typical-only models and are estimates. The grid and its IR history are in the run
+record IR drop at the small memories, and the share of M5 to M7 tracks that the grid takes
+is in the run record M5 to M7 track share of power and signals.
 
 Power
 -----
 
-Sign-off's power check gives 57.2 mW for one copy at TT in the func mode (f74dfd2), so
-eight copies draw about 457 mW on the same activity. The activity comes from the
-testbench's workload run (``+test=workload``) on the final netlist without cell delays. It
-streams 14 groups back to back (the six groups of tests/cases/workload.hex twice, then the
-two of clean.hex), with 0 to 16 errors in every word so that no group needs a nested pass,
-at 1.111 ns on clk_core and 2.222 ns on clk_ch, for 68.2 us.
+Sign-off's power check gives 57.7 mW for one copy at TT in the func mode (run at
+a12fe0b), so eight copies draw about 461 mW on the same activity. The activity comes from
+the testbench's workload run (``+test=workload``) on the final netlist without cell
+delays. It streams 14 groups back to back (the six groups of tests/cases/workload.hex
+twice, then the two of clean.hex), with 0 to 16 errors in every word so that no group needs
+a nested pass, at 1.111 ns on clk_core and 2.222 ns on clk_ch, for 61,389 core cycles
+(68.2 us).
 
 ==================  =====
 part                mW
 ==================  =====
 memories            42.1
-clock network       5.2
-registers           5.3
+clock network       5.6
+registers           5.4
 combinational       4.6
-total               57.2
+total               57.7
 ==================  =====
 
 Of the memories' 42.1 mW, 30.0 mW are the figures that the specification gives them (3 mW
@@ -260,13 +302,77 @@ and the activity holds no nested pass.
 Views and chip-level timing
 ---------------------------
 
-The run at f74dfd2 wrote the GDS, DEF, netlist, SPEF and SDC of the final database
-(``make gds``). It wrote no abstract (LEF) and no timing model (Liberty), and the Makefile
-has no target for them yet. Note that when the block is timed inside a top by its Liberty,
-sign-off judges neither flat timing nor that Liberty against the layout, and a model from
-write_timing_model counts the clock port's driving cell (25 ps on ASAP7) into every arc
-unless it is written from an SDC without that cell. The east interface is best timed flat,
-with the block's final netlist and SPEF.
+``make views`` (flow/views.mk) writes the block's views from the final database into
+build/views, and ``make signoff`` builds them after the GDS.
+
+==============================  ==========================================================
+file                            content
+==============================  ==========================================================
+bch_decoder.gds                 the final GDS, with the database's wire shapes added
+bch_decoder.lef                 abstract of class BLOCK, the die's size, signal pins as
+                                placed, VDD and VSS as their ten M7 straps, and every
+                                layer from M1 to M7 blocked over the block
+bch_decoder_SS.lib, _TT, _FF    timing model at each corner
+bch_decoder.v                   final netlist
+bch_decoder_SS.spef, _TT, _FF   parasitics of the final layout
+bch_decoder_func.sdc, _shift    constraints of each mode as read on the final layout,
+                                with every reference pin resolved
+==============================  ==========================================================
+
+Each Liberty model is written by write_timing_model in a session that loads only its own
+corner's libraries, because with several corners loaded every model took the slow
+corner's clock-to-output. It is written from the functional constraints without the port
+driving cell, since that cell's delay (25 ps on ASAP7) would otherwise be counted into every
+arc. The kit has one set of extraction rules, so the three SPEF files hold the same
+parasitics.
+
+The abstract and the three models are committed in views/, each naming its generator on its
+first line, and sign-off's rebuilt check compares them with every rebuild (4 of 4 equal in
+the run at a12fe0b). The netlist, the SPEF files and the GDS are not committed. The chip
+takes them from the build of the run that wrote the committed views, or from a rebuild,
+which the rebuilt check holds to those views.
+
+``make views-check`` (flow/checks/views_check.py) reads the views back. It elaborates the
+block's ports from the RTL and holds the abstract's pins and the models' pins to them, and
+the abstract's pin shapes to the placed pins. It then times the host-ready input
+(out_ready) and the output-valid register (out_valid) through each model and through the
+flat final database with that corner's SPEF, with zero external delay, 5 fF on out_valid
+and no port driver. ``make views-check-bad`` renames one pin of the abstract and drops
+another, turns a pin of the SS model around and moves its out_ready setup arc by 30 ps,
+and the check must report each of the four (it did in the run at a12fe0b, with 5 misses).
+
+The check passes on the run at a12fe0b. The abstract has the 143 signal pins of the RTL,
+each on its placed shape, and 20 supply straps. The port figures, in ps from the clock pin:
+
+======  ===================================  ======  ======  ==========
+corner  figure                               flat    model   difference
+======  ===================================  ======  ======  ==========
+SS      out_ready setup                      43.41   43.41   +0.00
+SS      out_ready hold                       193.87  193.87  +0.00
+SS      out_valid clock-to-output, late      500.19  499.81  -0.38
+SS      out_valid clock-to-output, early     472.00  499.05  +27.05
+TT      out_ready setup                      12.93   12.93   +0.00
+TT      out_ready hold                       144.93  144.93  +0.00
+TT      out_valid clock-to-output, late      358.74  358.37  -0.37
+TT      out_valid clock-to-output, early     339.27  356.96  +17.69
+FF      out_ready setup                      2.09    2.09    -0.00
+FF      out_ready hold                       117.96  117.96  -0.00
+FF      out_valid clock-to-output, late      277.17  276.79  -0.38
+FF      out_valid clock-to-output, early     263.25  275.52  +12.27
+======  ===================================  ======  ======  ==========
+
+Run: a12fe0b, from the report build/views/work/views_check.rpt of that run. A model is held
+to within 5 ps of the flat figure on setup, hold and the late clock-to-output. The model
+has one clock-to-output table, taken from the late path, so its early clock-to-output is
+shown and not judged. It is 27.05 ps later than the flat figure at SS, 17.69 ps at TT and
+12.27 ps at FF, so a hold check on the block's outputs through the model is optimistic by
+that much.
+
+The models' arcs count from the block's clock pins and include its own clock tree, as the
+comparison with flat timing shows. Timed with them, the chip sees the east interface's
+setup and its input hold as they are, without the port reference or the 350 ps contract in
+between. Output hold must be timed flat, with the block's final netlist and SPEF, because
+of the early clock-to-output above. Only the paths in the table were compared.
 
 Estimates
 ---------
@@ -274,11 +380,14 @@ Estimates
 The four memory macros (fakeram_256x64, fakeram7_256x32, fakeram7_128x64 and
 fakeram7_64x28) have a typical view only (0.7 V, 25 C). At SS and FF their timing is that
 view with a 10% derate in place of the 5% OCV of the cells, and their clock pins load the
-tree with their typical capacitance. These figures rest on those models or are estimates
-for another reason:
+tree with their typical capacitance. These figures of the run at a12fe0b rest on those
+models or are estimates for another reason:
 
-- setup and hold of paths that start or end at a memory, at SS and FF
+- setup and hold of paths that start or end at a memory, at SS and FF, in sign-off and in
+  the Liberty models of the block
 - the bank clock arrivals, which enter the insertion and skew of the clock table
-- the power of 57.2 mW, whose memory part is the Liberty power plus the specification's
+- the power of 57.7 mW, whose memory part is the Liberty power plus the specification's
   fixed figures, without glitches and without nested passes in the activity
-- the IR drop of 2.21% and 2.13%, and the chip's share of the 3% derived from it
+- the IR drop of 2.22% and 2.14%, and the chip's share of the 3% derived from it
+- the east interface margins against the neighbours' 350 ps, which take the neighbours'
+  arrival as exactly 350 ps at SS and leave TT and FF to their own figures
