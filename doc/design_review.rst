@@ -100,7 +100,10 @@ as it stands is in the README.
      - moderate
      - Words are assembled beside the banks, the byte stream and clock trunk use a south
        corridor, and the track-share script reports the region and the corridor apart.
-     - track-share record after routing (not run yet)
+     - flow/checks/track_share.py after routing and its record (Track share of power and
+       signals on M5 to M7, run at a12fe0b): signals take 16.0% and 23.8% of the Chien
+       region's M5 and M6 tracks, and the south corridor carries only clock wire (0.10% of
+       its M5 tracks), so the byte stream does not take the corridor as planned
    * - RC-1
      - A core reset alone cleared ch_ready asynchronously, just before a clk_ch edge. The
        sequencer still saw ready and moved on while the framer did not count the beat, so

@@ -1,9 +1,9 @@
 Core port registers against the neighbours' 350 ps (RC-3)
 =========================================================
 
-The neighbours balance their clk_core trees to 350 ps, and the port budgets count from the
-mean clock arrival at our core port registers. On the signed layout of f74dfd2 that mean
-was 274.4 ps at SS (flow/checks/clock_tree.py on the routed database with the flow's SPEF),
+The neighbours balance their clk_core trees to 350 ps, and the data at the east edge is
+launched and captured by our core port registers. On the signed layout of f74dfd2 their mean
+clock arrival was 274.4 ps at SS (flow/checks/clock_tree.py on the routed database with the flow's SPEF),
 75.6 ps early. Outputs then change up to 76 ps before the host's capture edge, and inputs
 arrive 76 ps later than their 500 ps budget assumes.
 
@@ -88,6 +88,17 @@ The CTS rows are clock_tree.py on 4_cts.odb with the fitted wire figures set in 
 copy of the check (the committed check estimates with the platform's figures before
 routing). The routed row is the committed check on the final database with the flow's SPEF,
 from the run in the README.
+
+Port reference
+--------------
+
+The port budgets in the SDC count from the register whose clock arrival is nearest the mean
+over every clk_core register, not from the port registers. On this layout that reference
+is 290.5 ps at SS, 59.5 ps before the neighbours' 350 ps, while the port registers' mean is
+333.2 ps. Sign-off therefore guarantees the outputs only from 290.5 ps on. The east-edge
+slacks on the layout cover the gap (out_ready setup +126.3 ps, output hold +76.4 ps at SS,
++69.3 ps at FF), and the integration notes give these figures. Sign-off's clocks check holds
+the 183 port-path registers within 55.6 ps of that mean, and the latest is 49.5 ps from it.
 
 What was not checked
 --------------------
