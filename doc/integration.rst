@@ -6,10 +6,10 @@ copy is a flat hard block of 213.894 x 142.560 um on the seven-layer stack (M1 t
 takes the channel stream on its west edge on clk_ch, and returns corrected data and one
 status record per group on its east edge on clk_core. Its supply pins are M7 straps.
 
-The figures below come from the run at a12fe0b unless another run is named. That is
-``make signoff`` from a clean checkout at a12fe0b, restarted from the clock tree after a
-fix in the balance step, and again from the ECO step at b7b0c61, whose changes are the ECO
-script and the sign-off configuration. It ended in SIGNOFF PASS with 28 checks passed in
+The figures below come from the run at b7b0c61 unless another run is named. That is
+``make signoff`` from a clean checkout, started at 09e7135 and restarted in its own work
+folder from the clock tree at a12fe0b and from the ECO step at b7b0c61, whose changes are
+the ECO script and the sign-off configuration. It ended in SIGNOFF PASS with 28 checks passed in
 func and shift at SS, TT and FF, and the project's own checks passed with their bad
 inputs. The sign-off command's recorded figures are in runs/signoff.csv. This layout is
 the reference for integration until the next sign-off run replaces it.
@@ -32,7 +32,7 @@ Pins
 Signal pins are on M4 on the east and west edges and on M5 on the south edge. Each is
 0.024 um along the edge and 0.084 um deep. The north edge has no pin. Positions are pin
 centres in um along the edge from the die's south-west corner, read from the final database
-with ``openroad -python -exit flow/scripts/pin_table.py 6_final.odb`` (run at a12fe0b).
+with ``openroad -python -exit flow/scripts/pin_table.py 6_final.odb`` (run at b7b0c61).
 
 =====  =====  ===============  ====  ====  ================
 edge   layer  port             dir   pins  position (um)
@@ -96,7 +96,7 @@ clk_ch    TT      125.5      14.8   134.2      (none)     (none)   114.9       1
 clk_ch    FF      102.5      13.5   109.4      (none)     (none)   92.5        10.0
 ========  ======  =========  =====  =========  =========  =======  ==========  =========
 
-Run: a12fe0b. The first six columns come from flow/checks/clock_tree.py on the final
+Run: b7b0c61. The first six columns come from flow/checks/clock_tree.py on the final
 database with the flow's own SPEF. Insertion (the latest sink), skew and the port mean are
 taken midway between early and late arrival with the SDC's derates, over the 6,936 sinks of
 clk_core (the eight banks among them) and the 326 of clk_ch. The latest late arrival is the
@@ -121,7 +121,7 @@ stat_*) has 59.5 ps more setup time at the neighbour than sign-off saw, and 59.5
 hold margin. Sign-off's worst east-edge paths at SS cover that shift:
 
 =====================================  =========  ==============
-path at SS (run at a12fe0b)            sign-off   against 350 ps
+path at SS (run at b7b0c61)            sign-off   against 350 ps
 =====================================  =========  ==============
 out_ready setup (u_output.skid_last)   +185.8 ps  +126.3 ps
 output hold (out_data[60])             +135.9 ps  +76.4 ps
@@ -139,7 +139,7 @@ Port budgets
 The budgets are the specification's, and the constraints of each mode set exactly these
 values (flow/constraints/func.sdc and shift.sdc). Each counts from the SDC's port reference
 of its clock, which is described above (290.5 ps for clk_core and 157.3 ps for clk_ch at
-SS, run at a12fe0b). Every input is driven by a BUFx4_ASAP7_75t_R and every output drives
+SS, run at b7b0c61). Every input is driven by a BUFx4_ASAP7_75t_R and every output drives
 5 fF. All minimum delays are 0 ps.
 
 =================  ==========================================  ========  ========  ========
@@ -159,7 +159,7 @@ In func, scan_en and scan_mode are held at 0 by case analysis, since both are st
 operation. Their input delays stay in the constraints for the budget, but no functional
 path is timed from them. The scan inputs still reach the SI pins of the scan flops in func,
 because the kit's checks at SI carry no condition, and the block's worst hold path is such a
-path (+6.7 ps at FF from scan_in[1], run at a12fe0b). It is the same path that shift times,
+path (+6.7 ps at FF from scan_in[1], run at b7b0c61). It is the same path that shift times,
 where the scan inputs do toggle.
 
 In scan shift both clocks run at 10 ns, scan_en and scan_mode are held at 1, and every port
@@ -219,7 +219,7 @@ channel cycles in simulation at 2:1).
 
 The cycle behaviour is in the interface specification, section Resets. The testbench runs
 reset_ch and reset_core assert each reset alone in mid-traffic with short and long pulses.
-Both pass in sign-off's bench check of the run at a12fe0b, and its gatesim check passes
+Both pass in sign-off's bench check of the run at b7b0c61, and its gatesim check passes
 them on the synthesized and the final netlist.
 
 Test
@@ -237,7 +237,7 @@ core0-7  scan_in[0] to 7  scan_out[0] to 7  clk_core  863 each, 6,904 in all
 channel  scan_in[8]       scan_out[8]       clk_ch    305
 =======  ===============  ================  ========  ======================
 
-Run: a12fe0b. The chains are stitched by location after global placement, and the flow
+Run: b7b0c61. The chains are stitched by location after global placement, and the flow
 writes their order to scan_chains.json in the base results, from the flop next to scan_in
 to the one next to scan_out. The 41 other registers are on no chain: the seven flops with an
 asynchronous clear (the first two stages of each reset synchronizer, ch_ready, out_valid
@@ -249,7 +249,7 @@ the chain record. For example, since every chain has an odd length, a bit shifte
 scan_in[0] leaves scan_out[0] 863 shifts later as its complement.
 
 The scan shift simulation (``make scan-shift``) passes through all nine chains of the
-placed netlist of the run at a12fe0b. The same simulation on that run's final netlist, with
+placed netlist of the run at b7b0c61. The same simulation on that run's final netlist, with
 the buffers that the later stages added (``python3 tests/scan/run_scan.py`` on
 eco/6_final.odb with the chain record of base), also passes on all nine chains and
 7,209 flops.
@@ -265,7 +265,7 @@ above M7, so the chip's grid must join the straps on M7 itself.
 
 Sign-off feeds each rail at its ten straps as ideal sources at 0.7 V. With the power of the
 workload below, it finds a static drop of 15.5 mV (2.22%) on VDD and 15.0 mV (2.14%) on
-VSS, both worst at u_errpos_ram1 (run at a12fe0b). The 3% per rail is shared between the
+VSS, both worst at u_errpos_ram1 (run at b7b0c61). The 3% per rail is shared between the
 levels, because the chip grid's drop to the straps adds to the block's. The block takes
 2.22% on VDD and 2.14% on VSS, which leaves the chip 0.78% (5.5 mV) to the VDD straps and
 0.86% (6.0 mV) to the VSS straps of each copy at this power. These figures rest on the
@@ -328,7 +328,7 @@ parasitics.
 
 The abstract and the three models are committed in views/, each naming its generator on its
 first line, and sign-off's rebuilt check compares them with every rebuild (4 of 4 equal in
-the run at a12fe0b). The netlist, the SPEF files and the GDS are not committed. The chip
+the run at b7b0c61). The netlist, the SPEF files and the GDS are not committed. The chip
 takes them from the build of the run that wrote the committed views, or from a rebuild,
 which the rebuilt check holds to those views.
 
@@ -339,9 +339,9 @@ the abstract's pin shapes to the placed pins. It then times the host-ready input
 flat final database with that corner's SPEF, with zero external delay, 5 fF on out_valid
 and no port driver. ``make views-check-bad`` renames one pin of the abstract and drops
 another, turns a pin of the SS model around and moves its out_ready setup arc by 30 ps,
-and the check must report each of the four (it did in the run at a12fe0b, with 5 misses).
+and the check must report each of the four (it did in the run at b7b0c61, with 5 misses).
 
-The check passes on the run at a12fe0b. The abstract has the 143 signal pins of the RTL,
+The check passes on the run at b7b0c61. The abstract has the 143 signal pins of the RTL,
 each on its placed shape, and 20 supply straps. The port figures, in ps from the clock pin:
 
 ======  ===================================  ======  ======  ==========
@@ -361,7 +361,7 @@ FF      out_valid clock-to-output, late      277.17  276.79  -0.38
 FF      out_valid clock-to-output, early     263.25  275.52  +12.27
 ======  ===================================  ======  ======  ==========
 
-Run: a12fe0b, from the report build/views/work/views_check.rpt of that run. A model is held
+Run: b7b0c61, from the report build/views/work/views_check.rpt of that run. A model is held
 to within 5 ps of the flat figure on setup, hold and the late clock-to-output. The model
 has one clock-to-output table, taken from the late path, so its early clock-to-output is
 shown and not judged. It is 27.05 ps later than the flat figure at SS, 17.69 ps at TT and
@@ -380,7 +380,7 @@ Estimates
 The four memory macros (fakeram_256x64, fakeram7_256x32, fakeram7_128x64 and
 fakeram7_64x28) have a typical view only (0.7 V, 25 C). At SS and FF their timing is that
 view with a 10% derate in place of the 5% OCV of the cells, and their clock pins load the
-tree with their typical capacitance. These figures of the run at a12fe0b rest on those
+tree with their typical capacitance. These figures of the run at b7b0c61 rest on those
 models or are estimates for another reason:
 
 - setup and hold of paths that start or end at a memory, at SS and FF, in sign-off and in
