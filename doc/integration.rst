@@ -277,7 +277,7 @@ Power
 -----
 
 Sign-off's power check gives 57.7 mW for one copy at TT in the func mode (run at
-a12fe0b), so eight copies draw about 461 mW on the same activity. The activity comes from
+b7b0c61), so eight copies draw about 461 mW on the same activity. The activity comes from
 the testbench's workload run (``+test=workload``) on the final netlist without cell
 delays. It streams 14 groups back to back (the six groups of tests/cases/workload.hex
 twice, then the two of clean.hex), with 0 to 16 errors in every word so that no group needs
