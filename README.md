@@ -133,8 +133,10 @@ report. The bank figures rest on the fakerams' typical-only models.
 - The Chien region holds only part of the Chien unit's cells, and the south corridor is
   nearly empty (runs/layout.png).
 - CI time: CI took 34 minutes in a clean clone at 93f0b96 against about 20 aimed at. The
-  CI targets now stop the flow at global placement and overlap the checks; the clean-clone
-  time of the new targets is in runs/2026-12-21-ci-time.rst where it has been measured.
+  CI targets now stop the flow at global placement and overlap the checks. A trial of the
+  new targets at two flow threads passed in 4,002 s on a loaded machine; a clean-clone
+  run at the head with CI's own thread counts was started but had not ended at this
+  writing (global placement after 22 minutes), so the aim is not shown met.
 
 ## Hand-off views
 
@@ -172,7 +174,7 @@ unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnec
 On a legalized copy of the global placement it runs the floorplan and scan check,
 `signoff run --early`, the supply check, the four-state simulation, the scan shift
 simulation through all nine chains and the clock-gate check, each with its bad input. All
-parts run in one parallel make (runs/2026-12-21-ci-time.rst gives where the time goes).
+parts run in one parallel make.
 
 The full sign-off, outside CI, is
 
