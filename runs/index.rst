@@ -47,6 +47,7 @@ clean run, midway      ECO                  +16.4   0          +12.2   0        
 clean run, midway      sign-off (FAIL)      n/a     n/a        n/a     0         n/a    n/a     a12fe0b
 clean run, own swaps   ECO                  +23.4   0          +12.2   0         0      15,793  b7b0c61
 clean run, own swaps   sign-off (PASS)      +23.4   0          +6.7    0         0      15,671  b7b0c61
+CI, new targets        global placement     n/a     n/a        n/a     n/a       n/a    14,924  38a48c1
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for
@@ -106,3 +107,5 @@ Records:
   before and after.
 - 2026-12-21-closure.rst: the sign-off from a clean checkout, its two restarts and their
   causes, and the figures against the layout of f74dfd2.
+- 2026-12-21-ci-time.rst: where the time of CI goes, and the targets that stop the flow at
+  global placement and overlap the checks (24.3 against 43.5 minutes on a clean clone).

@@ -132,11 +132,10 @@ report. The bank figures rest on the fakerams' typical-only models.
 - The rtl check rests on random cycles for 1,346 of 22,737 compare points.
 - The Chien region holds only part of the Chien unit's cells, and the south corridor is
   nearly empty (runs/layout.png).
-- CI time: CI took 34 minutes in a clean clone at 93f0b96 against about 20 aimed at. The
-  CI targets now stop the flow at global placement and overlap the checks. A trial of the
-  new targets at two flow threads passed in 4,002 s on a loaded machine; a clean-clone
-  run at the head with CI's own thread counts was started but had not ended at this
-  writing (global placement after 22 minutes), so the aim is not shown met.
+- CI time: `.ci/run` took 24.3 minutes in a clean clone at 38a48c1 (8 flow threads),
+  against about 20 aimed at, where the targets before it took 43.5 minutes on the same
+  machine in the same hour (runs/2026-12-21-ci-time.rst). What remains is the flow through
+  global placement (1,311 s) and early sign-off after it (137 s).
 
 ## Hand-off views
 
