@@ -60,9 +60,10 @@ $(VIEWS_DIR)/bch_decoder_%.sdc: $(VIEWS_DB) $(VIEWS_DIR)/bch_decoder_SS.spef flo
 
 # Read-back of the abstract and the models against the RTL and the flat
 # layout. The bad case renames one pin of the abstract and drops another,
-# turns a pin of the SS model around and moves its out_ready setup arc by
-# 30 ps. The check must report each of the four (exit 1); passing, or
-# failing to run (exit 2), is a fault.
+# turns a pin of the SS model around, moves its out_ready setup arc by 30 ps
+# and takes the early clock-to-output arcs off out_valid. The check must
+# report each of the five (exit 1); passing, or failing to run (exit 2), is a
+# fault.
 VIEWS_CHECK = $(PYTHON) flow/checks/views_check.py --openroad $(OPENROAD) --settings $(CHECK_SETTINGS) \
   --db $(VIEWS_DB) --threads $(NUM_CORES)
 VIEWS_BAD := $(VIEWS_WORK)/bad
@@ -80,7 +81,7 @@ views-check-bad: $(VIEWS_BAD)/bch_decoder.lef $(VIEWS_DIR)/bch_decoder_SS.spef c
 	@$(VIEWS_CHECK) --views $(VIEWS_BAD) --corners SS --report $(VIEWS_BAD)/views_check.rpt \
 	  >$(VIEWS_BAD)/views_check.out 2>&1; status=$$?; cat $(VIEWS_BAD)/views_check.out; \
 	if [ $$status -ne 1 ]; then echo "views_check gave status $$status on its bad input, not 1"; exit 1; fi; \
-	for planted in "pin out_lst" "port stat_valid" "pin ch_valid" "out_ready setup"; do \
+	for planted in "pin out_lst" "port stat_valid" "pin ch_valid" "out_ready setup" "out_valid early"; do \
 	  grep -q "^miss: .*$$planted" $(VIEWS_BAD)/views_check.out || { echo "views_check did not report $$planted"; exit 1; }; \
 	done; \
 	echo "views_check failed on every planted fault, as it must"

@@ -31,13 +31,11 @@ LOAD_FF = 5.0
 # reading the SPEF again after the SDC was 14 ps late on out_valid at SS.
 LIMIT_PS = 5.0
 
-# write_timing_model gives one clock-to-output table, from the late path, so
-# the early clock-to-output is shown but not held to the limit.
 FIGURES = {
-    "input_setup": ("max", max, True),
-    "input_hold": ("min", max, True),
-    "output_late": ("max", max, True),
-    "output_early": ("min", min, False),
+    "input_setup": ("max", max),
+    "input_hold": ("min", max),
+    "output_late": ("max", max),
+    "output_early": ("min", min),
 }
 
 COMPARED_SDC = f"""
@@ -329,7 +327,7 @@ def judge_model(outcome, corner, lines, flat, expected):
     modelled = figures_of(lines)
     flat_figures = figures_of(flat)
     rows = []
-    for name, (side, worst, held) in FIGURES.items():
+    for name, (side, worst) in FIGURES.items():
         if not flat_figures.get(name):
             raise measure.CannotRun(f"the flat layout has no {side} path for {name} at {corner}")
         reference = worst(flat_figures[name])
@@ -342,7 +340,7 @@ def judge_model(outcome, corner, lines, flat, expected):
         difference = value - reference
         rows.append([corner, name, f"{reference:.2f}", f"{value:.2f}", f"{difference:+.2f}"])
         outcome.figure(f"views_{name}_{corner}_gap_ps", difference, 2)
-        if held and abs(difference) > LIMIT_PS:
+        if abs(difference) > LIMIT_PS:
             outcome.miss(f"model {corner}: {port} {name.split('_')[1]} {value:.2f} ps against "
                          f"{reference:.2f} flat ({difference:+.2f}, limit {LIMIT_PS:.0f}) ({name})")
     return rows
@@ -392,7 +390,7 @@ def body(outcome, arguments):
     for row in rows:
         print(f"{row[0]} {row[1]}: flat {row[2]} model {row[3]} difference {row[4]}")
     outcome.note(f"{INPUT_PORT} setup and hold and {OUTPUT_PORT} clock-to-output, with zero external delay, "
-                 f"{LOAD_FF:.0f} fF on {OUTPUT_PORT} and no port driver; output_early is shown and not judged")
+                 f"{LOAD_FF:.0f} fF on {OUTPUT_PORT} and no port driver, each held to {LIMIT_PS:.0f} ps of the flat figure")
 
 
 def main():

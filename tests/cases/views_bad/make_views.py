@@ -1,4 +1,4 @@
-"""Writes the bad input of views_check from good views: an abstract with a renamed and a missing pin, and an SS model with a pin turned around and a setup arc 30 ps late."""
+"""Writes the bad input of views_check from good views: an abstract with a renamed and a missing pin, and an SS model with a pin turned around, a setup arc 30 ps late and an output without its early clock-to-output."""
 
 import os
 import re
@@ -31,7 +31,13 @@ def later(pin):
 
 
 lib, moved = re.subn(r'pin\("out_ready"\) \{.*?\n    \}\n', later, lib, count=1, flags=re.S)
-if turned != 1 or moved != 1:
-    sys.exit(f"the SS model has no single ch_valid input and out_ready setup arc to break ({turned}, {moved})")
+
+# out_valid without its early clock-to-output arcs
+early = r'\n      timing\(\) \{\n        sdf_cond : "early";.*?\n      \}(?=\n)'
+lib, removed = re.subn(r'pin\("out_valid"\) \{.*?\n    \}\n',
+                       lambda pin: re.sub(early, "", pin.group(0), flags=re.S), lib, count=1, flags=re.S)
+if turned != 1 or moved != 1 or removed != 1 or 'sdf_cond' in re.search(r'pin\("out_valid"\) \{.*?\n    \}\n', lib, re.S).group(0):
+    sys.exit(f"the SS model has no single ch_valid input, out_ready setup arc and out_valid early arc to break "
+             f"({turned}, {moved}, {removed})")
 with open(os.path.join(target, "bch_decoder_SS.lib"), "w") as file:
     file.write(lib)
