@@ -107,5 +107,7 @@ Records:
   before and after.
 - 2026-12-21-closure.rst: the sign-off from a clean checkout, its two restarts and their
   causes, and the figures against the layout of f74dfd2.
+- 2026-12-21-views-early.rst: why the timing models' early clock-to-output was 12 to 27 ps
+  later than flat, and the early arcs that the model script now adds.
 - 2026-12-21-ci-time.rst: where the time of CI goes, and the targets that stop the flow at
   global placement and overlap the checks (24.3 against 43.5 minutes on a clean clone).
