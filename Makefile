@@ -175,10 +175,18 @@ CI_CORES ?= 8
 CI_JOBS ?= 6
 CI_SLOTS ?= 8
 
+# CI places without the timing-driven and routability-driven modes of global placement and
+# writes no metrics reports. Both modes only improve placement, and no CI check reads the
+# reports; make place keeps all three. The flow therefore builds in a work folder of its own,
+# so that make place never takes up a database that CI placed.
+CI_WORK := $(abspath $(BUILD)/ci/flow)
+CI_RESULTS := $(CI_WORK)/results/asap7/bch_decoder/base
+CI_FLOW := FLOW_WORK=$(CI_WORK) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
+
 # Global placement leaves cells off the rows and their new supply pins unconnected, so CI
 # legalizes a copy of it before the keep-out, tap and supply checks. Resizing and the
 # improvement passes of detailed placement run in make place, not here.
-CI_DB := $(RESULTS)/3_3_place_gp_legal.odb
+CI_DB := $(CI_RESULTS)/3_3_place_gp_legal.odb
 
 .PHONY: ci ci-model ci-function ci-signoff ci-place ci-layout ci-supply ci-check-floorplan ci-early ci-xprop \
   ci-gating ci-scan
@@ -209,20 +217,25 @@ ci-place: ci-supply ci-check-floorplan check-floorplan-bad ci-early ci-xprop ci-
 # A flow step hands ORFS several targets that must run in order, so the flow runs in a make
 # of its own without parallel jobs
 ci-layout: platform
-	$(MAKE) --no-print-directory -j1 $(CI_DB)
+	$(MAKE) --no-print-directory -j1 $(CI_DB) ci-settings $(CI_FLOW)
 
-$(CI_DB): $(RESULTS)/3_3_place_gp.odb .ci/legalize.tcl
+$(CI_DB): $(CI_RESULTS)/3_3_place_gp.odb .ci/legalize.tcl
 	@/usr/bin/time -f "== legalize: %e s" env GP_DB=$< LEGAL_DB=$@ \
-	  $(OPENROAD) -exit -no_init -no_splash -threads 1 -log $(LOGS)/3_3_legalize.log .ci/legalize.tcl > /dev/null
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 -log $(CI_WORK)/logs/asap7/bch_decoder/base/3_3_legalize.log \
+	  .ci/legalize.tcl > /dev/null
+
+# The flow's resolved variables, with CI's own settings among them
+.PHONY: ci-settings
+ci-settings:
+	$(ORFS) vars >/dev/null
 
 ci-supply: ci-layout
 	@/usr/bin/time -f "== supply: %e s" env LEGAL_DB=$(CI_DB) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 .ci/supply.tcl
 
 ci-check-floorplan: ci-layout
-	$(ORFS) vars >/dev/null
-	$(CHECK) --openroad $(OPENROAD) --floorplan $(RESULTS)/2_1_floorplan.odb --placed $(CI_DB) \
-	  --settings $(WORK)/objects/asap7/bch_decoder/base/vars.sh --write $(WORK)/floorplan_facts_ci.json
+	$(CHECK) --openroad $(OPENROAD) --floorplan $(CI_RESULTS)/2_1_floorplan.odb --placed $(CI_DB) \
+	  --settings $(CI_WORK)/objects/asap7/bch_decoder/base/vars.sh --write $(CI_WORK)/floorplan_facts.json
 
 # The flow's cores are free by now
 ci-early: ci-layout
