@@ -175,13 +175,14 @@ CI_CORES ?= 8
 CI_JOBS ?= 6
 CI_SLOTS ?= 8
 
-# CI places without the timing-driven and routability-driven modes of global placement and
-# writes no metrics reports. Both modes only improve placement, and no CI check reads the
-# reports; make place keeps all three. The flow therefore builds in a work folder of its own,
-# so that make place never takes up a database that CI placed.
+# CI places without the timing-driven and routability-driven modes of global placement,
+# writes no metrics reports and reads the slow corner's libraries alone. The two modes only
+# improve placement, no CI check reads the reports, and the steps that CI runs build the same
+# databases without the fast corner; make place keeps all of them. The flow therefore builds
+# in a work folder of its own, so that make place never takes up a database that CI placed.
 CI_WORK := $(abspath $(BUILD)/ci/flow)
 CI_RESULTS := $(CI_WORK)/results/asap7/bch_decoder/base
-CI_FLOW := FLOW_WORK=$(CI_WORK) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
+CI_FLOW := FLOW_WORK=$(CI_WORK) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1 CORNERS=
 
 # Global placement leaves cells off the rows and their new supply pins unconnected, so CI
 # legalizes a copy of it before the keep-out, tap and supply checks. Resizing and the
