@@ -48,6 +48,7 @@ clean run, midway      sign-off (FAIL)      n/a     n/a        n/a     0        
 clean run, own swaps   ECO                  +23.4   0          +12.2   0         0      15,793  b7b0c61
 clean run, own swaps   sign-off (PASS)      +23.4   0          +6.7    0         0      15,671  b7b0c61
 CI, new targets        global placement     n/a     n/a        n/a     n/a       n/a    14,924  38a48c1
+CI, own settings       global placement     n/a     n/a        n/a     n/a       n/a    15,089  1649fd7
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for
@@ -111,3 +112,6 @@ Records:
   later than flat, and the early arcs that the model script now adds.
 - 2026-12-21-ci-time.rst: where the time of CI goes, and the targets that stop the flow at
   global placement and overlap the checks (24.3 against 43.5 minutes on a clean clone).
+- 2026-12-22-ci-time.rst: CI's own placement settings (no timing-driven or
+  routability-driven placement, no metrics reports, the slow corner alone), with the time of
+  each step before and after at three threads.

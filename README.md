@@ -133,9 +133,10 @@ report. The bank figures rest on the fakerams' typical-only models.
 - The Chien region holds only part of the Chien unit's cells, and the south corridor is
   nearly empty (runs/layout.png).
 - CI time: `.ci/run` took 24.3 minutes in a clean clone at 38a48c1 (8 flow threads),
-  against about 20 aimed at, where the targets before it took 43.5 minutes on the same
-  machine in the same hour (runs/2026-12-21-ci-time.rst). What remains is the flow through
-  global placement (1,311 s) and early sign-off after it (137 s).
+  against about 20 aimed at (runs/2026-12-21-ci-time.rst). CI now places with settings of
+  its own, and at three threads its flow through the legalized copy took 616 s against
+  1,496 s with the old targets (runs/2026-12-22-ci-time.rst). The whole run at CI's thread
+  counts has not been timed since.
 
 ## Hand-off views
 
@@ -173,7 +174,10 @@ unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnec
 On a legalized copy of the global placement it runs the floorplan and scan check,
 `signoff run --early`, the supply check, the four-state simulation, the scan shift
 simulation through all nine chains and the clock-gate check, each with its bad input. All
-parts run in one parallel make.
+parts run in one parallel make. The flow runs in build/ci/flow with settings of its own:
+global placement without its timing-driven and routability-driven modes, no metrics
+reports, and the slow corner's libraries alone. No CI check reads what they change, and
+`make place` keeps the flow's own settings.
 
 The full sign-off, outside CI, is
 
