@@ -112,6 +112,6 @@ Records:
   later than flat, and the early arcs that the model script now adds.
 - 2026-12-21-ci-time.rst: where the time of CI goes, and the targets that stop the flow at
   global placement and overlap the checks (24.3 against 43.5 minutes on a clean clone).
-- 2026-12-22-ci-time.rst: CI's own placement settings (no timing-driven or
+- 2026-12-21-ci-settings.rst: CI's own placement settings (no timing-driven or
   routability-driven placement, no metrics reports, the slow corner alone), with the time of
   each step before and after at three threads.

@@ -135,7 +135,7 @@ report. The bank figures rest on the fakerams' typical-only models.
 - CI time: `.ci/run` took 24.3 minutes in a clean clone at 38a48c1 (8 flow threads),
   against about 20 aimed at (runs/2026-12-21-ci-time.rst). CI now places with settings of
   its own, and at three threads its flow through the legalized copy took 616 s against
-  1,496 s with the old targets (runs/2026-12-22-ci-time.rst). The whole run at CI's thread
+  1,496 s with the old targets (runs/2026-12-21-ci-settings.rst). The whole run at CI's thread
   counts has not been timed since.
 
 ## Hand-off views
