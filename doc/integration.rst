@@ -11,8 +11,13 @@ The figures below come from the run at b7b0c61 unless another run is named. That
 folder from the clock tree at a12fe0b and from the ECO step at b7b0c61, whose changes are
 the ECO script and the sign-off configuration. It ended in SIGNOFF PASS with 28 checks passed in
 func and shift at SS, TT and FF, and the project's own checks passed with their bad
-inputs. The sign-off command's recorded figures are in runs/signoff.csv. This layout is
-the reference for integration until the next sign-off run replaces it.
+inputs. The sign-off command's recorded figures are in runs/signoff.csv.
+
+Release 1.0 (accf1be) was built by ``make signoff`` from a clean checkout with an empty
+build folder. Every database of that run equals the one of b7b0c61 bit for bit, and its
+sign-off figures are the same, so the figures named by b7b0c61 are release 1.0's. The
+release's timing models add the early clock-to-output arcs described under Views. This
+layout is the reference for integration until the next sign-off run replaces it.
 
 Seven-layer stack
 -----------------
@@ -326,6 +331,16 @@ driving cell, since that cell's delay (25 ps on ASAP7) would otherwise be counte
 arc. The kit has one set of extraction rules, so the three SPEF files hold the same
 parasitics.
 
+write_timing_model gives each output a single clock-to-output table, taken from the late
+path. Flat timing is faster on the early path even without derates, because OpenSTA loads
+min paths with the low end of each cell pin's capacitance range (27 ps on out_valid at SS).
+The model script therefore measures each output's early and late arrival without derates
+at the constraints' 5 fF load, and adds a second clock-to-output group to every output,
+the late table moved by the difference and marked sdf_cond "early" so that OpenSTA keeps
+both. A timer takes the later group for setup and the earlier for hold. The early group
+keeps the late table's slope against load and its transitions. No timer other than OpenSTA
+was tried with these models (runs/2026-12-21-views-early.rst).
+
 The abstract and the three models are committed in views/, each naming its generator on its
 first line, and sign-off's rebuilt check compares them with every rebuild (4 of 4 equal in
 the run at b7b0c61). The netlist, the SPEF files and the GDS are not committed. The chip
@@ -338,10 +353,11 @@ the abstract's pin shapes to the placed pins. It then times the host-ready input
 (out_ready) and the output-valid register (out_valid) through each model and through the
 flat final database with that corner's SPEF, with zero external delay, 5 fF on out_valid
 and no port driver. ``make views-check-bad`` renames one pin of the abstract and drops
-another, turns a pin of the SS model around and moves its out_ready setup arc by 30 ps,
-and the check must report each of the four (it did in the run at b7b0c61, with 5 misses).
+another, turns a pin of the SS model around, moves its out_ready setup arc by 30 ps and
+removes the early groups of out_valid, and the check must report each of the five (it did
+in the release run at accf1be, with 6 misses).
 
-The check passes on the run at b7b0c61. The abstract has the 143 signal pins of the RTL,
+The check passes on the release run at accf1be. The abstract has the 143 signal pins of the RTL,
 each on its placed shape, and 20 supply straps. The port figures, in ps from the clock pin:
 
 ======  ===================================  ======  ======  ==========
@@ -350,29 +366,43 @@ corner  figure                               flat    model   difference
 SS      out_ready setup                      43.41   43.41   +0.00
 SS      out_ready hold                       193.87  193.87  +0.00
 SS      out_valid clock-to-output, late      500.19  499.81  -0.38
-SS      out_valid clock-to-output, early     472.00  499.05  +27.05
+SS      out_valid clock-to-output, early     472.00  471.66  -0.34
 TT      out_ready setup                      12.93   12.93   +0.00
 TT      out_ready hold                       144.93  144.93  +0.00
 TT      out_valid clock-to-output, late      358.74  358.37  -0.37
-TT      out_valid clock-to-output, early     339.27  356.96  +17.69
+TT      out_valid clock-to-output, early     339.27  338.94  -0.33
 FF      out_ready setup                      2.09    2.09    -0.00
 FF      out_ready hold                       117.96  117.96  -0.00
 FF      out_valid clock-to-output, late      277.17  276.79  -0.38
-FF      out_valid clock-to-output, early     263.25  275.52  +12.27
+FF      out_valid clock-to-output, early     263.25  262.91  -0.34
 ======  ===================================  ======  ======  ==========
 
-Run: b7b0c61, from the report build/views/work/views_check.rpt of that run. A model is held
-to within 5 ps of the flat figure on setup, hold and the late clock-to-output. The model
-has one clock-to-output table, taken from the late path, so its early clock-to-output is
-shown and not judged. It is 27.05 ps later than the flat figure at SS, 17.69 ps at TT and
-12.27 ps at FF, so a hold check on the block's outputs through the model is optimistic by
-that much.
+Run: accf1be (release 1.0), from the report build/views/work/views_check.rpt of that run.
+A model is held to within 5 ps of the flat figure on setup, hold and both clock-to-output
+figures.
 
 The models' arcs count from the block's clock pins and include its own clock tree, as the
-comparison with flat timing shows. Timed with them, the chip sees the east interface's
-setup and its input hold as they are, without the port reference or the 350 ps contract in
-between. Output hold must be timed flat, with the block's final netlist and SPEF, because
-of the early clock-to-output above. Only the paths in the table were compared.
+comparison with flat timing shows. Timed with them, the chip sees the east interface as it
+is, without the port reference or the 350 ps contract in between. Only the paths in the
+table are compared by the check. The early groups of all 109 clocked outputs were compared
+once in a separate session on the same database (zero output delay, 5 fF on each output),
+and lay 0.2 to 2.3 ps earlier than flat at each corner, which is the safe side for hold.
+
+Hold margin inside the block
+----------------------------
+
+A chip that times the block flat, with its final netlist and SPEF, can read hold inside it
+somewhat worse than sign-off of the block alone, because the clock arrives through the
+chip's tree and the boundary nets carry the chip's parasitics. These are the block's own
+margins at FF in func (run at b7b0c61, the endpoint slacks of sign-off's timing run):
+
+=========================================  ===========================================  =======
+path                                       worst path                                   slack
+=========================================  ===========================================  =======
+scan input to a scan flop                  scan_in[1] to u_nested.synd[170]             +6.7 ps
+register to a memory input                 u_bm.state_wdata[54] to u_state_ram          +12.2 ps
+register to register                       u_sched.ck_pass_row[0] to u_chien.pass_row   +15.1 ps
+=========================================  ===========================================  =======
 
 Estimates
 ---------
