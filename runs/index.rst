@@ -47,6 +47,7 @@ clean run, midway      ECO                  +16.4   0          +12.2   0        
 clean run, midway      sign-off (FAIL)      n/a     n/a        n/a     0         n/a    n/a     a12fe0b
 clean run, own swaps   ECO                  +23.4   0          +12.2   0         0      15,793  b7b0c61
 clean run, own swaps   sign-off (PASS)      +23.4   0          +6.7    0         0      15,671  b7b0c61
+release 1.0            sign-off (release)   +23.4   0          +6.7    0         0      15,671  accf1be
 CI, new targets        global placement     n/a     n/a        n/a     n/a       n/a    14,924  38a48c1
 CI, own settings       global placement     n/a     n/a        n/a     n/a       n/a    15,089  1649fd7
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
@@ -108,6 +109,8 @@ Records:
   before and after.
 - 2026-12-21-closure.rst: the sign-off from a clean checkout, its two restarts and their
   causes, and the figures against the layout of f74dfd2.
+- 2026-12-21-release.rst: release 1.0 from a clean checkout of accf1be, the same layout as
+  b7b0c61 bit for bit, and the release bars.
 - 2026-12-21-views-early.rst: why the timing models' early clock-to-output was 12 to 27 ps
   later than flat, and the early arcs that the model script now adds.
 - 2026-12-21-ci-time.rst: where the time of CI goes, and the targets that stop the flow at

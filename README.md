@@ -9,26 +9,27 @@ for ASAP7 with a seven-layer metal stack (M1 to M7) at 900 MHz, with 12 SRAM mac
 
 ![bch_decoder by unit](runs/layout.png)
 
-The signed layout of the run at b7b0c61 (`make picture` on its final database), with
-the cells coloured by unit. Registers carry their unit's name, and every other cell takes
-the unit of its net neighbours, so the colours of unnamed logic are inferred. The eight
+The layout of release 1.0 (`make picture` on the final database of the run at b7b0c61,
+which the release run rebuilt bit for bit), with the cells coloured by unit. Registers
+carry their unit's name, and every other cell takes the unit of its net neighbours, so
+the colours of unnamed logic are inferred. The eight
 word-buffer banks (B0 to B7) and the four small memories (hatched) are outlined, and so
 are the Chien region and the south corridor below it.
 
 ## Status
 
-Signed off: `make signoff NUM_CORES=12` from a clean checkout ended in SIGNOFF PASS at
-b7b0c61, with 28 checks passed in func and shift at SS, TT and FF and the recorded figures
-in runs/signoff.csv (runs/2026-12-21-closure.rst). The run started at 09e7135 and was
-restarted twice in its own work folder from the stage whose inputs had changed: at a12fe0b
-from the clock tree, after the balance step and the clock check were put on one basis,
-and at b7b0c61 from the ECO step, whose setup swaps had taken the wires off 13 nets. No
-stage came from another run. Every figure below comes from that run unless another is
-named. The commits after b7b0c61 change documents, records, CI targets and the committed
-views of this run, and nothing that the flow or sign-off reads for the layout.
+Release 1.0 is accf1be. `make signoff NUM_CORES=12` in a clean checkout of accf1be, with an
+empty build folder, ended in SIGNOFF PASS with 28 checks passed in func and shift at SS, TT
+and FF, built the views, and passed every own check and failed on each bad input.
+`signoff run signoff/bch_decoder.toml --release` on its results then ended in SIGNOFF PASS
+with 29 checks, the record among them, and nothing open (runs/2026-12-21-release.rst).
 
-Release 1.0 has not been made yet. It needs a `make signoff` at the release commit and
-`signoff run signoff/bch_decoder.toml --release` on its results.
+Every database of the release run, from the synthesized netlist to the final layout, is
+bit for bit that of the signed run at b7b0c61 (runs/2026-12-21-closure.rst), and its
+sign-off figures are the same. The figures below name b7b0c61, and they are release 1.0's.
+The release differs from b7b0c61 in the timing models, which now carry an early
+clock-to-output arc on every output (runs/2026-12-21-views-early.rst). Commits after
+accf1be change documents, records and CI targets only.
 
 ### RTL freeze
 
@@ -77,7 +78,7 @@ track; the aspect ratio is 1.50 to 1.
 | SLVT share | 32% of cells | 6.88% | flow/checks/vt_share.py, b7b0c61 |
 | M5, M6 and M7 tracks taken by power, and by signals | record (DR-11) | core 13.3/13.9/6.2% power, 7.1/9.5/0.7% signals; Chien region 13.2/13.9/5.9% power, 16.0/23.8/2.9% signals | flow/checks/track_share.py, b7b0c61 |
 | nothing on M8, M9 or their vias in the GDS | none | none | flow/checks/gds_layers.py, b7b0c61 |
-| views read back against the RTL and the flat layout | match | pins and directions match; input setup and hold equal, output late within 0.4 ps, output early 27.1 ps later in the model at SS (12.3 at FF) | flow/checks/views_check.py, b7b0c61 |
+| views read back against the RTL and the flat layout | within 5 ps | pins and directions match; input setup and hold equal, output late and early within 0.4 ps at SS, TT and FF | flow/checks/views_check.py, release run at accf1be |
 | power | none | 57.7 mW (estimate) | sign-off power, b7b0c61 |
 
 The clock figures are the flow's own extraction, taken midway between the early and the
@@ -108,13 +109,13 @@ report. The bank figures rest on the fakerams' typical-only models.
   flavours on the database itself and stops if a routed net loses its wires
   (runs/2026-12-21-closure.rst).
 - Hand-off views built by `make views`, read back by `make views-check`, and the LEF and
-  timing models committed in views/ under `[[rebuilt]]`.
+  timing models committed in views/ under `[[rebuilt]]`. The models give each output an
+  early clock-to-output arc, so a top times output hold from them as flat timing does.
 - `make signoff` from a clean checkout to SIGNOFF PASS (b7b0c61), with every own check and
-  its bad input.
+  its bad input, and release 1.0 from a clean checkout of accf1be with the release bars.
 
 ### Open
 
-- Release 1.0: the release run and `signoff run --release` have not been made.
 - The scan inputs still reach the SI pins in func, where sign-off times them although SE
   is 0. That path is the worst hold path of both modes (+6.7 ps at FF). A func constraint
   for the scan inputs was not tried.
@@ -122,9 +123,10 @@ report. The bank figures rest on the fakerams' typical-only models.
   at a single sink (up to 8.3 ps), and the wire figures of the balance step were fitted on
   the tree of f74dfd2, not on this one. The port registers sit 43 ps after the tree's mean,
   which leaves sign-off's port-path rule 6.0 ps of room at SS.
-- The timing models give the east outputs an early arrival 12 to 27 ps later than the flat
-  layout (SS to FF), so a top that times hold from them reads that much too much margin;
-  views_check reports the gap without judging it, and its cause was not found.
+- The models' early clock-to-output arcs are kept apart from the late ones by an sdf_cond,
+  which OpenSTA reads as intended. No other timer was tried, and views_check compares only
+  out_valid (a one-off session put all 109 clocked outputs within 2.3 ps of flat, on the
+  side that is safe for hold).
 - The ECO step changes no wire. A detailed route of a routed database with new cells did
   not stay local (runs/2026-12-21-eco.rst), so a hold miss that swaps cannot mend would
   have no fix after routing.
@@ -147,7 +149,7 @@ report. The bank figures rest on the fakerams' typical-only models.
 |---|---|---|---|
 | layout | bch_decoder.gds, M1 to M7 only | the flow's GDS stage (make gds) | no |
 | abstract | bch_decoder.lef: outline, signal pins on their side and layer, the M7 supply straps as pins, obstructions over M1 to M7 | flow/scripts/views_abstract.tcl | views/bch_decoder.lef |
-| timing models | bch_decoder_SS.lib, _TT.lib, _FF.lib, each written in a session with one corner, from the functional constraints without the port driving cell | flow/scripts/views_model.tcl | views/ |
+| timing models | bch_decoder_SS.lib, _TT.lib, _FF.lib, each written in a session with one corner, from the functional constraints without the port driving cell, with an early clock-to-output arc on every output | flow/scripts/views_model.tcl | views/ |
 | netlist | bch_decoder.v | the flow's final stage | no |
 | parasitics | bch_decoder_SS.spef, _TT.spef, _FF.spef | flow/scripts/views_extract.tcl, with the extraction rules that sign-off uses | no |
 | constraints | bch_decoder_func.sdc, bch_decoder_shift.sdc | flow/scripts/views_sdc.tcl | no (sources in flow/constraints) |
@@ -159,8 +161,8 @@ the abstract and the models back into OpenROAD and OpenSTA with the block as a m
 compares their pins and directions with the RTL's ports and the placed pins, and times a
 path through a port register from each model against the same path in the flat database.
 Sign-off does not judge a block's Liberty against its layout, so this script stands in for
-that. `make views-check-bad` shows it failing on a renamed and a missing pin, a turned pin
-and a setup arc 30 ps late.
+that. `make views-check-bad` shows it failing on a renamed and a missing pin, a turned pin,
+a setup arc 30 ps late and an output without its early arcs.
 
 ## Using it
 
