@@ -145,12 +145,43 @@ early sign-off    198.8, 180.8    186.7, 202.8
 scan shift        107.8, 106.6    126.3, 110.7
 ================  ==============  ==============
 
+The whole run
+-------------
+
+``/usr/bin/time -v .ci/run`` in a fresh clone of main at abd5a63 (the CI targets of
+1649fd7), with an empty home folder and only PATH and HOME in the environment, on the idle
+machine at CI's own thread counts (8 flow threads, ``-j 6`` for the function checks), passed
+in 10 min 5 s::
+
+    == synth: 331.17 s
+    == global_place: 61.80 s
+    == early: 86.58 s
+    ci: 602 s
+    ci: passed
+
+=========================================  =====================  =====================
+part                                       38a48c1, s             abd5a63, s
+=========================================  =====================  =====================
+synthesis                                  474                    331
+floorplan to pin placement                 322                    112
+global placement                           515                    62
+legalized copy                             5                      3
+checks on the legalized copy (the longest) 137 (early sign-off)   87 (early sign-off)
+function checks, beside the flow           463                    359
+whole run                                  1,460                  602 (605 wall clock)
+=========================================  =====================  =====================
+
+The 38a48c1 column is the clean-clone run of runs/2026-12-21-ci-time.rst, made in the
+afternoon on a busier machine, so its synthesis, which did not change, took 474 s against
+331 s now. The settings account for the floorplan steps and global placement, 663 s
+fewer. Every named check and bad case ran and passed in that order: the floorplan check's
+bad case, the three four-state bad cases, the clock-gate bad cases, lock (N/A in a clone),
+design, bench, coverage and mutants, the flow through global placement, the floorplan
+check on the legalized copy (0 misses), the scan shift and its broken chains, both
+supplies connected, and early sign-off (placement, constrained, exceptions, sdc).
+
 Not checked
 -----------
-
-The whole run at CI's thread counts was not timed yet, so the time of ``.ci/run`` after the
-change is not known, and neither are the times of the checks on the legalized copy at eight
-threads.
 
 CI no longer places as ``make place`` does. A check that judges slack, congestion or the fast
 corner before the clock tree would need the settings back, and a flow change that is only

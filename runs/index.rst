@@ -117,4 +117,5 @@ Records:
   global placement and overlap the checks (24.3 against 43.5 minutes on a clean clone).
 - 2026-12-21-ci-settings.rst: CI's own placement settings (no timing-driven or
   routability-driven placement, no metrics reports, the slow corner alone), with the time of
-  each step before and after at three threads.
+  each step before and after at three threads, and the whole CI run in a clean clone (10 min
+  5 s at abd5a63).

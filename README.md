@@ -113,6 +113,9 @@ report. The bank figures rest on the fakerams' typical-only models.
   early clock-to-output arc, so a top times output hold from them as flat timing does.
 - `make signoff` from a clean checkout to SIGNOFF PASS (b7b0c61), with every own check and
   its bad input, and release 1.0 from a clean checkout of accf1be with the release bars.
+- CI: `.ci/run` in a clean clone took 10 min 5 s at abd5a63 on the idle machine, against
+  24.3 minutes at 38a48c1, with every named check and bad case
+  (runs/2026-12-21-ci-settings.rst).
 
 ### Open
 
@@ -135,11 +138,6 @@ report. The bank figures rest on the fakerams' typical-only models.
 - The rtl check rests on random cycles for 1,346 of 22,737 compare points.
 - The Chien region holds only part of the Chien unit's cells, and the south corridor is
   nearly empty (runs/layout.png).
-- CI time: `.ci/run` took 24.3 minutes in a clean clone at 38a48c1 (8 flow threads),
-  against about 20 aimed at (runs/2026-12-21-ci-time.rst). CI now places with settings of
-  its own, and at three threads its flow through the legalized copy took 616 s against
-  1,496 s with the old targets (runs/2026-12-21-ci-settings.rst). The whole run at CI's thread
-  counts has not been timed since.
 
 ## Hand-off views
 
