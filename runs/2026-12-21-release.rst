@@ -94,10 +94,11 @@ lists neither. Its figures are the ones above: setup +23.4 ps, hold +6.7 ps, 59,
 Not checked
 -----------
 
-- The DRC deck ran on 66 of the die's 330 windows, as sign-off samples them. Two more
-  draws on the release layout (``signoff run --only drc --seed 1`` and ``--seed 2``) passed
-  on 66 windows each. How many windows the three draws share was not counted, so part of
-  the die has still not been checked.
+- The DRC deck ran on 66 of the die's 330 windows, as sign-off samples them. Six more
+  draws on the release layout (``signoff run --only drc --seed N`` for N of 1 to 6, about
+  35 minutes each at two threads) passed on 66 windows each. The draw favours windows that
+  hold more wires, and how many windows the seven draws share was not counted, so part of
+  the die may still be unchecked.
 - The rtl check rests on random cycles for 1,346 of 22,737 compare points.
 - The memories' timing, power and IR figures rest on their typical-only models and are
   estimates.

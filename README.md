@@ -133,8 +133,9 @@ report. The bank figures rest on the fakerams' typical-only models.
 - The ECO step changes no wire. A detailed route of a routed database with new cells did
   not stay local (runs/2026-12-21-eco.rst), so a hold miss that swaps cannot mend would
   have no fix after routing.
-- The sign-off DRC samples 66 of the die's 330 windows. Two more draws on the release
-  layout (`--seed 1` and `--seed 2`) passed as well, but part of the die is still unchecked.
+- The sign-off DRC samples 66 of the die's 330 windows. Six more draws on the release
+  layout (`--seed 1` to `--seed 6`) passed as well, but the windows they share were not
+  counted, so part of the die may still be unchecked.
 - The rtl check rests on random cycles for 1,346 of 22,737 compare points.
 - The Chien region holds only part of the Chien unit's cells, and the south corridor is
   nearly empty (runs/layout.png).
