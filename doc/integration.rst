@@ -337,7 +337,7 @@ min paths with the low end of each cell pin's capacitance range (27 ps on out_va
 The model script therefore measures each output's early and late arrival without derates
 at the constraints' 5 fF load, and adds a second clock-to-output group to every output,
 the late table moved by the difference and marked sdf_cond "early" so that OpenSTA keeps
-both. A timer takes the later group for setup and the earlier for hold. The early group
+both. OpenSTA takes the later group for setup and the earlier for hold. The early group
 keeps the late table's slope against load and its transitions. No timer other than OpenSTA
 was tried with these models (runs/2026-12-21-views-early.rst).
 
