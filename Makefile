@@ -166,6 +166,7 @@ include tests/scan/scan.mk
 include tests/gating/gating.mk
 include flow/checks/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 # Continuous integration: the model, the function checks of sign-off (with coverage), and the
 # flow through global placement with its checks. Every part runs in one parallel make, so that
