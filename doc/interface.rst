@@ -73,10 +73,17 @@ address  name            bits   reset   meaning
                          15:2   0       reserved, written as given and read as 0
 12'h002  REFRESH_LIMIT   6:0    40      the group's REFRESH flag is set when its corrected count
                                         is at least this value
-                         15:7   0       reserved, read as 0
+                         7      0       reserved, read as 0
+                         12:8   0       WORD_LIMIT: the group's WORD_REFRESH flag is set when a word
+                                        that decoded has a locator degree of at least this value,
+                                        and 0 turns the flag off
+                         15:13  0       reserved, read as 0
 =======  ==============  =====  ======  ==============================================================
 
-The registers are reset by rst_core_n only.
+The registers are reset by rst_core_n only. A write sets every field of its register, so
+a write of REFRESH_LIMIT with bits 12:8 at 0 also turns WORD_REFRESH off. Release 1.0 read
+REFRESH_LIMIT bits 12:8 as 0 and always sent bit 7 of the group record as 0, which is what
+release 1.1 does while WORD_LIMIT is 0.
 
 Corrected data
 --------------
@@ -111,9 +118,23 @@ bits     field
 13:10    NESTED mask: bit i set when word i decoded in a nested pass (t = 20 or 24)
 9        UNCORRECTABLE: the FAIL mask is not zero
 8        REFRESH: the corrected count is at least REFRESH_LIMIT
-7        0
+7        WORD_REFRESH: a word that decoded has a locator degree of at least WORD_LIMIT,
+         and WORD_LIMIT is not 0
 6:0      corrected count: the sum of the locator degrees of the words that decoded
 =======  ===============================================================================
+
+A word's locator degree is L of the pass in which it decoded (at most 16 in the first
+pass, 20 or 24 in a nested pass), which is the number of errors corrected in it. A word
+that failed does not count toward either flag, whatever the degree of its passes.
+WORD_REFRESH therefore compares the largest degree among the decoded words with
+WORD_LIMIT. It is 0 when WORD_LIMIT is 0, and since no word decodes above 24, WORD_LIMIT
+values of 25 to 31 never set it. PASS_THROUGH changes neither flag.
+
+The two flags mark different pages. With the reset REFRESH_LIMIT of 40, a group whose
+only errors are 15 in one word has a count of 15 and no REFRESH, yet that word was one
+error short of needing the nested pass. With WORD_LIMIT at 12, WORD_REFRESH is set for it.
+A group with 12 errors in every word has REFRESH set (count 48) and, with WORD_LIMIT at
+13, no WORD_REFRESH.
 
 Acknowledgment record (bits 31:30 = 2'b01), for a register write or an unknown packet:
 
@@ -126,6 +147,10 @@ bits     field
 15:0     the register's value after the write (result 2'b00), else the data beat, or 0
          when the packet was cut
 =======  ===============================================================================
+
+The value after a write reads reserved bits as 0. For REFRESH_LIMIT it holds WORD_LIMIT in
+bits 12:8 and the group limit in bits 6:0, so a write of 16'hFFFF returns 16'h1F7F and a
+write of 16'h1028 returns 16'h1028 (WORD_LIMIT 16, REFRESH_LIMIT 40).
 
 Abort record (bits 31:30 = 2'b10), for a group cut by a channel reset:
 

@@ -121,6 +121,13 @@ Pass sequence
 
   Addition and subtraction are the same in GF(2^14), so the sums above are XORs.
 
+Status flags
+  A group's status record carries its corrected count, the sum of the degrees L of the
+  words that decoded, each from the pass in which it decoded. REFRESH is set when the count
+  reaches REFRESH_LIMIT, and WORD_REFRESH when the largest of those degrees reaches
+  WORD_LIMIT, which 0 turns off. Words that failed enter neither flag. Both limits are
+  taken at the group's header, and the record layout is in doc/interface.rst.
+
 Units
 -----
 

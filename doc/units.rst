@@ -146,7 +146,9 @@ grp_start               out   one cycle: a group header was taken into slot_next
 grp_tag[11:0]           out   with grp_start
 grp_nested_en           out   with grp_start: NESTED_EN at the header
 grp_pass_through        out   with grp_start: PASS_THROUGH at the header
-grp_refresh_limit[6:0]  out   with grp_start: REFRESH_LIMIT at the header
+grp_refresh_limit[6:0]  out   with grp_start: REFRESH_LIMIT bits 6:0 at the header
+grp_word_limit[4:0]     out   with grp_start: WORD_LIMIT (REFRESH_LIMIT bits 12:8) at the
+                              header
 grp_end                 out   one cycle: the last byte of the group in bs_slot was sent
 grp_abort               out   one cycle: the group in bs_slot was cut (with bs_abort)
 oq_push                 out   one cycle: push an entry on the order queue
@@ -164,6 +166,13 @@ wr_accept               in    the write is done this cycle
 The parser takes a group header only when slot_free and not oq_full, and a two-beat packet's
 header only when not oq_full. It pushes the group's entry at the header and a record at the
 end of a two-beat packet. The pad byte is not sent on bs.
+
+The registers sit in ``cfg_regs``, whose outputs nested_en, pass_through,
+refresh_limit[6:0] and word_limit[4:0] hold the current fields. core_parser passes them on
+as the grp_* values with grp_start. Those values must include every write whose packet
+came before the group's header and no later one, also when the header follows the write's
+data beat directly. The acknowledgment of a REFRESH_LIMIT write carries word_limit in
+bits 12:8 and refresh_limit in bits 6:0, with bits 15:13 and 7 at 0.
 
 u_wbuf
 ~~~~~~
@@ -304,6 +313,17 @@ ck_pass_rows, and a failed pass leaves it, so the next try reuses those rows.
 The corrected count is at most 76 (two words at 16, one at 20 and one at 24), so it needs
 no saturation in its 7 bits.
 
+The scheduler keeps grp_refresh_limit and grp_word_limit per slot from grp_start, so a
+later write never reaches a group already in a slot. When a group's decoding ends and its
+corrected count is formed, the slot's WORD_REFRESH flag is formed with it: set when
+grp_word_limit is not 0 and a word that decoded, in whichever pass, has a degree of at
+least grp_word_limit. The degree is L of the pass that decoded the word (bm_deg of that
+pass), the same value that enters the count. Words that failed are left out, and so is
+word 3 while the nested sequence runs on the assumption that it decodes, until its own
+search has succeeded. The flag is look_record[7] of a decoded slot and stays 0 in an abort
+record. PASS_THROUGH does not enter it. The largest degree of a decoded word is 24, so a
+limit of 25 to 31 never sets the flag, and no special case is needed for it.
+
 =====================  ====  ==============================================================
 signal                 dir   meaning
 =====================  ====  ==============================================================
@@ -311,7 +331,8 @@ look_slot[1:0]         in    slot that u_output asks about
 look_ready             out   the slot is decoded, or aborted with no job left in flight
 look_aborted           out   the slot was aborted
 look_seq               out   the slot's error-position memory
-look_record[31:0]      out   group record, or abort record when aborted
+look_record[31:0]      out   group record (bit 7 from the slot's WORD_REFRESH flag), or
+                              abort record when aborted
 look_apply[3:0]        out   word i decoded and PASS_THROUGH was 0
 look_row[3:0][5:0]     out   first row of word i's error list
 look_count[3:0][6:0]   out   number of positions in word i's list
