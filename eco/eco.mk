@@ -15,3 +15,113 @@ $(ECO_SRC)/.done: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/macros/*.sv) tb/bch_dec
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/.done
+
+# Synthesis of the new RTL, only to take the changed cones from; its netlist is
+# also the one that sign-off proves the final netlist against
+ECO_SYNTH_WORK := $(abspath $(BUILD)/eco/synth)
+ECO_SYNTH := $(ECO_SYNTH_WORK)/results/asap7/bch_decoder/base/1_2_yosys.v
+ECO_VERILOG := $(abspath $(ECO_SRC)/rtl/bch_pkg.sv) \
+  $(addprefix $(abspath $(ECO_SRC))/rtl/,$(filter-out bch_pkg.sv,$(sort $(notdir $(wildcard rtl/*.sv)))))
+
+$(ECO_SYNTH_WORK)/synth.sha: $(ECO_SRC)/.done FORCE
+	$(call content_stamp,$(ECO_VERILOG) $(CONFIG) flow/stages/synth.mk flow/constraints/impl.sdc flow/scripts/synth_memories.tcl \
+	  $(PLATFORM_DIR).sha,$(DONT_USE_CELLS))
+
+$(ECO_SYNTH): $(ECO_SYNTH_WORK)/synth.sha $(PLATFORM_DIR).done
+	@echo "== eco synth"
+	@/usr/bin/time -f "== eco synth: %e s" $(ORFS) WORK_HOME=$(ECO_SYNTH_WORK) VERILOG_FILES='$(ECO_VERILOG)' \
+	  do-yosys-canonicalize do-yosys
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)
+
+# Release 1.0's layout, as its release record gives it: eco/release-1.0.md5 holds
+# the checksums of that run's databases (md5sum in the flow's work folder)
+RELEASE_SUMS := eco/release-1.0.md5
+BASE_CHECKED := $(BACKEND_STAMPS)/release-1.0.checked
+
+$(BASE_CHECKED): $(ECO_RESULTS)/6_final.odb $(RELEASE_SUMS)
+	@mkdir -p $(@D)
+	cd $(BACKEND) && md5sum -c $(abspath $(RELEASE_SUMS))
+	touch $@
+
+.PHONY: base-check
+base-check: $(BASE_CHECKED)
+
+# The patch, its legalization, the local route, timing and the final steps run as
+# the flow variant word_refresh
+WORD_REFRESH := $(BACKEND)/results/asap7/bch_decoder/word_refresh
+WORD_REFRESH_LOGS := $(BACKEND)/logs/asap7/bch_decoder/word_refresh
+WORD_REFRESH_ROUTED := $(BACKEND)/results/asap7/bch_decoder/word_refresh_route
+LEF_FILES = $(PLATFORM_DIR)/lef/*.lef
+
+PATCH_INPUTS := $(BASE_CHECKED) $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH) eco/patch.py eco/netlist.py eco/word_refresh.targets
+
+$(BACKEND_STAMPS)/word_refresh_patch.sha: $(PATCH_INPUTS) FORCE
+	$(call content_stamp,$(filter-out $(BASE_CHECKED),$(PATCH_INPUTS)) $(BACKEND_RESULTS)/scan_chains.json,)
+
+$(WORD_REFRESH)/5_5_patch.odb: $(BACKEND_STAMPS)/word_refresh_patch.sha
+	@echo "== eco patch"
+	@mkdir -p $(@D) $(WORD_REFRESH_LOGS)
+	@/usr/bin/time -f "== eco patch: %e s" $(OPENROAD) -python -no_splash -exit eco/patch.py \
+	  --db $(ECO_RESULTS)/6_final.odb --netlist $(ECO_SYNTH) --targets eco/word_refresh.targets \
+	  --lef '$(LEF_FILES)' --chains $(BACKEND_RESULTS)/scan_chains.json \
+	  --out-db $@.tmp --out-chains $(@D)/scan_chains.json --out-nets $(@D)/patch_nets.txt \
+	  --out-report $(@D)/patch.json --out-cells $(@D)/patch_cells.txt > $(WORD_REFRESH_LOGS)/5_5_patch.log 2>&1 \
+	  || { tail -n 20 $(WORD_REFRESH_LOGS)/5_5_patch.log; exit 1; }
+	@tail -n 1 $(WORD_REFRESH_LOGS)/5_5_patch.log
+	mv $@.tmp $@
+
+$(WORD_REFRESH)/5_6_place.odb: $(WORD_REFRESH)/5_5_patch.odb eco/place.tcl
+	@echo "== eco place"
+	@/usr/bin/time -f "== eco place: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh \
+	  ECO_PATCH_DB=$< ECO_SDC=$(ECO_RESULTS)/6_final.sdc ECO_NEW_CELLS=$(WORD_REFRESH)/patch_cells.txt ECO_PLACE_DB=$@.tmp \
+	  RUN_SCRIPT=$(abspath eco/place.tcl) RUN_LOG_NAME_STEM=5_6_place run > /dev/null
+	@grep -E "FLW-098|DPL-0001" $(WORD_REFRESH_LOGS)/5_6_place.log
+	mv $@.tmp $@
+
+.PHONY: eco-patch eco-place
+eco-patch: $(WORD_REFRESH)/5_5_patch.odb
+eco-place: $(WORD_REFRESH)/5_6_place.odb
+
+# Only the nets that the patch touched are routed again
+$(WORD_REFRESH_ROUTED)/5_route.odb: $(WORD_REFRESH)/5_6_place.odb flow/scripts/eco_route.tcl
+	@echo "== eco route"
+	@mkdir -p $(@D)
+	@/usr/bin/time -f "== eco route: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh \
+	  ECO_ROUTE_IN=$< ECO_ROUTE_OUT=$@.tmp ECO_ROUTE_NETS=$(WORD_REFRESH)/patch_nets.txt \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=5_7_route run > /dev/null
+	cp $(ECO_RESULTS)/6_final.sdc $(@D)/5_route.sdc
+	mv $@.tmp $@
+
+# Release 1.0's timing and slew ECO, on the routed patch
+$(WORD_REFRESH)/5_route.odb: $(WORD_REFRESH_ROUTED)/5_route.odb flow/scripts/eco.tcl
+	@echo "== eco timing"
+	@/usr/bin/time -f "== eco timing: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh ECO_SOURCE=$(WORD_REFRESH_ROUTED) \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_8_timing run > /dev/null
+	@grep -E "FLW-097" $(WORD_REFRESH_LOGS)/5_8_timing.log
+
+$(WORD_REFRESH)/6_final.odb: $(WORD_REFRESH)/5_route.odb
+	@echo "== eco final"
+	@/usr/bin/time -f "== eco final: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(WORD_REFRESH)/6_final.gds: $(WORD_REFRESH)/6_final.odb flow/scripts/gds_wires.py
+	@echo "== eco gds"
+	@/usr/bin/time -f "== eco gds: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh do-gds
+	$(OPENROAD) -python -no_init -no_splash -exit flow/scripts/gds_wires.py dump $(WORD_REFRESH)/6_final.odb \
+	  $(WORD_REFRESH)/6_final_wires.tsv
+	$(PYTHON_EXE) flow/scripts/gds_wires.py add $@ $(WORD_REFRESH)/6_final_wires.tsv bch_decoder \
+	  $(WORD_REFRESH)/6_final_wires.gds
+	mv $(WORD_REFRESH)/6_final_wires.gds $@
+
+.PHONY: eco-route eco-timing eco-final word-refresh
+eco-route: $(WORD_REFRESH_ROUTED)/5_route.odb
+eco-timing: $(WORD_REFRESH)/5_route.odb
+eco-final: $(WORD_REFRESH)/6_final.odb
+word-refresh: $(WORD_REFRESH)/6_final.gds
+
+# Views and the project's own checks of the final layout read release 1.1
+VIEWS_RESULTS ?= $(WORD_REFRESH)
+RELEASE_CHECKS = FINAL_DB=$(WORD_REFRESH)/6_final.odb FINAL_SPEF=$(WORD_REFRESH)/6_final.spef \
+  FINAL_GDS=$(WORD_REFRESH)/6_final.gds SCAN_DB=$(WORD_REFRESH)/6_final.odb

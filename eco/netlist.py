@@ -1,0 +1,222 @@
+"""Flat gate-level netlists as Yosys and OpenROAD write them, with cone signatures."""
+
+import hashlib
+import re
+from pathlib import Path
+
+STATEMENT = re.compile(r"^(\S+)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*)\)$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+LEF_MACRO = re.compile(r"^MACRO\s+(\S+)")
+LEF_PIN = re.compile(r"^\s*PIN\s+(\S+)")
+LEF_DIRECTION = re.compile(r"^\s*DIRECTION\s+(\w+)")
+
+
+def lef_directions(paths):
+    """Pin directions of every macro in the LEF files: {master: {pin: 'INPUT'|'OUTPUT'|...}}"""
+    directions = {}
+    for path in paths:
+        master = pin = None
+        for line in Path(path).read_text().splitlines():
+            match = LEF_MACRO.match(line)
+            if match:
+                master = match.group(1)
+                directions.setdefault(master, {})
+                pin = None
+                continue
+            match = LEF_PIN.match(line)
+            if match and master:
+                pin = match.group(1)
+                continue
+            match = LEF_DIRECTION.match(line)
+            if match and master and pin:
+                directions[master][pin] = match.group(1)
+    return directions
+
+
+def bits(expression, widths):
+    """The single-bit nets of a connection expression."""
+    expression = expression.strip()
+    if expression.startswith("{"):
+        result = []
+        for part in split_concat(expression[1:-1]):
+            result.extend(bits(part, widths))
+        return result
+    match = re.fullmatch(r"(\d+)'([bh])([0-9a-fA-FxXzZ_]+)", expression)
+    if match:
+        count = int(match.group(1))
+        digits = match.group(3).replace("_", "")
+        if match.group(2) == "h":
+            value = bin(int(digits, 16))[2:]
+        else:
+            value = digits
+        value = value.zfill(count)[-count:]
+        return [f"1'b{bit}" for bit in value]
+    match = re.fullmatch(r"(\\\S+|[A-Za-z_][\w$.]*)\s*\[(\d+)\]", expression)
+    if match:
+        return [f"{match.group(1)}[{match.group(2)}]"]
+    match = re.fullmatch(r"(\\\S+|[A-Za-z_][\w$.]*)\s*\[(\d+):(\d+)\]", expression)
+    if match:
+        high, low = int(match.group(2)), int(match.group(3))
+        step = -1 if high >= low else 1
+        return [f"{match.group(1)}[{index}]" for index in range(high, low + step, step)]
+    name = expression
+    if name in widths:
+        high, low = widths[name]
+        step = -1 if high >= low else 1
+        return [f"{name}[{index}]" for index in range(high, low + step, step)]
+    return [name]
+
+
+def split_concat(text):
+    parts, depth, current = [], 0, ""
+    for char in text:
+        if char == "," and depth == 0:
+            parts.append(current)
+            current = ""
+            continue
+        depth += char == "{"
+        depth -= char == "}"
+        current += char
+    if current.strip():
+        parts.append(current)
+    return parts
+
+
+def plain(name):
+    """A Verilog identifier without its escape."""
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name
+
+
+class Netlist:
+    """Cells, ports and single-bit nets of a flat module."""
+
+    def __init__(self, path, directions):
+        text = Path(path).read_text()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
+        self.inputs, self.outputs = [], []
+        self.widths = {}
+        self.cells = {}      # name -> (master, {pin: net})
+        self.assigns = {}    # net -> net
+        body = text[text.index(";") + 1:text.rindex("endmodule")]
+        for statement in body.split(";"):
+            statement = " ".join(statement.split())
+            if not statement:
+                continue
+            keyword = statement.split()[0]
+            if keyword in ("input", "output", "wire", "inout"):
+                match = re.fullmatch(r"\w+\s*(?:\[(\d+):(\d+)\])?\s*(.+)", statement)
+                high, low, name = match.groups()
+                name = name.strip()
+                if high is not None:
+                    self.widths[name] = (int(high), int(low))
+                    names = [f"{name}[{index}]" for index in
+                             (range(int(high), int(low) - 1, -1) if int(high) >= int(low) else range(int(high), int(low) + 1))]
+                else:
+                    names = [name]
+                if keyword == "input":
+                    self.inputs.extend(names)
+                elif keyword == "output":
+                    self.outputs.extend(names)
+            elif keyword == "assign":
+                match = re.fullmatch(r"assign (.+?) = (.+)", statement)
+                left = bits(match.group(1), self.widths)
+                right = bits(match.group(2), self.widths)
+                if len(left) != len(right):
+                    raise ValueError(f"assign widths differ: {statement}")
+                for target, source in zip(left, right):
+                    self.assigns[plain(target)] = plain(source)
+            else:
+                match = STATEMENT.match(statement)
+                if not match:
+                    raise ValueError(f"unparsed statement: {statement[:160]}")
+                master, name, connections = match.groups()
+                pins = {}
+                for pin, expression in PIN.findall(connections):
+                    if expression == "":
+                        continue
+                    found = bits(expression, self.widths)
+                    if len(found) == 1:
+                        pins[pin] = plain(found[0])
+                        continue
+                    # a macro's bus, most significant bit first
+                    for index, net in enumerate(found):
+                        pins[f"{pin}[{len(found) - 1 - index}]"] = plain(net)
+                self.cells[plain(name)] = (master, pins)
+        self.directions = directions
+        self.inputs = [plain(name) for name in self.inputs]
+        self.outputs = [plain(name) for name in self.outputs]
+        self.driver = {}     # net -> (cell, pin) or ('<port>', name)
+        self.loads = {}
+        for name in self.inputs:
+            self.driver[name] = ("<port>", name)
+        for cell, (master, pins) in self.cells.items():
+            pin_directions = directions.get(master)
+            if pin_directions is None:
+                raise ValueError(f"no LEF for {master}")
+            for pin, net in pins.items():
+                direction = pin_directions.get(pin)
+                if direction is None:
+                    raise ValueError(f"no pin {pin} on {master}")
+                if direction == "OUTPUT":
+                    self.driver[net] = (cell, pin)
+                else:
+                    self.loads.setdefault(net, []).append((cell, pin))
+
+    def resolve(self, net):
+        seen = set()
+        while net in self.assigns and net not in seen:
+            seen.add(net)
+            net = self.assigns[net]
+        return net
+
+    def is_sequential(self, master):
+        return master.startswith(("DFF", "SDF", "ICG", "DHL", "DLL", "ASYNC")) or master.startswith("fakeram")
+
+
+class Signatures:
+    """Structural hashes of the logic cones that feed each net."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.memo = {}
+
+    def net(self, net):
+        net = self.netlist.resolve(net)
+        if net in self.memo:
+            return self.memo[net]
+        if net.startswith("1'b"):
+            value = ("const", net)
+        else:
+            driver = self.netlist.driver.get(net)
+            if driver is None:
+                value = ("undriven",)
+            elif driver[0] == "<port>":
+                value = ("port", driver[1])
+            else:
+                cell, pin = driver
+                master, pins = self.netlist.cells[cell]
+                if self.netlist.is_sequential(master):
+                    value = ("state", cell, pin)
+                else:
+                    self.memo[net] = ("loop", net)
+                    inputs = tuple(sorted((name, self.net(source)) for name, source in pins.items()
+                                          if self.netlist.directions[master].get(name) != "OUTPUT"))
+                    value = ("gate", function_name(master), pin, inputs)
+        digest = hashlib.sha1(repr(value).encode()).hexdigest()
+        self.memo[net] = digest
+        return digest
+
+    def cell_inputs(self, cell):
+        master, pins = self.netlist.cells[cell]
+        return {pin: self.net(net) for pin, net in pins.items()
+                if self.netlist.directions[master].get(pin) != "OUTPUT"}
+
+
+def function_name(master):
+    """The cell's function without drive strength and threshold flavour."""
+    match = re.fullmatch(r"(.+?)(?:x\d+(?:p\d+)?|xp\d+)?_ASAP7_75t_[A-Z]+", master)
+    return match.group(1) if match else master
