@@ -1,4 +1,4 @@
-"""Reference decoder of a group, and a checker of case files against it."""
+"""Reference decoder of a group and of a packet stream, and a checker of case files against it."""
 import argparse
 import sys
 from dataclasses import dataclass, field
@@ -16,6 +16,12 @@ class Settings:
     nested_en: bool = True
     pass_through: bool = False
     refresh_limit: int = 40
+    word_limit: int = 0
+
+    @classmethod
+    def of(cls, registers):
+        return cls(registers.nested_en, registers.pass_through, registers.refresh_limit,
+                   registers.word_limit)
 
 
 @dataclass
@@ -60,9 +66,11 @@ class GroupResult:
     nested_mask: int
     count: int
     refresh: bool
+    word_refresh: bool = False
 
     def record(self, tag):
-        return packets.group_record(tag, self.fail_mask, self.nested_mask, self.count, self.refresh)
+        return packets.group_record(tag, self.fail_mask, self.nested_mask, self.count, self.refresh,
+                                    self.word_refresh)
 
 
 def syndrome_table(odd, top=47):
@@ -238,26 +246,49 @@ def decode_group(words, settings=None):
     fail_mask = sum(1 << w for w in range(4) if not results[w].decoded)
     nested_mask = sum(1 << w for w in range(4) if results[w].nested)
     count = sum(r.degree for r in results if r.decoded)
+    highest = max((r.degree for r in results if r.decoded), default=0)
+    word_refresh = settings.word_limit != 0 and highest >= settings.word_limit
     return GroupResult(results, passes, data, fail_mask, nested_mask, count,
-                       count >= settings.refresh_limit)
+                       count >= settings.refresh_limit, word_refresh)
+
+
+def decode_stream(stream, registers=None):
+    """Records and output beats of a packet sequence in header order. Each group is decoded
+    with the registers as they stand at its header, so a write reaches only later groups.
+    A two-beat packet gives its acknowledgment and no output (None)."""
+    registers = registers or packets.Registers()
+    results = []
+    for beats in stream:
+        if beats[0] >> 12 == packets.TYPE_GROUP:
+            tag, words = packets.parse_group_packet(beats)
+            result = decode_group(words, Settings.of(registers))
+            results.append((result.record(tag), packets.output_beats(result.data)))
+        else:
+            results.append((registers.packet(beats), None))
+    return results
 
 
 def check_file(path, out=None):
-    """Decodes every block of a case file again. Returns the number of mismatching blocks."""
+    """Decodes every block of a case file again, from the reset configuration, with each
+    register write taking effect for the groups after it. Returns the number of mismatching
+    blocks."""
     out = out or sys.stdout
     mismatches = 0
     blocks = packets.read_blocks(path)
-    for index, (beats, expected_out, expected_record) in enumerate(blocks):
-        tag, words = packets.parse_group_packet(beats)
-        result = decode_group(words)
-        record = result.record(tag)
-        beats_out = packets.output_beats(result.data)
-        wrong = [m for m in range(packets.OUTPUT_BEATS) if beats_out[m] != expected_out[m]]
-        if wrong or record != expected_record:
+    results = decode_stream([block.beats for block in blocks])
+    for index, (block, (record, beats_out)) in enumerate(zip(blocks, results)):
+        if block.out is None:
+            if record != block.record:
+                mismatches += 1
+                print(f"{path}: block {index} write {block.beats[0]:04x} {block.beats[1]:04x}:"
+                      f" acknowledgment {record:08x} expected {block.record:08x}", file=out)
+            continue
+        wrong = [m for m in range(packets.OUTPUT_BEATS) if beats_out[m] != block.out[m]]
+        if wrong or record != block.record:
             mismatches += 1
-            print(f"{path}: block {index} tag {tag:03x}: {len(wrong)} output beats differ"
-                  f" (first {wrong[:4]}), record {record:08x} expected {expected_record:08x}",
-                  file=out)
+            print(f"{path}: block {index} tag {block.beats[0] & 0xFFF:03x}: {len(wrong)} output"
+                  f" beats differ (first {wrong[:4]}), record {record:08x} expected"
+                  f" {block.record:08x}", file=out)
     print(f"{path}: {len(blocks)} blocks, {mismatches} mismatches", file=out)
     return mismatches
 

@@ -1,4 +1,6 @@
 # Channel packets, output beats and status records
+from collections import namedtuple
+
 from model import bch
 
 TYPE_GROUP = 0x1
@@ -73,9 +75,10 @@ def beat_bit(word, position):
     return BEATS_PER_WORD * word + position // 64, 8 * ((position // 8) % 8) + 7 - position % 8
 
 
-def group_record(tag, fail_mask, nested_mask, count, refresh):
+def group_record(tag, fail_mask, nested_mask, count, refresh, word_refresh=False):
     return ((tag & 0xFFF) << 18 | (fail_mask & 0xF) << 14 | (nested_mask & 0xF) << 10
-            | (fail_mask != 0) << 9 | bool(refresh) << 8 | (count & 0x7F))
+            | (fail_mask != 0) << 9 | bool(refresh) << 8 | bool(word_refresh) << 7
+            | (count & 0x7F))
 
 
 def ack_record(result, header_field, value):
@@ -91,7 +94,8 @@ def unpack_record(record):
     if kind == 0:
         return {"kind": "group", "tag": (record >> 18) & 0xFFF, "fail": (record >> 14) & 0xF,
                 "nested": (record >> 10) & 0xF, "uncorrectable": (record >> 9) & 1,
-                "refresh": (record >> 8) & 1, "zero": (record >> 7) & 1, "count": record & 0x7F}
+                "refresh": (record >> 8) & 1, "word_refresh": (record >> 7) & 1,
+                "count": record & 0x7F}
     if kind == 1:
         return {"kind": "ack", "result": (record >> 28) & 3, "header": (record >> 16) & 0xFFF,
                 "value": record & 0xFFFF}
@@ -106,6 +110,7 @@ class Registers:
     def __init__(self):
         self.decode_ctrl = 0x1
         self.refresh_limit = 40
+        self.word_limit = 0
 
     @property
     def nested_en(self):
@@ -114,6 +119,10 @@ class Registers:
     @property
     def pass_through(self):
         return bool(self.decode_ctrl & 2)
+
+    @property
+    def refresh_value(self):
+        return self.word_limit << 8 | self.refresh_limit
 
     def packet(self, beats):
         """Apply a two-beat packet and return its acknowledgment record."""
@@ -126,24 +135,33 @@ class Registers:
             return ack_record(ACK_WRITTEN, field, self.decode_ctrl)
         if field == REFRESH_LIMIT:
             self.refresh_limit = value & 0x7F
-            return ack_record(ACK_WRITTEN, field, self.refresh_limit)
+            self.word_limit = (value >> 8) & 0x1F
+            return ack_record(ACK_WRITTEN, field, self.refresh_value)
         return ack_record(ACK_UNKNOWN_ADDRESS, field, value)
+
+    def cut(self, head):
+        """Acknowledgment of a two-beat packet cut by a channel reset before its data beat."""
+        return ack_record(ACK_CUT, head & 0xFFF, 0)
 
 
 def block_lines(beats, out, record):
-    """The 4166 lines of one group block in a case file."""
+    """The 4166 lines of one group block, or the 4 lines of a register-write block (out None)."""
     lines = [f"{b:04x}" for b in beats]
-    for beat in out:
+    for beat in out or ():
         lines += [f"{(beat >> (16 * k)) & 0xFFFF:04x}" for k in range(4)]
     lines += [f"{record & 0xFFFF:04x}", f"{record >> 16:04x}"]
     return lines
 
 
 BLOCK_LINES = GROUP_BEATS + 4 * OUTPUT_BEATS + 2
+WRITE_LINES = 4
+
+# out is None in a register-write block
+Block = namedtuple("Block", "beats out record")
 
 
 def read_blocks(path):
-    """Blocks of a case file as (channel beats, output beats, record)."""
+    """Blocks of a case file. The packet type in a block's first line gives its length."""
     values = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -151,14 +169,29 @@ def read_blocks(path):
             if len(text) != 4 or any(c not in "0123456789abcdefABCDEF" for c in text):
                 raise ValueError(f"{path}:{number}: not four hex digits: {line!r}")
             values.append(int(text, 16))
-    if not values or len(values) % BLOCK_LINES:
-        raise ValueError(f"{path}: {len(values)} lines is not a whole number of {BLOCK_LINES}-line blocks")
+    if not values:
+        raise ValueError(f"{path}: no blocks")
     blocks = []
-    for start in range(0, len(values), BLOCK_LINES):
-        chunk = values[start:start + BLOCK_LINES]
-        beats = chunk[:GROUP_BEATS]
-        quarters = chunk[GROUP_BEATS:GROUP_BEATS + 4 * OUTPUT_BEATS]
-        out = [sum(quarters[4 * m + k] << (16 * k) for k in range(4)) for m in range(OUTPUT_BEATS)]
+    start = 0
+    while start < len(values):
+        packet_type = values[start] >> 12
+        if packet_type == TYPE_GROUP:
+            length = BLOCK_LINES
+        elif packet_type == TYPE_REGISTER:
+            length = WRITE_LINES
+        else:
+            raise ValueError(f"{path}:{start + 1}: block starts with {values[start]:04x}, "
+                             f"neither a group nor a register-write header")
+        if start + length > len(values):
+            raise ValueError(f"{path}:{start + 1}: block of {length} lines cut short at "
+                             f"{len(values) - start}")
+        chunk = values[start:start + length]
         record = chunk[-2] | chunk[-1] << 16
-        blocks.append((beats, out, record))
+        if packet_type == TYPE_GROUP:
+            quarters = chunk[GROUP_BEATS:GROUP_BEATS + 4 * OUTPUT_BEATS]
+            out = [sum(quarters[4 * m + k] << (16 * k) for k in range(4)) for m in range(OUTPUT_BEATS)]
+            blocks.append(Block(chunk[:GROUP_BEATS], out, record))
+        else:
+            blocks.append(Block(chunk[:2], None, record))
+        start += length
     return blocks

@@ -347,3 +347,140 @@ def test_errors_outside_data_are_counted_not_applied():
     check(result, data, errors, words)
     assert result.count == 25
     assert bch.bits_to_bytes(words[1][:8192])[1023] == data[1][1023] ^ 1
+
+
+# WORD_REFRESH
+
+def word_flag(words, word_limit, **settings):
+    result = decoder.decode_group(words, decoder.Settings(word_limit=word_limit, **settings))
+    assert result.record(0x5A5) >> 7 & 1 == result.word_refresh
+    return result.word_refresh
+
+
+@pytest.fixture(scope="module")
+def nested_group():
+    """Words 0 and 3 fail the first pass. Word 0 decodes at t = 20 with degree 20 and word 3
+    at t = 24 with degree 22. The other words decode at 9 and 14."""
+    data, errors, words = make_group(random.Random(70), (20, 9, 14, 22))
+    result = decoder.decode_group(words)
+    assert [(p.word, p.t, p.degree, p.outcome) for p in result.passes if p.t > 16] == [
+        (0, 20, 20, "decoded"), (3, 24, 22, "decoded")]
+    return words
+
+
+@pytest.fixture(scope="module")
+def degree_24_group():
+    data, errors, words = make_group(random.Random(71), (3, 24, 0, 11))
+    result = decoder.decode_group(words)
+    assert [(p.word, p.t, p.degree, p.outcome) for p in result.passes if p.t > 16] == [
+        (1, 24, 24, "decoded")]
+    return words
+
+
+def test_limit_0_gives_release_1_0_record(nested_group):
+    result = decoder.decode_group(nested_group)
+    assert not result.word_refresh and result.record(0x5A5) >> 7 & 1 == 0
+    assert result.record(0x5A5) == packets.group_record(0x5A5, 0, 0b1001, 65, True)
+
+
+def test_limit_1_with_a_clean_group():
+    data, errors, words = make_group(random.Random(72), (0, 0, 0, 0))
+    assert not word_flag(words, 1)
+    assert decoder.decode_group(words).count == 0
+
+
+def test_limit_1_with_one_error():
+    data, errors, words = make_group(random.Random(73), (0, 0, 0, 1))
+    assert word_flag(words, 1)
+    assert not word_flag(words, 2)
+
+
+@pytest.mark.parametrize("limit,flag", [(15, True), (16, True), (17, False)])
+def test_first_pass_degree_at_the_limit(limit, flag):
+    data, errors, words = make_group(random.Random(74), (3, 16, 0, 9))
+    assert word_flag(words, limit) == flag
+
+
+def test_word_flag_is_not_the_count():
+    data, errors, words = make_group(random.Random(75), (12, 12, 12, 12))
+    result = decoder.decode_group(words, decoder.Settings(word_limit=13))
+    assert result.refresh and not result.word_refresh
+    data, errors, words = make_group(random.Random(76), (0, 15, 0, 0))
+    result = decoder.decode_group(words, decoder.Settings(word_limit=12))
+    assert not result.refresh and result.word_refresh
+
+
+@pytest.mark.parametrize("limit,flag", [(20, True), (22, True), (23, False)])
+def test_nested_words_count_with_their_nested_degree(nested_group, limit, flag):
+    assert word_flag(nested_group, limit) == flag
+
+
+def test_word_decoded_at_20_counts_when_the_other_fails():
+    rng = random.Random(64)
+    data, errors, words = make_group(rng, (20, 3, 3, 26))
+    result = decoder.decode_group(words)
+    assert [(p.word, p.t, p.outcome) for p in result.passes if p.t > 16] == [
+        (0, 20, "decoded"), (3, 24, "failed")]
+    assert word_flag(words, 20)
+    assert not word_flag(words, 21)
+
+
+def test_failed_word_does_not_count():
+    data, errors, words = make_group(random.Random(77), (0, 30, 0, 0))
+    result = decoder.decode_group(words)
+    assert result.fail_mask == 0b0010
+    assert min(p.degree for p in result.passes if p.word == 1) >= 16
+    assert not word_flag(words, 1)
+
+
+def test_failed_word_does_not_count_without_the_nested_pass():
+    data, errors, words = make_group(random.Random(78), (2, 0, 17, 5))
+    result = decoder.decode_group(words, decoder.Settings(nested_en=False, word_limit=16))
+    assert result.fail_mask == 0b0100 and result.passes[2].degree >= 16
+    assert not result.word_refresh
+    assert word_flag(words, 5, nested_en=False)
+    assert not word_flag(words, 6, nested_en=False)
+
+
+def test_all_words_failed():
+    data, errors, words = make_group(random.Random(52), (17, 17, 17, 17))
+    result = decoder.decode_group(words, decoder.Settings(nested_en=False, word_limit=1))
+    assert result.fail_mask == 0xF and not result.word_refresh
+
+
+@pytest.mark.parametrize("limit,flag", [(0, False), (20, True), (23, False)])
+def test_pass_through_keeps_the_word_flag(nested_group, limit, flag):
+    normal = decoder.decode_group(nested_group, decoder.Settings(word_limit=limit))
+    through = decoder.decode_group(nested_group, decoder.Settings(word_limit=limit,
+                                                                  pass_through=True))
+    assert through.record(1) == normal.record(1)
+    assert through.word_refresh == flag
+    assert through.data == [bch.bits_to_bytes(w[:8192]) for w in nested_group] != normal.data
+
+
+def test_limit_24_is_the_last_that_can_set_it(degree_24_group):
+    assert word_flag(degree_24_group, 24)
+
+
+@pytest.mark.parametrize("limit", range(25, 32))
+def test_limits_above_24_never_set_it(degree_24_group, limit):
+    assert not word_flag(degree_24_group, limit)
+
+
+def test_settings_follow_header_order(nested_group):
+    group_a = packets.group_packet(0xA, nested_group)
+    group_b = packets.group_packet(0xB, nested_group)
+    stream = [group_a, packets.register_packet(0x002, 0x1414), group_b,
+              packets.register_packet(0x001, 0x0003), group_a,
+              packets.register_packet(0x002, 0x0028)]
+    records = [record for record, _ in decoder.decode_stream(stream)]
+    base = packets.group_record(0, 0, 0b1001, 65, True) & 0x3FFFF
+    assert records[0] == 0xA << 18 | base
+    assert records[1] == 0x40021414
+    assert records[2] == 0xB << 18 | base | 0x80
+    assert records[3] == 0x40010003
+    assert records[4] == 0xA << 18 | base | 0x80
+    assert records[5] == 0x40020028
+    outputs = [out for _, out in decoder.decode_stream(stream)]
+    assert outputs[0] == outputs[2] != outputs[4]
+    assert outputs[1] is None

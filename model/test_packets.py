@@ -69,6 +69,15 @@ def test_group_record():
     fields = packets.unpack_record(record)
     assert fields["kind"] == "group" and fields["uncorrectable"] == 1 and fields["count"] == 75
     assert packets.group_record(1, 0, 0b11, 3, False) >> 9 & 1 == 0
+    assert fields["word_refresh"] == 0 and record >> 7 & 1 == 0
+
+
+def test_word_refresh_is_bit_7():
+    plain = packets.group_record(0x123, 0, 0b0100, 40, True)
+    flagged = packets.group_record(0x123, 0, 0b0100, 40, True, word_refresh=True)
+    assert flagged == plain | 0x80
+    assert packets.unpack_record(flagged)["word_refresh"] == 1
+    assert packets.unpack_record(flagged)["count"] == 40
 
 
 def test_other_records():
@@ -84,11 +93,36 @@ def test_registers():
     assert registers.nested_en and not registers.pass_through and registers.refresh_limit == 40
     assert registers.packet(packets.register_packet(0x001, 0xFFFE)) == 0x40010002
     assert not registers.nested_en and registers.pass_through
-    assert registers.packet(packets.register_packet(0x002, 0x01FF)) == 0x4002007F
-    assert registers.refresh_limit == 0x7F
+    assert registers.packet(packets.register_packet(0x002, 0x00FF)) == 0x4002007F
+    assert registers.refresh_limit == 0x7F and registers.word_limit == 0
     assert registers.packet(packets.register_packet(0x003, 0x1234)) == 0x50031234
     assert registers.packet([0x7001, 0x0005]) == 0x60010005
     assert registers.refresh_limit == 0x7F and registers.decode_ctrl == 0x2
+
+
+def test_word_limit_field():
+    registers = packets.Registers()
+    assert registers.word_limit == 0 and registers.refresh_value == 0x0028
+    assert registers.packet(packets.register_packet(0x002, 0x1028)) == 0x40021028
+    assert (registers.word_limit, registers.refresh_limit) == (16, 40)
+    # a write sets both fields, so a release 1.0 value turns WORD_LIMIT off
+    assert registers.packet(packets.register_packet(0x002, 0x0030)) == 0x40020030
+    assert (registers.word_limit, registers.refresh_limit) == (0, 48)
+
+
+def test_reserved_bits_of_refresh_limit_read_0():
+    registers = packets.Registers()
+    assert registers.packet(packets.register_packet(0x002, 0xFFFF)) == 0x40021F7F
+    assert (registers.word_limit, registers.refresh_limit) == (31, 127)
+    assert registers.packet(packets.register_packet(0x002, 0xE080)) == 0x40020000
+    assert (registers.word_limit, registers.refresh_limit) == (0, 0)
+
+
+def test_cut_write_changes_nothing():
+    registers = packets.Registers()
+    registers.packet(packets.register_packet(0x002, 0x1128))
+    assert registers.cut(packets.header(packets.TYPE_REGISTER, 0x002)) == 0x70020000
+    assert (registers.word_limit, registers.refresh_limit, registers.decode_ctrl) == (17, 40, 1)
 
 
 def test_block_lines_round_trip(tmp_path):
@@ -104,6 +138,20 @@ def test_block_lines_round_trip(tmp_path):
     assert len(blocks) == 2 and blocks[1] == (beats, out, 0x01234567)
 
 
+def test_write_blocks_between_groups(tmp_path):
+    beats = packets.group_packet(0x43, random_words(6))
+    out = [m for m in range(512)]
+    group = packets.block_lines(beats, out, 0x00C0FFEE)
+    write = packets.block_lines([0x2002, 0x1028], None, 0x40021028)
+    assert write == ["2002", "1028", "1028", "4002"]
+    path = tmp_path / "mixed.hex"
+    path.write_text("\n".join(write + group + write + write + group) + "\n")
+    blocks = packets.read_blocks(path)
+    assert [b.out is None for b in blocks] == [True, False, True, True, False]
+    assert blocks[0] == ([0x2002, 0x1028], None, 0x40021028)
+    assert blocks[4] == (beats, out, 0x00C0FFEE)
+
+
 def test_reader_rejects_bad_files(tmp_path):
     lines = packets.block_lines(packets.group_packet(1, random_words(5)), [0] * 512, 0)
     path = tmp_path / "bad.hex"
@@ -115,5 +163,18 @@ def test_reader_rejects_bad_files(tmp_path):
     with pytest.raises(ValueError):
         packets.read_blocks(path)
     path.write_text("")
+    with pytest.raises(ValueError):
+        packets.read_blocks(path)
+
+
+@pytest.mark.parametrize("lines", [
+    ["2002", "1028", "1028"],
+    ["2002", "1028", "1028", "4002", "1001"],
+    ["3002", "1028", "1028", "4002"],
+    ["0000", "1028", "1028", "4002"],
+])
+def test_reader_rejects_bad_write_blocks(lines, tmp_path):
+    path = tmp_path / "bad.hex"
+    path.write_text("\n".join(lines) + "\n")
     with pytest.raises(ValueError):
         packets.read_blocks(path)
