@@ -55,7 +55,7 @@ WORD_REFRESH_LOGS := $(BACKEND)/logs/asap7/bch_decoder/word_refresh
 WORD_REFRESH_ROUTED := $(BACKEND)/results/asap7/bch_decoder/word_refresh_route
 LEF_FILES = $(PLATFORM_DIR)/lef/*.lef
 
-PATCH_INPUTS := $(BASE_CHECKED) $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH) eco/patch.py eco/netlist.py eco/word_refresh.targets
+PATCH_INPUTS := $(BASE_CHECKED) $(ECO_RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v $(ECO_SYNTH) eco/patch.py eco/netlist.py eco/word_refresh.targets
 
 $(BACKEND_STAMPS)/word_refresh_patch.sha: $(PATCH_INPUTS) FORCE
 	$(call content_stamp,$(filter-out $(BASE_CHECKED),$(PATCH_INPUTS)) $(BACKEND_RESULTS)/scan_chains.json,)
@@ -72,6 +72,17 @@ $(WORD_REFRESH)/5_5_patch.odb: $(BACKEND_STAMPS)/word_refresh_patch.sha
 	@tail -n 1 $(WORD_REFRESH_LOGS)/5_5_patch.log
 	mv $@.tmp $@
 
+# The same patch on release 1.0's synthesized netlist gives the netlist that sign-off
+# proves the final one against: the new RTL's own synthesis is built another way, and
+# the proof between the two was left undecided on 482 registers of the BM unit
+$(WORD_REFRESH)/1_2_yosys.v: $(BACKEND_STAMPS)/word_refresh_patch.sha
+	@mkdir -p $(@D) $(WORD_REFRESH_LOGS)
+	@/usr/bin/time -f "== eco patch of the netlist: %e s" $(OPENROAD) -python -no_splash -exit eco/patch.py \
+	  --verilog $(RESULTS)/1_2_yosys.v --netlist $(ECO_SYNTH) --targets eco/word_refresh.targets --lef '$(LEF_FILES)' \
+	  --out-verilog $@.tmp --out-report $(@D)/patch_netlist.json > $(WORD_REFRESH_LOGS)/1_2_patch.log 2>&1 \
+	  || { tail -n 20 $(WORD_REFRESH_LOGS)/1_2_patch.log; exit 1; }
+	mv $@.tmp $@
+
 $(WORD_REFRESH)/5_6_place.odb: $(WORD_REFRESH)/5_5_patch.odb eco/place.tcl
 	@echo "== eco place"
 	@/usr/bin/time -f "== eco place: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh \
@@ -84,15 +95,20 @@ $(WORD_REFRESH)/5_6_place.odb: $(WORD_REFRESH)/5_5_patch.odb eco/place.tcl
 eco-patch: $(WORD_REFRESH)/5_5_patch.odb
 eco-place: $(WORD_REFRESH)/5_6_place.odb
 
-# Only the nets that the patch touched are routed again
-$(WORD_REFRESH_ROUTED)/5_route.odb: $(WORD_REFRESH)/5_6_place.odb flow/scripts/eco_route.tcl
+# Only the nets that the patch touched are routed again, then fill goes back in
+$(WORD_REFRESH_ROUTED)/5_2_route.odb: $(WORD_REFRESH)/5_6_place.odb flow/scripts/eco_route.tcl flow/scripts/eco_route_wires.py
 	@echo "== eco route"
 	@mkdir -p $(@D)
-	@/usr/bin/time -f "== eco route: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh \
+	@/usr/bin/time -f "== eco route: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh_route \
 	  ECO_ROUTE_IN=$< ECO_ROUTE_OUT=$@.tmp ECO_ROUTE_NETS=$(WORD_REFRESH)/patch_nets.txt \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=5_7_route run > /dev/null
-	cp $(ECO_RESULTS)/6_final.sdc $(@D)/5_route.sdc
 	mv $@.tmp $@
+
+$(WORD_REFRESH_ROUTED)/5_route.odb: $(WORD_REFRESH_ROUTED)/5_2_route.odb
+	@echo "== eco fill"
+	cp $(ECO_RESULTS)/6_final.sdc $(@D)/5_1_grt.sdc
+	@/usr/bin/time -f "== eco fill: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh_route do-5_3_fillcell do-5_route
+	cp $(ECO_RESULTS)/6_final.sdc $(@D)/5_route.sdc
 
 # Release 1.0's timing and slew ECO, on the routed patch
 $(WORD_REFRESH)/5_route.odb: $(WORD_REFRESH_ROUTED)/5_route.odb flow/scripts/eco.tcl
@@ -119,7 +135,7 @@ $(WORD_REFRESH)/6_final.gds: $(WORD_REFRESH)/6_final.odb flow/scripts/gds_wires.
 eco-route: $(WORD_REFRESH_ROUTED)/5_route.odb
 eco-timing: $(WORD_REFRESH)/5_route.odb
 eco-final: $(WORD_REFRESH)/6_final.odb
-word-refresh: $(WORD_REFRESH)/6_final.gds
+word-refresh: $(WORD_REFRESH)/6_final.gds $(WORD_REFRESH)/1_2_yosys.v
 
 # Views and the project's own checks of the final layout read release 1.1
 VIEWS_RESULTS ?= $(WORD_REFRESH)

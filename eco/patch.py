@@ -22,9 +22,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Netlist, lef_directions  # noqa: E402
 
 PREFIX = "eco_word_refresh_"
-FILL_MARGIN_X = 8000
-FILL_MARGIN_Y = 270
-BUCKET = 5000
 SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 
 
@@ -170,6 +167,20 @@ def clock_sinks(net, seen=None):
     return sinks
 
 
+def clock_root(block, netlist, cell):
+    """The net of the port or clock gate that clocks a register in the new netlist."""
+    master, pins = netlist.cells[cell]
+    clock_driver = netlist.driver.get(netlist.resolve(pins["CLK"]))
+    if clock_driver is None:
+        fail(f"no clock for {cell}")
+    if clock_driver[0] == "<port>":
+        return block.findBTerm(clock_driver[1]).getNet()
+    gate = block.findInst(db_name(clock_driver[0]))
+    if gate is None:
+        fail(f"no clock gate {clock_driver[0]} in the layout")
+    return gate.findITerm(clock_driver[1]).getNet()
+
+
 def centre(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
@@ -177,22 +188,40 @@ def centre(inst):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--db", required=True)
+    parser.add_argument("--db", help="routed database of the old RTL")
+    parser.add_argument("--verilog", help="or its synthesized netlist, patched without layout or scan")
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the new RTL")
     parser.add_argument("--targets", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--chains", required=True, help="scan chain record of the old layout")
-    parser.add_argument("--out-db", required=True)
-    parser.add_argument("--out-chains", required=True)
-    parser.add_argument("--out-nets", required=True, help="nets whose pins changed, one a line")
+    parser.add_argument("--chains", help="scan chain record of the old layout")
+    parser.add_argument("--out-db")
+    parser.add_argument("--out-verilog")
+    parser.add_argument("--out-chains")
+    parser.add_argument("--out-nets", help="nets whose pins changed, one a line")
     parser.add_argument("--out-report", required=True)
-    parser.add_argument("--out-cells", required=True, help="new cells and their first places")
+    parser.add_argument("--out-cells", help="new cells and their first places")
     args = parser.parse_args()
+    layout = args.db is not None
+    needed = ["chains", "out_db", "out_chains", "out_nets", "out_cells"] if layout else ["verilog", "out_verilog"]
+    for name in needed:
+        if getattr(args, name) is None:
+            fail(f"--{name.replace('_', '-')} is needed")
 
     directions = lef_directions([path for pattern in args.lef for path in sorted(glob.glob(pattern))])
     netlist = Netlist(args.netlist, directions)
-    db = odb.dbDatabase.create()
-    odb.read_db(db, args.db)
+    lef_files = [path for pattern in args.lef for path in sorted(glob.glob(pattern))]
+    if layout:
+        db = odb.dbDatabase.create()
+        odb.read_db(db, args.db)
+    else:
+        from openroad import Design, Tech
+        tech = Tech()
+        for path in sorted(lef_files, key=lambda path: "tech" not in Path(path).name):
+            tech.readLef(path)
+        design = Design(tech)
+        design.readVerilog(args.verilog)
+        design.link("bch_decoder")
+        db = tech.getDB()
     block = db.getChip().getBlock()
     patch = Patch(block, netlist, db)
 
@@ -211,7 +240,7 @@ def main():
         if not any(pattern.match(rtl_name(cell)) for cell in targets):
             fail(f"target {pattern.pattern} matches no register of the new netlist")
 
-    chains = json.loads(Path(args.chains).read_text())
+    chains = json.loads(Path(args.chains).read_text()) if layout else {"chains": []}
     chain_of = {}
     for chain in chains["chains"]:
         for index, name in enumerate(chain["cells"]):
@@ -237,7 +266,9 @@ def main():
             match = re.fullmatch(r"DFFHQN(x\d+)_(ASAP7_75t_[A-Z]+)", master)
             if not match:
                 fail(f"new register {cell} is a {master}, which has no scan twin")
-            flop = odb.dbInst_create(block, patch.master(f"SDFH{match.group(1)}_{match.group(2)}"), db_name(cell))
+            if layout:
+                master = f"SDFH{match.group(1)}_{match.group(2)}"
+            flop = odb.dbInst_create(block, patch.master(master), db_name(cell))
             patch.new_insts.append(flop)
             new_flops.append((cell, flop))
             report["new_flops"].append(flop.getName())
@@ -281,6 +312,17 @@ def main():
         odb.dbNet_destroy(net)
     report["removed_cells"] = sorted(removed)
 
+    # The synthesized netlist only takes the new flops' clocks, as the new netlist has them
+    if not layout:
+        for cell, flop in new_flops:
+            flop.findITerm("CLK").connect(clock_root(block, netlist, cell))
+        report["new_cells"] = len(patch.new_insts)
+        Path(args.out_report).write_text(json.dumps(report, indent=1) + "\n")
+        design.evalTclString(f"write_verilog {args.out_verilog}")
+        print(f"[INFO ECO-0002] Targets {len(targets)}: {len(report['new_flops'])} new flops, "
+              f"{len(report['changed_flops'])} changed, {len(patch.new_insts)} new cells, {len(removed)} removed")
+        return
+
     # first places: each new cell at the mean of the placed pins it reaches, repeated
     # so that cells deep in a cone settle between their leaves and their flop
     places = {}
@@ -320,44 +362,17 @@ def main():
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
 
-    # Fill under and around each new cell is taken out so that it has room in its own
-    # rows; the window is two cells of four micrometres wide and a row above and below.
-    windows = []
-    for inst in patch.new_insts:
-        box = inst.getBBox()
-        windows.append((box.xMin() - FILL_MARGIN_X, box.yMin() - FILL_MARGIN_Y,
-                        box.xMax() + FILL_MARGIN_X, box.yMax() + FILL_MARGIN_Y))
-    buckets = {}
-    for window in windows:
-        x1, y1, x2, y2 = window
-        for bx in range(x1 // BUCKET, x2 // BUCKET + 1):
-            for by in range(y1 // BUCKET, y2 // BUCKET + 1):
-                buckets.setdefault((bx, by), []).append(window)
+    # Fill comes out for legalization and the local route, and goes back in after
     fill_removed = 0
     for inst in list(block.getInsts()):
-        if inst.getMaster().getType() != "CORE_SPACER":
-            continue
-        box = inst.getBBox()
-        nearby = buckets.get((box.xMin() // BUCKET, box.yMin() // BUCKET), [])
-        if any(box.xMax() > x1 and box.xMin() < x2 and box.yMax() > y1 and box.yMin() < y2
-               for x1, y1, x2, y2 in nearby):
+        if inst.getMaster().getType() == "CORE_SPACER":
             odb.dbInst_destroy(inst)
             fill_removed += 1
     report["fill_removed"] = fill_removed
 
     # clock and scan of each new flop: the nearest flop on the same clock source
     for cell, flop in new_flops:
-        master, pins = netlist.cells[cell]
-        clock_driver = netlist.driver.get(netlist.resolve(pins["CLK"]))
-        if clock_driver is None:
-            fail(f"no clock for {cell}")
-        if clock_driver[0] == "<port>":
-            root = block.findBTerm(clock_driver[1]).getNet()
-        else:
-            gate = block.findInst(db_name(clock_driver[0]))
-            if gate is None:
-                fail(f"no clock gate {clock_driver[0]} in the layout")
-            root = gate.findITerm(clock_driver[1]).getNet()
+        root = clock_root(block, netlist, cell)
         sinks = [iterm for iterm in clock_sinks(root)
                  if iterm.getInst().getMaster().getName().startswith("SDFH")
                  and iterm.getInst().getName() in chain_of and iterm.getInst() != flop

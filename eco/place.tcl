@@ -59,7 +59,6 @@ if {$moved > 0} {
   utl::error FLW 983 "$moved cells of the old layout moved in legalization"
 }
 
-filler_placement $::env(FILL_CELLS)
 global_connect
 
 # Legalization distance of the new cells from their first places
