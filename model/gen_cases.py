@@ -24,12 +24,13 @@ def burst_positions(start, length=24):
 class Group:
     """One group: data, error positions per word and the outcome the pattern was made for."""
 
-    def __init__(self, tag, data, errors, fail=(), nested_words=()):
+    def __init__(self, tag, data, errors, fail=(), nested_words=(), purpose=""):
         self.tag = tag
         self.data = data
         self.errors = errors
         self.fail = set(fail)
         self.nested_words = set(nested_words)
+        self.purpose = purpose
 
     def received(self):
         words = nested.encode_group(self.data)
@@ -38,22 +39,25 @@ class Group:
                 words[w][p] ^= 1
         return words
 
-    def expected_data(self):
+    def expected_data(self, pass_through=False):
         out = []
         for w in range(4):
             data = bytearray(self.data[w])
-            if w in self.fail:
+            if w in self.fail or pass_through:
                 for p in self.errors[w]:
                     if p < bch.DATA_BITS:
                         data[p // 8] ^= 0x80 >> (p % 8)
             out.append(bytes(data))
         return out
 
-    def record(self, refresh_limit=40):
-        count = sum(len(self.errors[w]) for w in range(4) if w not in self.fail)
+    def record(self, settings=None):
+        settings = settings or decoder.Settings()
+        degrees = [len(self.errors[w]) for w in range(4) if w not in self.fail]
         fail_mask = sum(1 << w for w in self.fail)
         nested_mask = sum(1 << w for w in self.nested_words)
-        return packets.group_record(self.tag, fail_mask, nested_mask, count, count >= refresh_limit)
+        word_refresh = settings.word_limit != 0 and max(degrees, default=0) >= settings.word_limit
+        return packets.group_record(self.tag, fail_mask, nested_mask, sum(degrees),
+                                    sum(degrees) >= settings.refresh_limit, word_refresh)
 
     def outcome(self):
         if self.fail:
@@ -83,6 +87,116 @@ def others(rng, counts, low=0, high=16):
 def make_group(rng, tag, counts, **outcome):
     return Group(tag, random_data(rng), [random_positions(rng, w, c) for w, c in enumerate(counts)],
                  **outcome)
+
+
+class Write:
+    """A register-write packet and what it sets up."""
+
+    def __init__(self, address, value, purpose):
+        self.address = address
+        self.value = value
+        self.purpose = purpose
+
+
+def drawn_group(rng, tag, counts, purpose, steps=None, accept=None, high=16, **outcome):
+    """A group with the given counts and random ones (0 to high) elsewhere, drawn again until the
+    model reaches the outcome it was made for, its passes after the first are the given steps
+    (word, t, outcome), and accept(passes) holds."""
+    while True:
+        group = make_group(rng, tag, others(rng, counts, high=high), purpose=purpose, **outcome)
+        result = decoder.decode_group(group.received())
+        later = [p for p in result.passes if p.t > decoder.FIRST_T]
+        if result.record(tag) != group.record():
+            continue
+        if steps is not None and [(p.word, p.t, p.outcome) for p in later] != steps:
+            continue
+        if accept is None or accept(later):
+            return group
+
+
+def refresh_write(word_limit, refresh_limit=40, purpose=""):
+    return Write(packets.REFRESH_LIMIT, word_limit << 8 | refresh_limit,
+                 purpose or f"WORD_LIMIT {word_limit} for the groups after it")
+
+
+RESTORE = "back to the reset value, so the next file starts from it"
+
+
+def word_limit_low(rng, tag):
+    yield refresh_write(1)
+    yield make_group(rng, tag, (0, 0, 0, 0),
+                     purpose="limit 1 with every decoded word at degree 0 gives no WORD_REFRESH")
+    yield make_group(rng, tag + 1, (0, 0, 1, 0),
+                     purpose="limit 1 with one error in word 2, at the limit")
+    yield refresh_write(16)
+    yield make_group(rng, tag + 2, (3, 16, 0, 9),
+                     purpose="word 1 at the limit of 16 with a count of 28, so WORD_REFRESH "
+                             "without REFRESH")
+    yield refresh_write(17)
+    yield make_group(rng, tag + 3, (16, 16, 16, 16),
+                     purpose="every word one below the limit of 17 with a count of 64, so REFRESH "
+                             "without WORD_REFRESH")
+    yield drawn_group(rng, tag + 4, {2: 17}, steps=[(2, 24, "decoded")], nested_words=(2,),
+                      purpose="word 2 decodes at t = 24 with degree 17, at the limit")
+    yield refresh_write(0, purpose=RESTORE)
+
+
+def word_limit_nested(rng, tag):
+    yield refresh_write(20)
+    yield drawn_group(rng, tag, {0: 20, 3: 26}, steps=[(0, 20, "decoded"), (3, 24, "failed")],
+                      fail=(3,), nested_words=(0,),
+                      purpose="word 0 decodes at t = 20 with degree 20, at the limit, and word 3 "
+                              "fails, so the group is uncorrectable and flagged")
+    yield drawn_group(rng, tag + 1, {1: 30}, steps=[(1, 24, "failed")], fail=(1,),
+                      accept=lambda later: later[0].degree > 20,
+                      purpose="word 1 fails at t = 24 with a degree above the limit and does not "
+                              "count, and every word that decoded is below the limit")
+    yield refresh_write(24)
+    yield drawn_group(rng, tag + 2, {1: 20, 2: 24}, steps=[(1, 20, "decoded"), (2, 24, "decoded")],
+                      nested_words=(1, 2),
+                      purpose="word 1 decodes at t = 20 and word 2 at t = 24 with degree 24, "
+                              "at the limit")
+    yield drawn_group(rng, tag + 3, {3: 23}, steps=[(3, 24, "decoded")], nested_words=(3,),
+                      purpose="word 3 decodes at t = 24 with degree 23, one below the limit")
+
+    # every limit above 24 against a word decoded at 24
+    plan = [(25, 0x80, {0: 24}), (26, 0, {0: 24, 3: 20}), (27, 0, {2: 24}), (28, 0, {1: 20, 3: 24}),
+            (29, 0, {1: 24}), (30, 0, {2: 24, 3: 18}), (31, 0, {3: 24})]
+    for g, (limit, extra, counts) in enumerate(plan):
+        if limit == 31:
+            yield Write(packets.REFRESH_LIMIT, 0xFFFF,
+                        "WORD_LIMIT 31 and REFRESH_LIMIT 127, reserved bits 15:13 and 7 read 0")
+        elif extra:
+            yield Write(packets.REFRESH_LIMIT, limit << 8 | extra | 40,
+                        f"WORD_LIMIT {limit}, reserved bit 7 reads 0")
+        else:
+            yield refresh_write(limit)
+        yield drawn_group(rng, tag + 4 + g, counts, nested_words=tuple(counts),
+                          purpose=f"a word decoded at degree 24, below the limit of {limit}")
+
+    yield refresh_write(0, purpose="WORD_LIMIT 0 for the group after it, which is also the reset "
+                                   "value the next file starts from")
+    yield drawn_group(rng, tag + 11, {0: 24, 2: 20}, nested_words=(0, 2),
+                      purpose="limit 0 never sets WORD_REFRESH, here against a word decoded at 24")
+
+
+def word_limit_order(rng, tag):
+    yield refresh_write(12, purpose="WORD_LIMIT 12 and REFRESH_LIMIT 40 for the next two groups")
+    before = "decoded under the old limits, as the write after it arrives while it is in flight"
+    yield make_group(rng, tag, (11, 11, 11, 11), purpose="count 44 and degree 11 " + before)
+    yield make_group(rng, tag + 1, (10, 11, 9, 11), purpose="count 41 and degree 11 " + before)
+    yield refresh_write(11, 60, purpose="WORD_LIMIT 11 and REFRESH_LIMIT 60, written behind two "
+                                        "groups in flight, which keep the old values")
+    yield make_group(rng, tag + 2, (11, 11, 11, 11),
+                     purpose="count 44 and degree 11 under the new limits, so both flags differ "
+                             "from the groups before the write (WORD_REFRESH set, REFRESH not)")
+    yield Write(packets.DECODE_CTRL, 0x0003, "PASS_THROUGH on, NESTED_EN kept")
+    yield drawn_group(rng, tag + 3, {1: 18, 2: 22}, steps=[(1, 20, "decoded"), (2, 24, "decoded")],
+                      high=10, nested_words=(1, 2),
+                      purpose="PASS_THROUGH leaves the data as received and the record as "
+                              "decoded, WORD_REFRESH set by nested words above the limit")
+    yield Write(packets.DECODE_CTRL, 0x0001, "PASS_THROUGH off, " + RESTORE)
+    yield refresh_write(0, purpose=RESTORE)
 
 
 def _product_mod(a, b, modulus):
@@ -327,35 +441,62 @@ SETS = {
     "beyond": (9, 0x901, beyond),
     "overload": (10, 0xA01, overload),
     "pairs": (11, 0xB01, pairs),
+    "wordlimit": (12, 0xC01, word_limit_low),
+    "wordnested": (13, 0xD01, word_limit_nested),
+    "wordorder": (14, 0xE01, word_limit_order),
 }
 
 
-def check_group(group, words, out, record):
+def check_group(group, words, out, record, settings=None):
     """The model must reach the outcome that the pattern was made for. Returns its nested passes."""
-    result = decoder.decode_group(words)
+    result = decoder.decode_group(words, settings)
     if result.record(group.tag) != record or packets.output_beats(result.data) != out:
         raise AssertionError(f"group {group.tag:03x}: the model gives record "
                              f"{result.record(group.tag):08x}, the pattern expects {record:08x}")
     return [f"word {p.word} t {p.t} {p.outcome}" for p in result.passes if p.t > decoder.FIRST_T]
 
 
+def group_note(group, record, trace):
+    counts = " ".join(f"{len(e):2d}" for e in group.errors)
+    fields = packets.unpack_record(record)
+    flags = "".join(f", {name}" for name in ("REFRESH", "WORD_REFRESH") if fields[name.lower()])
+    steps = f" ({', '.join(trace)})" if trace else ""
+    return f"{group.tag:03x}  {counts}  {group.outcome()}, count {fields['count']}{flags}{steps}"
+
+
 def write_set(name, directory=CASES, check=check_group):
     seed, tag, make = SETS[name]
     rng = random.Random(seed)
+    blocks = list(make(rng, tag))
+    registers = packets.Registers()
     lines = []
-    notes = [f"# generated by model/gen_cases.py with seed {seed}",
-             "# tag  errors in words 0 1 2 3  expected outcome"]
-    for group in make(rng, tag):
-        words = group.received()
-        record = group.record()
-        out = packets.output_beats(group.expected_data())
-        trace = check(group, words, out, record)
-        lines += packets.block_lines(packets.group_packet(group.tag, words), out, record)
-        counts = " ".join(f"{len(e):2d}" for e in group.errors)
-        fields = packets.unpack_record(record)
-        flags = ", REFRESH" if fields["refresh"] else ""
-        steps = f" ({', '.join(trace)})" if trace else ""
-        notes.append(f"{group.tag:03x}  {counts}  {group.outcome()}, count {fields['count']}{flags}{steps}")
+    notes = [f"# generated by model/gen_cases.py with seed {seed}"]
+    if any(isinstance(block, Write) for block in blocks):
+        notes += ["# block  group: tag, errors in words 0 1 2 3, expected outcome",
+                  "# block  write: address, data beat, expected acknowledgment",
+                  "#        what the block tests"]
+    else:
+        notes.append("# tag  errors in words 0 1 2 3  expected outcome")
+    for index, block in enumerate(blocks):
+        if isinstance(block, Write):
+            beats = packets.register_packet(block.address, block.value)
+            record = registers.packet(beats)
+            lines += packets.block_lines(beats, None, record)
+            notes += [f"{index:2d}  write {block.address:03x} {block.value:04x}  ack {record:08x}",
+                      f"    {block.purpose}"]
+            continue
+        settings = decoder.Settings.of(registers)
+        words = block.received()
+        record = block.record(settings)
+        out = packets.output_beats(block.expected_data(settings.pass_through))
+        trace = check(block, words, out, record, settings)
+        lines += packets.block_lines(packets.group_packet(block.tag, words), out, record)
+        if block.purpose:
+            notes += [f"{index:2d}  group {group_note(block, record, trace)}", f"    {block.purpose}"]
+        else:
+            notes.append(group_note(block, record, trace))
+    if vars(registers) != vars(packets.Registers()):
+        raise ValueError(f"set {name} leaves the registers at {vars(registers)}, not at reset")
     directory = Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
     (directory / f"{name}.hex").write_text("\n".join(lines) + "\n")
