@@ -1,6 +1,7 @@
-# Sign-off configuration of bch_decoder (flat)
+# Sign-off configuration of bch_decoder (flat), release 1.1: the word refresh ECO on
+# the layout of release 1.0
 include = "signoff/bch_decoder.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 
 # macros, with the project's simulation models
 [[macro]]
@@ -64,14 +65,23 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
-# layout from the flow (make gds); a run in another work folder is judged with -D work=FOLDER
+# layout from the flow (make word-refresh); a run in another work folder is judged with
+# -D work=FOLDER. The final netlist is proved against release 1.0's synthesized netlist with
+# the same patch, and against the new RTL by the rtl check.
 [vars]
 work = "build/flow"
 
 [files]
-synth = "$work/results/asap7/bch_decoder/base/1_2_yosys.v"
-odb = "$work/results/asap7/bch_decoder/eco/6_final.odb"
-gds = "$work/results/asap7/bch_decoder/eco/6_final.gds"
+synth = "$work/results/asap7/bch_decoder/word_refresh/1_2_yosys.v"
+odb = "$work/results/asap7/bch_decoder/word_refresh/6_final.odb"
+gds = "$work/results/asap7/bch_decoder/word_refresh/6_final.gds"
+
+# what the ECO keeps of release 1.0's final layout
+[frozen]
+start = "$work/results/asap7/bch_decoder/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*"]
+reason = "fill is taken out for the patch and the local route, and put back after them"
 
 # the seven-layer stack that flow/platform/derive_platform.py derives (make platform)
 [platform]
