@@ -461,7 +461,7 @@
          void'(send_group(file, group));
          wait_idle();
        end
-@@ -955,6 +1110,48 @@
+@@ -955,6 +1110,59 @@
      void'(send_group(2, 1));
      wait_idle();
  
@@ -507,20 +507,35 @@
 +    write_limits(0, 40);
 +    wait_idle();
 +
++    // the word refresh sets, each from the reset settings and back to them
++    load_cases(3, "tests/cases/wordlimit.hex");
++    stream_file(3);
++    wait_idle();
++    load_cases(3, "tests/cases/wordnested.hex");
++    stream_file(3);
++    wait_idle();
++    load_cases(3, "tests/cases/wordorder.hex");
++    stream_file(3);
++    wait_idle();
++
      // a full order queue stops the parser
      stat_mode = HOST_HELD;
      void'(send_group(0, 1));
-@@ -1074,6 +1271,20 @@
+@@ -1074,6 +1282,24 @@
      void'(send_group(0, 5));
      wait_idle();
  
 +    // REFRESH_LIMIT writes cut after their headers change neither field. The group after
-+    // the first is decoded at WORD_LIMIT 2 (flag set), and after the second at 0.
++    // the first is decoded at WORD_LIMIT 2 (flag set), and after the second at 0. A group
++    // cut at WORD_LIMIT 2 still gets an abort record of zeros.
 +    write_limits(2, 40);
 +    pid = send_short(register_header(12'h002), 16'h1F00);
 +    wait_beats_in(pid, 1);
 +    channel_reset(800);
 +    void'(send_group(0, 5));
++    pid = send_group(0, 3);
++    wait_beats_in(pid, 1500);
++    channel_reset(800);
 +    write_limits(0, 40);
 +    pid = send_short(register_header(12'h002), 16'h0101);
 +    wait_beats_in(pid, 1);
@@ -531,7 +546,7 @@
      // a group cut while its header waits in a full FIFO behind three held groups
      out_mode = HOST_HELD;
      void'(send_group(0, 0));
-@@ -1126,7 +1337,7 @@
+@@ -1126,7 +1352,7 @@
      load_cases(3, "tests/cases/burst.hex");
  
      // mid-input, long pulse; the registers return to their reset values
