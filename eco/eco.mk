@@ -54,18 +54,19 @@ WORD_REFRESH := $(BACKEND)/results/asap7/bch_decoder/word_refresh
 WORD_REFRESH_LOGS := $(BACKEND)/logs/asap7/bch_decoder/word_refresh
 WORD_REFRESH_ROUTED := $(BACKEND)/results/asap7/bch_decoder/word_refresh_route
 LEF_FILES = $(PLATFORM_DIR)/lef/*.lef
+LIBERTY_FILES = $(PLATFORM_DIR)/lib/NLDM/*_SS_*.lib*
 
 PATCH_INPUTS := $(BASE_CHECKED) $(ECO_RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v $(ECO_SYNTH) eco/patch.py eco/netlist.py eco/word_refresh.targets
 
 $(BACKEND_STAMPS)/word_refresh_patch.sha: $(PATCH_INPUTS) FORCE
-	$(call content_stamp,$(filter-out $(BASE_CHECKED),$(PATCH_INPUTS)) $(BACKEND_RESULTS)/scan_chains.json,)
+	$(call content_stamp,$(filter-out $(BASE_CHECKED),$(PATCH_INPUTS)) $(BACKEND_RESULTS)/scan_chains.json $(PLATFORM_DIR).sha,)
 
 $(WORD_REFRESH)/5_5_patch.odb: $(BACKEND_STAMPS)/word_refresh_patch.sha
 	@echo "== eco patch"
 	@mkdir -p $(@D) $(WORD_REFRESH_LOGS)
 	@/usr/bin/time -f "== eco patch: %e s" $(OPENROAD) -python -no_splash -exit eco/patch.py \
 	  --db $(ECO_RESULTS)/6_final.odb --netlist $(ECO_SYNTH) --targets eco/word_refresh.targets \
-	  --lef '$(LEF_FILES)' --chains $(BACKEND_RESULTS)/scan_chains.json \
+	  --lef '$(LEF_FILES)' --liberty '$(LIBERTY_FILES)' --chains $(BACKEND_RESULTS)/scan_chains.json \
 	  --out-db $@.tmp --out-chains $(@D)/scan_chains.json --out-nets $(@D)/patch_nets.txt \
 	  --out-report $(@D)/patch.json --out-cells $(@D)/patch_cells.txt > $(WORD_REFRESH_LOGS)/5_5_patch.log 2>&1 \
 	  || { tail -n 20 $(WORD_REFRESH_LOGS)/5_5_patch.log; exit 1; }
@@ -78,7 +79,8 @@ $(WORD_REFRESH)/5_5_patch.odb: $(BACKEND_STAMPS)/word_refresh_patch.sha
 $(WORD_REFRESH)/1_2_yosys.v: $(BACKEND_STAMPS)/word_refresh_patch.sha
 	@mkdir -p $(@D) $(WORD_REFRESH_LOGS)
 	@/usr/bin/time -f "== eco patch of the netlist: %e s" $(OPENROAD) -python -no_splash -exit eco/patch.py \
-	  --verilog $(RESULTS)/1_2_yosys.v --netlist $(ECO_SYNTH) --targets eco/word_refresh.targets --lef '$(LEF_FILES)' \
+	  --verilog $(RESULTS)/1_2_yosys.v --netlist $(ECO_SYNTH) --targets eco/word_refresh.targets \
+	  --lef '$(LEF_FILES)' --liberty '$(LIBERTY_FILES)' \
 	  --out-verilog $@.tmp --out-report $(@D)/patch_netlist.json > $(WORD_REFRESH_LOGS)/1_2_patch.log 2>&1 \
 	  || { tail -n 20 $(WORD_REFRESH_LOGS)/1_2_patch.log; exit 1; }
 	mv $@.tmp $@
@@ -86,7 +88,7 @@ $(WORD_REFRESH)/1_2_yosys.v: $(BACKEND_STAMPS)/word_refresh_patch.sha
 $(WORD_REFRESH)/5_6_place.odb: $(WORD_REFRESH)/5_5_patch.odb eco/place.tcl
 	@echo "== eco place"
 	@/usr/bin/time -f "== eco place: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh \
-	  ECO_PATCH_DB=$< ECO_SDC=$(ECO_RESULTS)/6_final.sdc ECO_NEW_CELLS=$(WORD_REFRESH)/patch_cells.txt ECO_PLACE_DB=$@.tmp \
+	  ECO_PATCH_DB=$< ECO_SDC=$(ECO_RESULTS)/6_final.sdc ECO_NEW_CELLS=$(WORD_REFRESH)/patch_cells.txt ECO_PADDING=1 ECO_PLACE_DB=$@.tmp \
 	  RUN_SCRIPT=$(abspath eco/place.tcl) RUN_LOG_NAME_STEM=5_6_place run > /dev/null
 	@grep -E "FLW-098|DPL-0001" $(WORD_REFRESH_LOGS)/5_6_place.log
 	mv $@.tmp $@

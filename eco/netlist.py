@@ -220,3 +220,63 @@ def function_name(master):
     """The cell's function without drive strength and threshold flavour."""
     match = re.fullmatch(r"(.+?)(?:x\d+(?:p\d+)?|xp\d+)?_ASAP7_75t_[A-Z]+", master)
     return match.group(1) if match else master
+
+
+def liberty_functions(paths):
+    """Output pin functions of every cell: {cell: {pin: python expression}}"""
+    import gzip
+    functions = {}
+    inputs = {}
+    cell = pin = None
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as file:
+            for line in file:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if match and cell:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"\s*direction\s*:\s*input", line)
+                if match and cell and pin:
+                    inputs.setdefault(cell, set()).add(pin)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"(.*)\"", line)
+                if match and cell and pin:
+                    text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    text = re.sub(r"\b0\b", "ZERO", re.sub(r"\b1\b", "ONE", text))
+                    functions.setdefault(cell, {})[pin] = text
+    # flops and latches name their internal state; those stay free inputs
+    for cell, pins in list(functions.items()):
+        for pin, text in list(pins.items()):
+            names = set(re.findall(r"[A-Za-z_]\w*", text)) - {"ONE", "ZERO"}
+            if not names <= inputs.get(cell, set()):
+                del pins[pin]
+    return functions
+
+
+class Simulator:
+    """Random-pattern values of nets, with registers, ports and macros as free inputs."""
+
+    def __init__(self, functions, width=1024, seed=1):
+        self.functions = functions
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.seed = seed
+
+    def leaf(self, key):
+        import random
+        return random.Random(f"{self.seed}:{key}").getrandbits(self.width)
+
+    def evaluate(self, cell, pin, inputs):
+        scope = dict(inputs)
+        scope["ONE"] = self.mask
+        scope["ZERO"] = 0
+        return eval(self.functions[cell][pin], {"__builtins__": {}}, scope) & self.mask
+
+    def informative(self, value):
+        ones = bin(value).count("1")
+        return self.width // 16 <= ones <= self.width - self.width // 16

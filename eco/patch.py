@@ -19,7 +19,7 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import Netlist, lef_directions  # noqa: E402
+from netlist import Netlist, Simulator, lef_directions, liberty_functions  # noqa: E402
 
 PREFIX = "eco_word_refresh_"
 SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
@@ -40,7 +40,11 @@ def fail(message):
 
 
 class Patch:
-    def __init__(self, block, netlist, db):
+    def __init__(self, block, netlist, db, simulator=None):
+        self.simulator = simulator
+        self.reused = 0
+        self.new_values = {}
+        self.db_nets = {}
         self.block = block
         self.netlist = netlist
         self.db = db
@@ -116,6 +120,14 @@ class Patch:
             return result
         cell, pin = driver
         master, pins = self.netlist.cells[cell]
+        if self.simulator is not None and not self.netlist.is_sequential(master):
+            value = self.new_value(net)
+            if value in self.db_nets:
+                result = self.db_nets[value]
+                self.copied[net] = result
+                self.touched.add(result.getName())
+                self.reused += 1
+                return result
         if self.netlist.is_sequential(master):
             if master.startswith("fakeram") or master.startswith("ICG"):
                 inst = self.block.findInst(db_name(cell))
@@ -146,6 +158,114 @@ class Patch:
                 inst.findITerm(name).connect(target)
                 self.touched.add(target.getName())
         return result
+
+
+    # Logic of the layout that computes a function of the new netlist already is
+    # taken over rather than copied. Functions are compared on random values of the
+    # registers, ports and memories, and only those that are neither nearly always
+    # 0 nor nearly always 1 count, since rare ones (an address compare) would match
+    # by chance. Sign-off's equivalence checks then prove the result.
+    def index_layout(self):
+        values = {}
+        for inst in self.block.getInsts():
+            for iterm in inst.getITerms():
+                if iterm.isOutputSignal() and iterm.getNet() is not None:
+                    value = self.db_value(iterm.getNet(), values)
+                    if value is not None and self.simulator.informative(value):
+                        self.db_nets.setdefault(value, iterm.getNet())
+
+    def db_value(self, net, values):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            name = current.getName()
+            if name in values:
+                stack.pop()
+                continue
+            drivers = [iterm for iterm in current.getITerms() if iterm.isOutputSignal()]
+            inputs = [bterm for bterm in current.getBTerms() if bterm.getIoType() == "INPUT"]
+            if inputs:
+                values[name] = self.simulator.leaf(("port", inputs[0].getName()))
+                stack.pop()
+                continue
+            if len(drivers) != 1:
+                values[name] = None
+                stack.pop()
+                continue
+            inst = drivers[0].getInst()
+            master = inst.getMaster().getName()
+            pin = drivers[0].getMTerm().getName()
+            if master not in self.simulator.functions or pin not in self.simulator.functions[master]:
+                values[name] = self.simulator.leaf(("pin", inst.getName().replace("\\", ""), pin))
+                stack.pop()
+                continue
+            waiting = False
+            arguments = {}
+            for iterm in inst.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                source = iterm.getNet()
+                if source is None:
+                    arguments[iterm.getMTerm().getName()] = None
+                elif source.getName() in values:
+                    arguments[iterm.getMTerm().getName()] = values[source.getName()]
+                else:
+                    stack.append(source)
+                    waiting = True
+            if waiting:
+                continue
+            if any(value is None for value in arguments.values()):
+                values[name] = None
+            else:
+                values[name] = self.simulator.evaluate(master, pin, arguments)
+            stack.pop()
+        return values[net.getName()]
+
+    def new_value(self, net):
+        stack = [net]
+        while stack:
+            current = self.netlist.resolve(stack[-1])
+            if current in self.new_values:
+                stack.pop()
+                continue
+            if current.startswith("1'b"):
+                self.new_values[current] = self.simulator.mask if current == "1'b1" else 0
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                self.new_values[current] = None
+                stack.pop()
+                continue
+            if driver[0] == "<port>":
+                self.new_values[current] = self.simulator.leaf(("port", driver[1]))
+                stack.pop()
+                continue
+            cell, pin = driver
+            master, pins = self.netlist.cells[cell]
+            if master not in self.simulator.functions or pin not in self.simulator.functions[master]:
+                self.new_values[current] = self.simulator.leaf(("pin", cell, pin))
+                stack.pop()
+                continue
+            waiting = False
+            arguments = {}
+            for name, source in pins.items():
+                if self.netlist.directions[master][name] == "OUTPUT":
+                    continue
+                source = self.netlist.resolve(source)
+                if source in self.new_values:
+                    arguments[name] = self.new_values[source]
+                else:
+                    stack.append(source)
+                    waiting = True
+            if waiting:
+                continue
+            if any(value is None for value in arguments.values()):
+                self.new_values[current] = None
+            else:
+                self.new_values[current] = self.simulator.evaluate(master, pin, arguments)
+            stack.pop()
+        return self.new_values[self.netlist.resolve(net)]
 
 
 def clock_sinks(net, seen=None):
@@ -193,6 +313,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the new RTL")
     parser.add_argument("--targets", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="cell functions, for logic taken over")
     parser.add_argument("--chains", help="scan chain record of the old layout")
     parser.add_argument("--out-db")
     parser.add_argument("--out-verilog")
@@ -223,7 +344,9 @@ def main():
         design.link("bch_decoder")
         db = tech.getDB()
     block = db.getChip().getBlock()
-    patch = Patch(block, netlist, db)
+    simulator = Simulator(liberty_functions([path for pattern in args.liberty for path in sorted(glob.glob(pattern))]))
+    patch = Patch(block, netlist, db, simulator)
+    patch.index_layout()
 
     # registers of the new netlist that the targets name
     patterns = []
@@ -311,6 +434,7 @@ def main():
         odb.dbInst_destroy(inst)
         odb.dbNet_destroy(net)
     report["removed_cells"] = sorted(removed)
+    report["nets_taken_over"] = patch.reused
 
     # The synthesized netlist only takes the new flops' clocks, as the new netlist has them
     if not layout:
@@ -320,7 +444,8 @@ def main():
         Path(args.out_report).write_text(json.dumps(report, indent=1) + "\n")
         design.evalTclString(f"write_verilog {args.out_verilog}")
         print(f"[INFO ECO-0002] Targets {len(targets)}: {len(report['new_flops'])} new flops, "
-              f"{len(report['changed_flops'])} changed, {len(patch.new_insts)} new cells, {len(removed)} removed")
+              f"{len(report['changed_flops'])} changed, {len(patch.new_insts)} new cells, {len(removed)} removed, "
+              f"{patch.reused} nets taken over")
         return
 
     # first places: each new cell at the mean of the placed pins it reaches, repeated
@@ -418,7 +543,7 @@ def main():
     odb.write_db(db, args.out_db)
     print(f"[INFO ECO-0002] Targets {len(targets)}: {len(report['new_flops'])} new flops, "
           f"{len(report['changed_flops'])} changed, {len(patch.new_insts)} new cells, "
-          f"{len(removed)} removed, {len(nets)} nets touched")
+          f"{len(removed)} removed, {patch.reused} nets taken over, {len(nets)} nets touched")
 
 
 main()

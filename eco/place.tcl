@@ -35,6 +35,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+# Every new cell keeps free sites beside it, for pin access among the wires
+# that the local route holds
+set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] \
+  -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
