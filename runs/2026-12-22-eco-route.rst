@@ -181,6 +181,10 @@ Not checked
 - Antennas were not checked on the new routes.
 - The ten-buffer edit is not a 1.1 patch. A patch of 150 to 400 cells and about 30 flops
   will release more held nets, and the three-round limit has not been tried at that size.
+  A 100-buffer edit (200 nets) started with 436 violations (2 min 45 s for the first
+  iteration, pin access 2 min 14 s) and stood at 37 after six iterations of its first round;
+  it had not ended when this record was written, and a first try of it was stopped from
+  outside.
 - Setup at the slow corner was not timed in the hold demonstration.
 - The router's own iteration settings were not varied for the plain run. Its first
   iteration searches the whole die whatever the later ones do.
