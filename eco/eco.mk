@@ -102,7 +102,7 @@ $(WORD_REFRESH_ROUTED)/5_2_route.odb: $(WORD_REFRESH)/5_6_place.odb flow/scripts
 	@echo "== eco route"
 	@mkdir -p $(@D)
 	@/usr/bin/time -f "== eco route: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh_route \
-	  ECO_ROUTE_IN=$< ECO_ROUTE_OUT=$@.tmp ECO_ROUTE_NETS=$(WORD_REFRESH)/patch_nets.txt \
+	  ECO_ROUTE_IN=$< ECO_ROUTE_OUT=$@.tmp ECO_ROUTE_NETS=$(WORD_REFRESH)/patch_nets.txt ECO_ROUTE_CELLS=$(WORD_REFRESH)/patch_cells.txt \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=5_7_route run > /dev/null
 	mv $@.tmp $@
 

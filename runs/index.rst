@@ -50,6 +50,8 @@ clean run, own swaps   sign-off (PASS)      +23.4   0          +6.7    0        
 release 1.0            sign-off (release)   +23.4   0          +6.7    0         0      15,671  accf1be
 CI, new targets        global placement     n/a     n/a        n/a     n/a       n/a    14,924  38a48c1
 CI, own settings       global placement     n/a     n/a        n/a     n/a       n/a    15,089  1649fd7
+release 1.1 bench      mutants, coverage    n/a     n/a        n/a     n/a       n/a    n/a     6cf651c
+ECO route, 10 buffers  detailed route       n/a     n/a        n/a     n/a       0      n/a     1b35c98
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for
@@ -119,3 +121,8 @@ Records:
   routability-driven placement, no metrics reports, the slow corner alone), with the time of
   each step before and after at three threads, and the whole CI run in a clean clone (10 min
   5 s at abd5a63).
+- 2026-12-22-mutants.rst: coverage and both mutant draws on the release 1.1 RTL and bench,
+  the faults planted by hand in the new logic, and two extra draws.
+- 2026-12-22-eco-route.rst: why a detailed route of the routed database did not stay local,
+  and the ECO route stage that holds every other wire, with a hold buffer put in after
+  routing.

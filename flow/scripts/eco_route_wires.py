@@ -73,9 +73,64 @@ def compare(before_path, after_path, nets_path):
     return 1 if wires_changed or added or removed or unrouted or missing else 0
 
 
+def over_cells(database, cells_path, nets_path, output):
+    """Held nets with a shape on M1, V1 or M2 over a new cell, which would leave its pins no access."""
+    import odb
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    block = db.getChip().getBlock()
+    bucket = 2000
+    boxes = {}
+    with open(cells_path) as lines:
+        for line in lines:
+            name = line.split("}")[0].lstrip("{").strip() if line.startswith("{") else line.split()[0]
+            inst = block.findInst(name)
+            if inst is None:
+                raise SystemExit(f"eco_route: no cell {name}")
+            box = inst.getBBox()
+            area = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            for bx in range(area[0] // bucket, area[2] // bucket + 1):
+                for by in range(area[1] // bucket, area[3] // bucket + 1):
+                    boxes.setdefault((bx, by), []).append(area)
+    with open(nets_path) as lines:
+        listed = {line.strip() for line in lines if line.strip()}
+    found = []
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in listed or net.getWire() is None:
+            continue
+        iterator = odb.dbWirePathItr()
+        iterator.begin(net.getWire())
+        hit = False
+        while not hit and iterator.getNextPath(path):
+            while iterator.getNextShape(path_shape):
+                shape = path_shape.shape
+                layer = shape.getTechLayer()
+                if shape.isVia():
+                    via = shape.getTechVia()
+                    layer = via.getBottomLayer() if via is not None else None
+                if layer is None or layer.getRoutingLevel() > 2:
+                    continue
+                x1, y1, x2, y2 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+                for bx in range(x1 // bucket, x2 // bucket + 1):
+                    for by in range(y1 // bucket, y2 // bucket + 1):
+                        for area in boxes.get((bx, by), []):
+                            if x1 < area[2] and x2 > area[0] and y1 < area[3] and y2 > area[1]:
+                                hit = True
+        if hit:
+            found.append(net.getName())
+    with open(output, "w") as out:
+        out.write("".join(f"{name}\n" for name in sorted(found)))
+    print(f"held nets over new cells: {len(found)}")
+
+
 if __name__ == "__main__":
     if sys.argv[1] == "dump":
         dump(sys.argv[2], sys.argv[3])
+        status = 0
+    elif sys.argv[1] == "over":
+        over_cells(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5])
         status = 0
     elif sys.argv[1] == "compare":
         status = compare(sys.argv[2], sys.argv[3], sys.argv[4])
