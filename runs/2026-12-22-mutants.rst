@@ -129,24 +129,118 @@ a file one line short, and, in e01, a flipped bit 7 that only the RTL's record c
 Extra draws
 -----------
 
-To look for mutants in the new logic we also drew seeds 3 and 4 on a scratch copy that
-equals build/eco/src in RTL and bench. Neither draw placed a mutant in the new logic
-either. Seed 3 caught 28 of 30 and 19 of 20 control mutants, and seed 4 27 of 30 and 16
-of 20, both above the bars. Their ten survivors all lie in logic that release 1.0 already
-had and were not analyzed:
+To look for mutants in the new logic we also drew seeds 3 and 4, first on a scratch copy
+and then again on the sign-off configuration at 10bc6f2, whose RTL and bench are those of
+6cf651c::
 
-- seed 3: 1 (reset constant of ``busy`` in chien_loader), 19 (``rst`` inverted in bank 2's
-  gate enable), 97 (``!bm_cand_now`` in the scheduler)
-- seed 4: 8 (``row_full`` in chien_loader), 9 (error-position memory 0 chip enable), 10
-  (bank 3's gate enable), 100 (``mul_kind == SCALE`` for the nested syndromes), 101 (reset
-  constant of ``sums_done``), 102 (``state_rows`` start in u_nested), 105 (``state ==
-  W_PASS`` in the extension candidate)
+    signoff run signoff/bch_decoder.toml --only mutants --seed 3 -j 4
+    signoff run signoff/bch_decoder.toml --only mutants --seed 4 -j 4
+
+They reported::
+
+    PASS  mutants      2 of 2 items passed, 419 s
+    93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    PASS  mutants      2 of 2 items passed, 461 s
+    90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+These are the figures and survivors of the scratch draws. Neither draw places a mutant in
+the new logic. The ten survivors lie in logic that release 1.0 already had. We traced the
+site of each in the draw's mutated netlist, because a change in an unrolled loop or a
+register file hits one instance only. We ran the draw's own mutated bench with each of
+them on the nested, single24, uncorrectable and workload runs, and scratch builds with a
+survivor applied by hand where the RTL alone left the question open. The reasons below
+come from reading the RTL and from those runs. No tool proved any of them.
+
+Six survivors change no port in any cycle, and two more (97 and 105) could at most delay a
+job. Mutant 1 is visible only through a reset in a window that we did not reach, and
+mutant 102 may give a wrong nested solve when a state-memory read is held back. We found
+no input that shows either of them in the time we had, so the bench is unchanged and both
+stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - mutant
+     - why no port shows it
+     - seen in the scratch runs
+   * - 1 (seed 3), reset value of ``busy`` in chien_loader set to 1
+     - After a core reset the loader goes on with the load that the reset cut, since its
+       row count and field index are not reset. A row that was in flight at the reset is
+       lost, so the field index stops short of 24, no done pulse comes, and busy only keeps
+       the Chien clock running until the next start. Only a reset before the first row is
+       granted lets the load finish, about 30 cycles after the release. Its done pulse then
+       marks word 0 of slot 0 as loaded if a group already holds that slot, and the search
+       that follows ends about 200 ns before that word's syndromes are written. The word's
+       own BM result then sets its state, degree and count again. Only a search that ended
+       in the two cycles between the syndromes and the BM start would skip the BM and show
+       at the port. Open.
+     - 136 core resets inside the load of word 3 of a burst group, each followed 0 to 16
+       cycles after the release by a clean group, with the mutant applied by hand, and
+       three resets inside loads of word 0 on the draw's own mutated netlist. No load
+       finished after a release, except 17 whose last field came in the release cycle
+       itself, and every beat and record matched. No reset landed before the first grant.
+   * - 19 (seed 3), ``rst`` inverted in bank 2's gate enable
+     - Bank 2's clock then runs in every cycle out of reset, and in reset only while the
+       bank is accessed. That clock drives only the macro, which acts on its chip enable,
+       and the wrapper register, which u_output reads two cycles after its own read. Power
+       only, as for mutant 20 of release 1.0.
+     - same beats and records
+   * - 97 (seed 3), ``!bm_cand_now`` stuck at 0
+     - The site is the term for word 2 of the third slot in age order. Word 2 of the
+       youngest of three live groups then gets no BM job until an older group leaves the
+       block, which it does without any help from the younger group. A later BM start is
+       all that changes, and the bench checks no cycle counts beyond its figures.
+     - same beats, records and cycle counts
+   * - 8 (seed 4), ``index == LAST_FIELD`` stuck at 0 for ``row_full``
+     - The loader goes on past field 24 to fields 25 to 27 with load_valid set. The Chien
+       unit has 25 slots, 0 to 24, so no slot takes those values. The done pulse, busy and
+       the shadow degree still follow field 24.
+     - same beats and records
+   * - 9 (seed 4), write term of error-position memory 0's chip enable stuck at 1
+     - Memory 0 then reads at the output stage's row in every cycle without a write. The
+       output stage takes the data exactly two cycles after its own read, which the extra
+       reads do not change. Power only.
+     - same beats and records
+   * - 10 (seed 4), ``bank_ce[3]`` stuck at 1 in bank 3's gate enable
+     - Bank 3's clock runs in every cycle. Power only, as for mutant 19.
+     - same beats and records
+   * - 100 (seed 4), ``mul_kind == SCALE`` stuck at 0 for a nested syndrome register
+     - The site is the write of register 7. Scaled products go only to the extension's
+       syndromes S_33 to S_47, held in registers 16 to 23, so register 7 never takes one.
+       The mutant is equivalent.
+     - same beats and records
+   * - 101 (seed 4), reset value of ``sums_done`` set to 1
+     - The extra pulse lasts through the reset and one cycle after it. The scheduler shares
+       that reset and has no live slot then, so it drops the pulse.
+     - same beats and records
+   * - 102 (seed 4), condition of the ``state_rows`` load inverted
+     - state_rows then takes the job's row count one cycle after the start, so the first
+       load cycle sees the previous job's count. Where that count is 0 the reads start one
+       cycle late. Where a solve follows an extension, the solve reads all eight state rows
+       into Lambda. Lambda_4 to Lambda_20 are loaded again before any use, and SOLVE2
+       loads Lambda_0 to Lambda_3 afresh from its syndrome rows 4 and 5. If a held-back
+       state grant lands row 0 after those, SOLVE2 would use a wrong Lambda. Open.
+     - 24 solves after an extension in the nested run, 7 in single24 and 12 in
+       uncorrectable read the eight rows, and every beat and record matched. The nested
+       run took 8 more cycles in all.
+   * - 105 (seed 4), ``state == W_PASS`` stuck at 0 in the extension candidate
+     - A word in its Chien search is then no extension candidate until it has decoded.
+       A failed word needs no extension. Only the start of the extension job moves.
+     - same beats, records and cycle counts
+
+The state-row counts and event times in the rows for 1 and 102 come from probes in scratch
+builds of the bench on hand-applied versions of those mutants. They read the design's
+internals, so they are not part of the sign-off bench.
 
 Not checked
 -----------
 
-- The ten survivors of the extra draws have no test and no written reason yet.
-- The hand-planted faults and the extra draws ran on a scratch copy. Gate-level simulation
+- Mutants 1 and 102 of the extra draws have no test and may be visible in the cases named
+  above. The other eight have the reasons above.
+- The hand-planted faults ran on a scratch copy. Gate-level simulation
   of the release 1.1 netlists and the clock-gate check were not run for this record.
 - The bench's prediction of bit 7 rests on bounds read from the data bits. For groups with
   errors outside the data bits it falls back to the file, so only the model checks those
