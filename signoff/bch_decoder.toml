@@ -80,8 +80,10 @@ gds = "$work/results/asap7/bch_decoder/word_refresh/6_final.gds"
 [frozen]
 start = "$work/results/asap7/bch_decoder/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fill is taken out for the patch and the local route, and put back after them"
+except = ["_099685_", "_099686_", "_099689_", "_099692_", "_099693_", "_099696_", "_099697_",
+          "u_ingest.u_cfg.word_limit*", "u_sched.slot_word_limit*", "u_sched.slot_word_refresh*",
+          "u_output.group_record[7]$_DFFE_PP_"]
+reason = "the seven gates that the changed registers no longer read are removed (eco/patch.py lists them in patch.json), and the 24 new scan flops join the clock tree"
 
 # the seven-layer stack that flow/platform/derive_platform.py derives (make platform)
 [platform]
