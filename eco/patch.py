@@ -301,6 +301,16 @@ def clock_root(block, netlist, cell):
     return gate.findITerm(clock_driver[1]).getNet()
 
 
+def same_clock_follower(block, chain_of, iterm):
+    """Whether the flop after this one on its chain has the same clock net."""
+    chain = chain_of[iterm.getInst().getName()]["cells"]
+    position = chain.index(iterm.getInst().getName())
+    if position == len(chain) - 1:
+        return False
+    follower = block.findInst(chain[position + 1])
+    return follower is not None and follower.findITerm("CLK").getNet() == iterm.getNet()
+
+
 def centre(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
@@ -498,12 +508,15 @@ def main():
     # clock and scan of each new flop: the nearest flop on the same clock source
     for cell, flop in new_flops:
         root = clock_root(block, netlist, cell)
+        # Both scan hops of the new flop stay on one clock net: the flop before it and
+        # the one after it share its clock net. A follower on another branch of the
+        # tree, 34 ps later, left the first patch 1.7 ps of hold at FF on its scan input.
         sinks = [iterm for iterm in clock_sinks(root)
                  if iterm.getInst().getMaster().getName().startswith("SDFH")
                  and iterm.getInst().getName() in chain_of and iterm.getInst() != flop
-                 and chain_of[iterm.getInst().getName()]["cells"][-1] != iterm.getInst().getName()]
+                 and same_clock_follower(block, chain_of, iterm)]
         if not sinks:
-            fail(f"no scan flop on the clock of {cell}")
+            fail(f"no scan flop on the clock of {cell} with its chain follower on the same clock net")
         x, y = centre(flop)
         nearest = min(sinks, key=lambda iterm: math.dist(centre(iterm.getInst()), (x, y)))
         neighbour = nearest.getInst()
