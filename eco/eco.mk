@@ -143,3 +143,18 @@ word-refresh: $(WORD_REFRESH)/6_final.gds $(WORD_REFRESH)/1_2_yosys.v
 VIEWS_RESULTS ?= $(WORD_REFRESH)
 RELEASE_CHECKS = FINAL_DB=$(WORD_REFRESH)/6_final.odb FINAL_SPEF=$(WORD_REFRESH)/6_final.spef \
   FINAL_GDS=$(WORD_REFRESH)/6_final.gds SCAN_DB=$(WORD_REFRESH)/6_final.odb
+
+# Endpoint slacks before and after the patch, with the endpoints that the patch reaches
+# set apart: every net routed again counts as touched
+DISTURBANCE := $(BUILD)/eco/disturbance
+DISTURB_SESSION = $(BACKEND_ORFS) FLOW_VARIANT=word_refresh run RUN_SCRIPT=$(abspath eco/disturbance.tcl)
+
+.PHONY: eco-disturbance
+eco-disturbance: $(WORD_REFRESH)/6_final.odb
+	@mkdir -p $(DISTURBANCE)
+	DISTURB_DB=$(ECO_RESULTS)/6_final.odb DISTURB_SDC=$(ECO_RESULTS)/6_final.sdc DISTURB_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  DISTURB_OUT=$(abspath $(DISTURBANCE))/before.tsv $(DISTURB_SESSION) RUN_LOG_NAME_STEM=disturbance_before > /dev/null
+	DISTURB_DB=$(WORD_REFRESH)/6_final.odb DISTURB_SDC=$(WORD_REFRESH)/6_final.sdc DISTURB_SPEF=$(WORD_REFRESH)/6_final.spef \
+	  DISTURB_NETS=$(WORD_REFRESH_ROUTED)/5_2_route.odb_eco_route/routed_nets.txt \
+	  DISTURB_OUT=$(abspath $(DISTURBANCE))/after.tsv $(DISTURB_SESSION) RUN_LOG_NAME_STEM=disturbance_after > /dev/null
+	$(PYTHON) eco/disturbance.py $(DISTURBANCE)/before.tsv $(DISTURBANCE)/after.tsv | tee $(DISTURBANCE)/report.txt
