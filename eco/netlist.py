@@ -261,15 +261,31 @@ def liberty_functions(paths):
 class Simulator:
     """Random-pattern values of nets, with registers, ports and macros as free inputs."""
 
-    def __init__(self, functions, width=1024, seed=1):
+    def __init__(self, functions, width=4096, seed=1):
         self.functions = functions
         self.width = width
         self.mask = (1 << width) - 1
         self.seed = seed
 
     def leaf(self, key):
+        """Random values in four equal parts: even odds, then 1 in 16, 15 in 16 and 1 in 256
+        ones. The biased parts reach conditions that even odds almost never meet, such as
+        a register address compared with a constant."""
         import random
-        return random.Random(f"{self.seed}:{key}").getrandbits(self.width)
+        source = random.Random(f"{self.seed}:{key}")
+        part = self.width // 4
+
+        def word(count, combine):
+            value = source.getrandbits(part)
+            for _ in range(count - 1):
+                value = combine(value, source.getrandbits(part))
+            return value
+
+        uniform = source.getrandbits(part)
+        sparse = word(4, lambda a, b: a & b)
+        dense = word(4, lambda a, b: a | b)
+        rare = word(8, lambda a, b: a & b)
+        return uniform | sparse << part | dense << (2 * part) | rare << (3 * part)
 
     def evaluate(self, cell, pin, inputs):
         scope = dict(inputs)

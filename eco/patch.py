@@ -161,15 +161,21 @@ class Patch:
 
 
     # Logic of the layout that computes a function of the new netlist already is
-    # taken over rather than copied. Functions are compared on random values of the
-    # registers, ports and memories, and only those that are neither nearly always
-    # 0 nor nearly always 1 count, since rare ones (an address compare) would match
-    # by chance. Sign-off's equivalence checks then prove the result.
-    def index_layout(self):
+    # taken over rather than copied. Functions are compared on 4,096 random values of
+    # the registers, ports and memories, a quarter of them at even odds and the rest
+    # biased towards 0 or 1, and only those that are neither nearly always 0 nor
+    # nearly always 1 count. With 1,024 values at even odds alone, the acknowledgment
+    # bits took over nets that differ only when the address is REFRESH_LIMIT's, and
+    # sign-off's gate-level bench caught it. The bias did not reach that address, so
+    # the logic that fed the changed registers before is never taken over: it is the
+    # logic that the change replaces, and it differs only in the changed cases.
+    # Equivalence checks then prove the result.
+    def index_layout(self, replaced):
         values = {}
         for inst in self.block.getInsts():
             for iterm in inst.getITerms():
-                if iterm.isOutputSignal() and iterm.getNet() is not None:
+                if iterm.isOutputSignal() and iterm.getNet() is not None \
+                        and iterm.getNet().getName() not in replaced:
                     value = self.db_value(iterm.getNet(), values)
                     if value is not None and self.simulator.informative(value):
                         self.db_nets.setdefault(value, iterm.getNet())
@@ -356,7 +362,6 @@ def main():
     block = db.getChip().getBlock()
     simulator = Simulator(liberty_functions([path for pattern in args.liberty for path in sorted(glob.glob(pattern))]))
     patch = Patch(block, netlist, db, simulator)
-    patch.index_layout()
 
     # registers of the new netlist that the targets name
     patterns = []
@@ -372,6 +377,30 @@ def main():
     for pattern in patterns:
         if not any(pattern.match(rtl_name(cell)) for cell in targets):
             fail(f"target {pattern.pattern} matches no register of the new netlist")
+
+    # combinational fan-in of the changed registers' old next state
+    replaced = set()
+    pending = []
+    for cell in targets:
+        for flop in patch.registers.get(rtl_name(cell), []):
+            if flop.findITerm("D").getNet() is not None:
+                pending.append(flop.findITerm("D").getNet())
+    while pending:
+        net = pending.pop()
+        if net.getName() in replaced:
+            continue
+        replaced.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().getName().startswith(("SDFH", "DFF", "fakeram", "ICG")):
+                continue
+            for source in inst.getITerms():
+                if source.isInputSignal() and source.getNet() is not None:
+                    pending.append(source.getNet())
+    patch.index_layout(replaced)
+    report_replaced = len(replaced)
 
     chains = json.loads(Path(args.chains).read_text()) if layout else {"chains": []}
     chain_of = {}
@@ -445,6 +474,7 @@ def main():
         odb.dbNet_destroy(net)
     report["removed_cells"] = sorted(removed)
     report["nets_taken_over"] = patch.reused
+    report["nets_of_old_cones"] = report_replaced
 
     # The synthesized netlist only takes the new flops' clocks, as the new netlist has them
     if not layout:
