@@ -16,8 +16,36 @@ inputs. The sign-off command's recorded figures are in runs/signoff.csv.
 Release 1.0 (accf1be) was built by ``make signoff`` from a clean checkout with an empty
 build folder. Every database of that run equals the one of b7b0c61 bit for bit, and its
 sign-off figures are the same, so the figures named by b7b0c61 are release 1.0's. The
-release's timing models add the early clock-to-output arcs described under Views. This
-layout is the reference for integration until the next sign-off run replaces it.
+release's timing models add the early clock-to-output arcs described under Views.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the WORD_REFRESH status bit (see Data and status). It was made as an ECO
+on the final layout of release 1.0, so the outline, the pins, the memories and every cell
+that the change does not touch stay where integration has them. For integration, these
+change:
+
+==========================  ======================================  ======================================
+item                        release 1.0                             release 1.1
+==========================  ======================================  ======================================
+REFRESH_LIMIT (12'h002)     bits 6:0, bits 15:7 read 0              bits 12:8 WORD_LIMIT (reset 0) added
+group record bit 7          always 0                                WORD_REFRESH
+scan chains core4 to core6  863 flops each                          881, 868 and 864 flops (see Test)
+abstract (LEF)              as committed at accf1be                 unchanged, byte for byte
+timing models               as committed at accf1be                 written again, see below
+==========================  ======================================  ======================================
+
+The ECO moved no pin, and the abstract that ``make views`` wrote from release 1.1's final
+database equals release 1.0's byte for byte. The timing models were written again. Timed
+flat with the flow's SPEF (``make eco-disturbance``, in the clean-clone run of release 1.1),
+the clock-to-output paths of the outputs moved by 2 to 3 ps, the whole status and data
+buses among them, and stat_data[7] by 20.9 ps, because its register now also drives the new
+logic. The worst output setup slack went from 219.4 to 218.3 ps and the worst output hold
+slack from 61.9 to 63.6 ps. Release 1.1 is not signed off yet (see the README): views/
+keeps release 1.0's abstract and models until it is, and these figures may change with the
+next layout.
+
 
 Seven-layer stack
 -----------------
@@ -180,6 +208,14 @@ packets. Firmware can therefore match records to reads by counting, and the grou
 check. The REFRESH flag marks groups whose corrected count reached REFRESH_LIMIT, a hint to
 relocate the page before it becomes uncorrectable.
 
+Release 1.1 adds WORD_REFRESH in bit 7 of the group record, which release 1.0 sent as 0. It
+is set when a word that decoded needed a locator of degree WORD_LIMIT or more, so a single
+word near the end of its correction power is seen even in an otherwise clean group.
+WORD_LIMIT is bits 12:8 of REFRESH_LIMIT and resets to 0, which keeps the flag low, so
+firmware written for release 1.0 sees the same records. A write to REFRESH_LIMIT sets both
+fields, however, so firmware that sets WORD_LIMIT must keep it in every later write of the
+register. The acknowledgment shows both fields.
+
 A group's output starts only after its last input beat and after the previous group has
 left, so the host buffer sees whole groups in arrival order. Stalls on out_ready and
 stat_ready hold the block back through its three group slots and then through ch_ready.
@@ -235,29 +271,46 @@ the whole test, scan_en is 1, both resets are held high and steady, and both clo
 10 ns (100 MHz). scan_mode makes each reset bypass its synchronizer, and scan_en holds every
 clock gate open. No chain crosses a clock domain.
 
-=======  ===============  ================  ========  ======================
-chain    scan in          scan out          clock     scan flops
-=======  ===============  ================  ========  ======================
-core0-7  scan_in[0] to 7  scan_out[0] to 7  clk_core  863 each, 6,904 in all
-channel  scan_in[8]       scan_out[8]       clk_ch    305
-=======  ===============  ================  ========  ======================
+=======  ===============  ================  ========  ===========  ===========
+chain    scan in          scan out          clock     release 1.0  release 1.1
+=======  ===============  ================  ========  ===========  ===========
+core0    scan_in[0]       scan_out[0]       clk_core  863          863
+core1    scan_in[1]       scan_out[1]       clk_core  863          863
+core2    scan_in[2]       scan_out[2]       clk_core  863          863
+core3    scan_in[3]       scan_out[3]       clk_core  863          863
+core4    scan_in[4]       scan_out[4]       clk_core  863          881
+core5    scan_in[5]       scan_out[5]       clk_core  863          868
+core6    scan_in[6]       scan_out[6]       clk_core  863          864
+core7    scan_in[7]       scan_out[7]       clk_core  863          863
+channel  scan_in[8]       scan_out[8]       clk_ch    305          305
+=======  ===============  ================  ========  ===========  ===========
 
-Run: b7b0c61. The chains are stitched by location after global placement, and the flow
-writes their order to scan_chains.json in the base results, from the flop next to scan_in
-to the one next to scan_out. The 41 other registers are on no chain: the seven flops with an
-asynchronous clear (the first two stages of each reset synchronizer, ch_ready, out_valid
-and stat_valid) and 34 synchronizer flops.
+The chains are stitched by location after global placement, and the flow writes their order
+to scan_chains.json in the base results, from the flop next to scan_in to the one next to
+scan_out. The 41 other registers are on no chain: the seven flops with an asynchronous
+clear (the first two stages of each reset synchronizer, ch_ready, out_valid and stat_valid)
+and 34 synchronizer flops.
+
+Release 1.1 adds 24 scan flops (WORD_LIMIT, its copy in each of the three group slots, the
+flag of each slot and the record's bit 7). The ECO puts each one on the chain of the flop
+nearest to it on the same clock branch, right after that flop, so 18 join core4, five
+core5 and one core6, 7,233 scan flops in all. The ECO writes the new order to
+scan_chains.json in the word_refresh results. A pattern set made for release 1.0 does not
+fit release 1.1.
 
 ASAP7's scan flop (SDFH) has only an inverted output, so every stage inverts the bit that it
 passes on. The test pattern generator must take the chain order and this inversion from
-the chain record. For example, since every chain has an odd length, a bit shifted into
-scan_in[0] leaves scan_out[0] 863 shifts later as its complement.
+the chain record. For example, a bit shifted into scan_in[0] leaves scan_out[0] 863 shifts
+later as its complement, and a bit shifted into scan_in[5] leaves scan_out[5] 868 shifts
+later unchanged.
 
 The scan shift simulation (``make scan-shift``) passes through all nine chains of the
 placed netlist of the run at b7b0c61. The same simulation on that run's final netlist, with
 the buffers that the later stages added (``python3 tests/scan/run_scan.py`` on
 eco/6_final.odb with the chain record of base), also passes on all nine chains and
-7,209 flops.
+7,209 flops. On release 1.1's final netlist of the run at 4ec175e, with the chain record of
+word_refresh, it passes on all nine chains and 7,233 flops (``make signoff`` runs it
+there), although that layout is not signed off for other faults.
 
 Supply and IR drop
 ------------------

@@ -23,22 +23,31 @@ The new RTL's synthesis is built by ABC from scratch, so its structure differs f
 1.0's everywhere: a structural compare of the two netlists found 6,443 of 7,250 registers
 with a different cone. Copying whole cones from it gave 828 new cells and 1,171 touched
 nets. The script now takes over every net of the layout whose function equals that of a
-net of the new cone, compared on 1,024 random values of the registers, ports and memories.
-Functions that are 1 or 0 on fewer than 64 of the values are never matched, since rare
-ones (an address compare) could match by chance. Sign-off's equivalence checks prove the
-result. Gates that the changed registers no longer read are removed.
+net of the new cone, compared on 4,096 random values of the registers, ports and memories
+(a quarter at even odds, the rest biased towards 0 or 1).
+Functions that are 1 or 0 on fewer than a sixteenth of the values are never matched, since
+rare ones (an address compare) could match by chance, and the logic that fed the changed
+registers before is never taken over, since it differs from the new logic only in the
+changed cases. Sign-off's equivalence checks and gate-level bench judge the result. Gates
+that the changed registers no longer read are removed.
 
-Run: ``make signoff NUM_CORES=12`` in a clean clone (see Release run below)::
+The release run (below) printed::
 
     [INFO ECO-0002] Targets 65: 24 new flops, 41 changed, 229 new cells, 7 removed, 176 nets taken over, 410 nets touched
 
-=====================================  ==============  ==============
-patch                                  cones copied    logic taken over
-=====================================  ==============  ==============
-new cells                              828             229
-gates removed                          96              7
-nets touched                           1,171           410
-=====================================  ==============  ==============
+=====================================  ==============  ==============  ==============
+patch                                  cones copied    logic taken     old cones kept
+                                                       over            out
+=====================================  ==============  ==============  ==============
+new cells                              828             229             503
+nets taken over                        0               176             152
+gates removed                          96              7               96
+nets touched                           1,171           410             805
+function                               right           wrong           right
+=====================================  ==============  ==============  ==============
+
+The release run below used the second column, which was wrong (see there). The third is
+the script as it stands.
 
 The new flops are SDFH scan flops on the clock net of the nearest flop under the same clock
 gate (the scheduler's and the output stage's gates, and the ungated core tree for
@@ -166,8 +175,13 @@ The first two are one fault of the patch. Taking over logic by random simulation
 the acknowledgment bits 12:8 of the order queue to nets that differ from the new logic only
 when the register address is 12'h002, a condition that 1,024 values at even odds never met.
 The equiv check passed, because its reference netlist carries the same patch. eco/patch.py
-now draws three quarters of its values with a bias towards 0 or 1 (4,096 in all). The
-layout was not built again with it in this session; FIX_RESULT
+now draws three quarters of its values with a bias towards 0 or 1 (4,096 in all). That
+was not enough, because the address still came up too rarely, so the script now also
+leaves out every net of the changed registers' old fan-in. With both, the patch has 503 new
+cells, and in a scratch run (4 threads) on release 1.0's databases sign-off's gatesim check
+passed 24 of 24 runs on the patched synthesized netlist and the legalized layout, where it
+had failed 8 on the release run's. The rtl check on it had not ended when this record was written. The layout was not routed and signed off
+again with it in this session.
 
 The other three come from the route. Sign-off's routing check found 75 markers (corner
 spacing, end-of-line keep-out and end-of-line spacing on M2 to M5) and the short, and every

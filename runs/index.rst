@@ -52,6 +52,10 @@ CI, new targets        global placement     n/a     n/a        n/a     n/a      
 CI, own settings       global placement     n/a     n/a        n/a     n/a       n/a    15,089  1649fd7
 release 1.1 bench      mutants, coverage    n/a     n/a        n/a     n/a       n/a    n/a     6cf651c
 ECO route, 10 buffers  detailed route       n/a     n/a        n/a     n/a       0      n/a     1b35c98
+release 1.0 rebuilt    GDS                  n/a     n/a        n/a     0         0      15,671  43af688
+release 1.1 ECO        ECO route            +25.8   0          +12.4   n/a       0      15,698  01a2922
+release 1.1 ECO        sign-off (FAIL)      +25.8   0          +7.2    n/a       75     15,698  4ec175e
+release 1.1 patch fix  gate simulation      n/a     n/a        n/a     n/a       n/a    n/a     40cd7f0
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for
@@ -126,3 +130,6 @@ Records:
 - 2026-12-22-eco-route.rst: why a detailed route of the routed database did not stay local,
   and the ECO route stage that holds every other wire, with a hold buffer put in after
   routing.
+- 2026-12-22-word-refresh.rst: release 1.1 as an ECO on release 1.0's layout (patch,
+  legalization, local route), its run from a clean clone that failed sign-off, and the fix
+  of the patch.

@@ -9,27 +9,74 @@ for ASAP7 with a seven-layer metal stack (M1 to M7) at 900 MHz, with 12 SRAM mac
 
 ![bch_decoder by unit](runs/layout.png)
 
-The layout of release 1.0 (`make picture` on the final database of the run at b7b0c61,
-which the release run rebuilt bit for bit), with the cells coloured by unit. Registers
-carry their unit's name, and every other cell takes the unit of its net neighbours, so
-the colours of unnamed logic are inferred. The eight
-word-buffer banks (B0 to B7) and the four small memories (hatched) are outlined, and so
-are the Chien region and the south corridor below it.
+The layout of the release 1.1 run at 4ec175e, which is not signed off (`make picture` on
+its final database), with the cells coloured by unit. Registers carry their unit's name, and every other cell takes the unit of
+its net neighbours, so the colours of unnamed logic are inferred. The eight word-buffer
+banks (B0 to B7) and the four small memories (hatched) are outlined, and so are the Chien
+region and the south corridor below it.
 
 ## Status
 
-Release 1.0 is accf1be. `make signoff NUM_CORES=12` in a clean checkout of accf1be, with an
-empty build folder, ended in SIGNOFF PASS with 28 checks passed in func and shift at SS, TT
-and FF, built the views, and passed every own check and failed on each bad input.
-`signoff run signoff/bch_decoder.toml --release` on its results then ended in SIGNOFF PASS
-with 29 checks, the record among them, and nothing open (runs/2026-12-21-release.rst).
+Release 1.1 is not signed off yet. It adds the WORD_REFRESH bit of the status record and the
+WORD_LIMIT field of REFRESH_LIMIT (doc/interface.rst), made as an ECO on the final layout
+of release 1.0: eco/patch.py copies the changed registers' logic from a synthesis of the new
+RTL into that database, eco/place.tcl legalizes the new cells with every other cell held,
+and flow/scripts/eco_route.tcl routes only the nets that the patch touched and the held
+nets that lie over the new cells (runs/2026-12-22-word-refresh.rst). The RTL and bench
+changes are patches in eco/, which `make eco-src` applies to copies, so rtl/ and tb/ still
+build release 1.0.
 
-Every database of the release run, from the synthesized netlist to the final layout, is
-bit for bit that of the signed run at b7b0c61 (runs/2026-12-21-closure.rst), and its
-sign-off figures are the same. The figures below name b7b0c61, and they are release 1.0's.
-The release differs from b7b0c61 in the timing models, which now carry an early
-clock-to-output arc on every output (runs/2026-12-21-views-early.rst). Commits after
-accf1be change documents, records and CI targets only.
+In a clean clone, `make gds NUM_CORES=12` at 43af688 rebuilt release 1.0's databases,
+equal to the release record's checksums, and `make signoff NUM_CORES=12` at 4ec175e then ran
+the ECO, the views and sign-off on them (the clone was moved forward between the two with
+`git pull`, and the ECO part was first made by `make word-refresh views` at 01a2922; the
+files that the earlier steps read did not change). Sign-off ended in SIGNOFF FAIL with 24
+checks passed (timing in func and shift at SS, TT and FF, frozen, equiv, bench, coverage,
+mutants, IR, power and the rest) and five failed, all listed in tb/pending:
+
+| check | figure | cause |
+|---|---|---|
+| gatesim, rtl | 8 of 24 gate-level runs fail; 40 registers differ from the RTL | the patch took over nets that differ from the new logic only when the address is REFRESH_LIMIT's, so bits 12:8 of the acknowledgment read 0; eco/patch.py now leaves out the old logic of the changed registers, and sign-off's gatesim passes 24 of 24 runs on the new patch's netlist and legalized layout in a scratch run, but the layout was not routed again |
+| routing, drc, lvs | 75 markers and one M5 short; 14 DRC markers; one LVS short | every marker lies between a net that the ECO route stage routed and a wire that it held; the router counted 0, so it does not hold every rule of the LEF against held wires |
+
+The equiv check passed because its reference, release 1.0's synthesized netlist with the
+same patch, had the same fault. The bench, coverage and mutants run on the RTL and pass.
+
+| target | limit | release 1.0 (b7b0c61) | release 1.1 (4ec175e) |
+|---|---|---|---|
+| setup, func and shift | 0 ps | +23.4 ps (func, SS) | +25.8 ps (func, SS) |
+| hold, func and shift | 0 ps | +6.7 ps (FF) | +7.2 ps (FF) |
+| core port registers' mean arrival at SS | 330 to 350 ps | 333.2 ps | 339.2 ps |
+| core clock insertion and skew at SS | 350 ps, 80 ps | 340.0 ps, 71.9 ps | 346.0 ps, 71.1 ps |
+| IR drop | 3% | 2.22% | 2.22% (estimate) |
+| SLVT share | 32% | 6.88% | 6.90% |
+| utilization at the floorplan, outline | 52% +- 1 | 52.03% | 52.03% (55.18% at the end), outline unchanged |
+| M8, M9 and their vias | none | none | none |
+| group and nested latency | 4,300 and 4,500 cycles | 4,231, 4,204 | 4,231, 4,204 |
+| line and branch coverage | 90% | 99.67%, 98.61% | 99.67%, 98.62% |
+| mutants, all and control | 85%, 70% | 96.7%, 80% | 96.7%, 80% (seed 2: 93.3%, 90%) |
+| cells after synthesis | 1.5 times the plan | 59,494 | 59,715 (the new RTL's own synthesis) |
+| placed cells moved, removed, added | none moved | n/a | 0 moved, 7 removed, 229 added; 787 nets routed again (sign-off frozen) |
+| ECO route | local | n/a | 808 nets (410 touched, 398 over new cells or blocking), 0 router violations, no other wire changed, +3,306 um |
+| views read back | within 5 ps | pass | pass (abstract equal to release 1.0's) |
+| power (workload) | none | 57.7 mW | 57.7 mW (estimate) |
+
+Release 1.1's figures come from the sign-off run and the own checks of that clean clone; its
+layout has the faults above, so they will change with the next one.
+
+Release 1.0 is accf1be (runs/2026-12-21-release.rst). Its figures below name b7b0c61, whose
+databases the release run rebuilt bit for bit. A clean checkout builds either release:
+
+| release | command | result |
+|---|---|---|
+| 1.0 | `make gds NUM_CORES=12` | release 1.0's databases in build/flow/results/asap7/bch_decoder/base and eco, which `make base-check` holds to the release record's checksums (eco/release-1.0.md5) |
+| 1.1 | `make signoff NUM_CORES=12` | the above, then the ECO in results/asap7/bch_decoder/word_refresh, its views and sign-off |
+
+Release 1.0's own sign-off configuration is that of accf1be; the working tree's
+signoff/bch_decoder.toml is release 1.1's. views/ holds release 1.0's abstract and models,
+which integration keeps until release 1.1 is signed off. The abstract of the release 1.1
+run equals release 1.0's byte for byte; its models, written at 01a2922, were committed for
+that run's rebuilt check (4ec175e) and then taken back, because that layout has faults.
 
 ### RTL freeze
 
@@ -37,7 +84,9 @@ The RTL is frozen at 51850ed. Later RTL changes need a reason from a report, a r
 or a failing test. One change has been made since: 037694d removed logic that never acts
 (the ~we term of ram_arb's read tag, the refused-grant arms of u_bm and u_nested on arbiter
 port 0, and the root and position count saturation in chien_roots), with the mutant record
-and the coverage report as its reason (runs/2026-12-21-unused-logic.rst). The outline is a
+and the coverage report as its reason (runs/2026-12-21-unused-logic.rst). Release 1.1's
+change of the specification (WORD_REFRESH) is the reason for the second, kept as
+eco/rtl.patch so that rtl/ stays release 1.0's. The outline is a
 contract with integration and stays the frozen one. The floorplan takes it as numbers, and
 flow/checks/utilization.py holds the floorplan to 52% of the core within one point and the
 outline to these figures:
@@ -116,6 +165,13 @@ report. The bank figures rest on the fakerams' typical-only models.
 - CI: `.ci/run` in a clean clone took 10 min 5 s at abd5a63 on the idle machine, against
   24.3 minutes at 38a48c1, with every named check and bad case
   (runs/2026-12-21-ci-settings.rst).
+- Release 1.1 specification, model, case sets (wordlimit, wordnested, wordorder), RTL
+  patch and bench patch, with coverage and both required mutant draws at release 1.0's
+  figures (runs/2026-12-22-mutants.rst).
+- Release 1.0's layout rebuilds from a clean checkout bit for bit (eco/release-1.0.md5),
+  and the ECO stages (patch, legalization, local route) run from it in `make signoff`.
+- The cause of the non-local ECO route of release 1.0's record: an extraction in the same
+  session had rewritten every wire (runs/2026-12-22-eco-route.rst).
 
 ### Open
 
@@ -130,9 +186,16 @@ report. The bank figures rest on the fakerams' typical-only models.
   which OpenSTA reads as intended. No other timer was tried, and views_check compares only
   out_valid (a one-off session put all 109 clocked outputs within 2.3 ps of flat, on the
   side that is safe for hold).
-- The ECO step changes no wire. A detailed route of a routed database with new cells did
-  not stay local (runs/2026-12-21-eco.rst), so a hold miss that swaps cannot mend would
-  have no fix after routing.
+- Release 1.1 is not signed off: its layout has the patch fault and the route markers
+  listed under Status. The next layout needs the fixed patch and a route that holds every
+  LEF rule against the held wires (runs/2026-12-22-word-refresh.rst).
+- The ECO route stage (flow/scripts/eco_route.tcl) keeps every other wire and puts a hold
+  buffer in after routing (shown on a copy of release 1.0 with one planted miss, -3.96 to
+  +7.83 ps at FF in the project's own extraction, runs/2026-12-22-eco-route.rst), but its
+  router does not hold every spacing rule against the held wires, so a hold miss that swaps
+  cannot mend still has no signed-off fix after routing.
+- Two survivors of the extra mutant draws (seed 3 number 1, seed 4 number 102) have
+  neither a test nor a reason (runs/2026-12-22-mutants.rst).
 - The sign-off DRC samples 66 of the die's 330 windows. Six more draws on the release
   layout (`--seed 1` to `--seed 6`) passed as well, but the windows they share were not
   counted, so part of the die may still be unchecked.
@@ -188,8 +251,11 @@ The full sign-off, outside CI, is
 It runs the flow from RTL to GDS (a few hours at 12 threads, which the recorded runs
 used; results repeat exactly only at the same thread count), the views, the sign-off
 command in every mode and corner with `--record`, and the project's own checks with their
-bad inputs, and fails unless every part passes. Other targets: `make place` (flow through
-placement), `make views`, `make picture PICTURE_DB=...` (the layout picture above).
+bad inputs, and fails unless every part passes. It builds release 1.0's layout first and
+then the ECO of release 1.1 on it (`make word-refresh`). Other targets: `make place` (flow
+through placement), `make gds` (release 1.0), `make base-check`, `make eco-src` (the
+patched RTL and bench), `make views`, `make eco-disturbance` (endpoint slacks before and
+after the ECO), `make picture PICTURE_DB=...` (the layout picture above).
 
 Tools needed: the `signoff` command (the project's sign-off: only SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus
@@ -238,4 +304,5 @@ LVS decks apply to the derived stack unchanged. Signals route on M2 to M7.
 | flow/ | platform derivation, constraints by mode, flow settings and hooks, own checks |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | run table, run records, the layout picture and report excerpts |
-| views/ | the abstract LEF and timing models of the signed layout (make views) |
+| eco/ | release 1.1: RTL and bench patches, the patched design description, the layout patch, legalization and disturbance scripts, release 1.0's checksums |
+| views/ | the abstract LEF and timing models of release 1.0 (make views) |
