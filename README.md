@@ -36,7 +36,7 @@ mutants, IR, power and the rest) and five failed, all listed in tb/pending:
 
 | check | figure | cause |
 |---|---|---|
-| gatesim, rtl | 8 of 24 gate-level runs fail; 40 registers differ from the RTL | the patch took over nets that differ from the new logic only when the address is REFRESH_LIMIT's, so bits 12:8 of the acknowledgment read 0; eco/patch.py now leaves out the old logic of the changed registers, and sign-off's gatesim passes 24 of 24 runs on the new patch's netlist and legalized layout in a scratch run, but the layout was not routed again |
+| gatesim, rtl | 8 of 24 gate-level runs fail; 40 registers differ from the RTL | the patch took over nets that differ from the new logic only when the address is REFRESH_LIMIT's, so bits 12:8 of the acknowledgment read 0; eco/patch.py now leaves out the old logic of the changed registers, and sign-off's gatesim (24 of 24 runs) and rtl checks pass on the new patch's netlist and legalized layout in a scratch run, but the layout was not routed again |
 | routing, drc, lvs | 75 markers and one M5 short; 14 DRC markers; one LVS short | every marker lies between a net that the ECO route stage routed and a wire that it held; the router counted 0, so it does not hold every rule of the LEF against held wires |
 
 The equiv check passed because its reference, release 1.0's synthesized netlist with the
