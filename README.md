@@ -77,6 +77,8 @@ signoff/bch_decoder.toml is release 1.1's. views/ holds release 1.0's abstract a
 which integration keeps until release 1.1 is signed off. The abstract of the release 1.1
 run equals release 1.0's byte for byte; its models, written at 01a2922, were committed for
 that run's rebuilt check (4ec175e) and then taken back, because that layout has faults.
+The next `make signoff` therefore builds models that differ from views/ until release
+1.1's are committed again.
 
 ### RTL freeze
 
