@@ -293,6 +293,34 @@ class Simulator:
         scope["ZERO"] = 0
         return eval(self.functions[cell][pin], {"__builtins__": {}}, scope) & self.mask
 
+    def value(self, net, values, describe):
+        """The value of a net, worked out through its fan-in without recursion. describe(net)
+        gives ("value", value) for a net that is known at once, or ("gate", cell, pin,
+        {input pin: net}) for one driven by logic."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            kind = describe(current)
+            if kind[0] == "value":
+                values[current] = kind[1]
+                stack.pop()
+                continue
+            _, cell, pin, inputs = kind
+            waiting = [source for source in inputs.values() if source is not None and source not in values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            arguments = {name: None if source is None else values[source] for name, source in inputs.items()}
+            if any(argument is None for argument in arguments.values()):
+                values[current] = None
+            else:
+                values[current] = self.evaluate(cell, pin, arguments)
+            stack.pop()
+        return values[net]
+
     def informative(self, value):
         ones = bin(value).count("1")
         return self.width // 16 <= ones <= self.width - self.width // 16

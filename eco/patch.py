@@ -181,97 +181,41 @@ class Patch:
                         self.db_nets.setdefault(value, iterm.getNet())
 
     def db_value(self, net, values):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            name = current.getName()
-            if name in values:
-                stack.pop()
-                continue
-            drivers = [iterm for iterm in current.getITerms() if iterm.isOutputSignal()]
-            inputs = [bterm for bterm in current.getBTerms() if bterm.getIoType() == "INPUT"]
-            if inputs:
-                values[name] = self.simulator.leaf(("port", inputs[0].getName()))
-                stack.pop()
-                continue
-            if len(drivers) != 1:
-                values[name] = None
-                stack.pop()
-                continue
-            inst = drivers[0].getInst()
-            master = inst.getMaster().getName()
-            pin = drivers[0].getMTerm().getName()
-            if master not in self.simulator.functions or pin not in self.simulator.functions[master]:
-                values[name] = self.simulator.leaf(("pin", inst.getName().replace("\\", ""), pin))
-                stack.pop()
-                continue
-            waiting = False
-            arguments = {}
-            for iterm in inst.getITerms():
-                if not iterm.isInputSignal():
-                    continue
-                source = iterm.getNet()
-                if source is None:
-                    arguments[iterm.getMTerm().getName()] = None
-                elif source.getName() in values:
-                    arguments[iterm.getMTerm().getName()] = values[source.getName()]
-                else:
-                    stack.append(source)
-                    waiting = True
-            if waiting:
-                continue
-            if any(value is None for value in arguments.values()):
-                values[name] = None
-            else:
-                values[name] = self.simulator.evaluate(master, pin, arguments)
-            stack.pop()
-        return values[net.getName()]
+        return self.simulator.value(net.getName(), values, self.describe_db)
+
+    def describe_db(self, name):
+        net = self.block.findNet(name)
+        inputs = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if inputs:
+            return ("value", self.simulator.leaf(("port", inputs[0].getName())))
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return ("value", None)
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        pin = drivers[0].getMTerm().getName()
+        if pin not in self.simulator.functions.get(master, {}):
+            return ("value", self.simulator.leaf(("pin", inst.getName().replace("\\", ""), pin)))
+        return ("gate", master, pin, {iterm.getMTerm().getName(): iterm.getNet() and iterm.getNet().getName()
+                                      for iterm in inst.getITerms() if iterm.isInputSignal()})
 
     def new_value(self, net):
-        stack = [net]
-        while stack:
-            current = self.netlist.resolve(stack[-1])
-            if current in self.new_values:
-                stack.pop()
-                continue
-            if current.startswith("1'b"):
-                self.new_values[current] = self.simulator.mask if current == "1'b1" else 0
-                stack.pop()
-                continue
-            driver = self.netlist.driver.get(current)
-            if driver is None:
-                self.new_values[current] = None
-                stack.pop()
-                continue
-            if driver[0] == "<port>":
-                self.new_values[current] = self.simulator.leaf(("port", driver[1]))
-                stack.pop()
-                continue
-            cell, pin = driver
-            master, pins = self.netlist.cells[cell]
-            if master not in self.simulator.functions or pin not in self.simulator.functions[master]:
-                self.new_values[current] = self.simulator.leaf(("pin", cell, pin))
-                stack.pop()
-                continue
-            waiting = False
-            arguments = {}
-            for name, source in pins.items():
-                if self.netlist.directions[master][name] == "OUTPUT":
-                    continue
-                source = self.netlist.resolve(source)
-                if source in self.new_values:
-                    arguments[name] = self.new_values[source]
-                else:
-                    stack.append(source)
-                    waiting = True
-            if waiting:
-                continue
-            if any(value is None for value in arguments.values()):
-                self.new_values[current] = None
-            else:
-                self.new_values[current] = self.simulator.evaluate(master, pin, arguments)
-            stack.pop()
-        return self.new_values[self.netlist.resolve(net)]
+        return self.simulator.value(self.netlist.resolve(net), self.new_values, self.describe_new)
+
+    def describe_new(self, net):
+        if net.startswith("1'b"):
+            return ("value", self.simulator.mask if net == "1'b1" else 0)
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return ("value", None)
+        if driver[0] == "<port>":
+            return ("value", self.simulator.leaf(("port", driver[1])))
+        cell, pin = driver
+        master, pins = self.netlist.cells[cell]
+        if pin not in self.simulator.functions.get(master, {}):
+            return ("value", self.simulator.leaf(("pin", cell, pin)))
+        return ("gate", master, pin, {name: self.netlist.resolve(source) for name, source in pins.items()
+                                      if self.netlist.directions[master][name] != "OUTPUT"})
 
 
 def clock_sinks(net, seen=None):

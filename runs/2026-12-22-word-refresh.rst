@@ -203,6 +203,12 @@ checks failed                     none                gatesim, rtl, routing, drc
 
 The figures of this run were not recorded in runs/signoff.csv, which keeps release 1.0's.
 
+Between the two steps, the first version of ``make eco-disturbance`` called the flow
+without its ``run`` target, so the flow's default target started in the release clone's
+word_refresh folder and overwrote the patched netlist (1_2_yosys.v) with a synthesis of
+rtl/ before it stopped at global placement. Its files were deleted, and ``make signoff``
+made the patched netlist again before sign-off read it. The target now names ``run``.
+
 Not checked
 -----------
 
