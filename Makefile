@@ -280,7 +280,7 @@ routed-picture: $(ECO_RESULTS)/6_final.gds
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-floorplan check-floorplan-bad checks checks-bad xprop xprop-bad scan-shift scan-shift-bad \
-  views-check views-check-bad gating gating-bad
+  views-check views-check-bad gating gating-bad eco-repair-bad
 
 .PHONY: signoff
 signoff:

@@ -53,6 +53,7 @@ base-check: $(BASE_CHECKED)
 WORD_REFRESH := $(BACKEND)/results/asap7/bch_decoder/word_refresh
 WORD_REFRESH_LOGS := $(BACKEND)/logs/asap7/bch_decoder/word_refresh
 WORD_REFRESH_ROUTED := $(BACKEND)/results/asap7/bch_decoder/word_refresh_route
+WORD_REFRESH_REPAIRED := $(BACKEND)/results/asap7/bch_decoder/word_refresh_repair
 LEF_FILES = $(PLATFORM_DIR)/lef/*.lef
 LIBERTY_FILES = $(PLATFORM_DIR)/lib/NLDM/*_SS_*.lib*
 
@@ -102,20 +103,44 @@ $(WORD_REFRESH_ROUTED)/5_2_route.odb: $(WORD_REFRESH)/5_6_place.odb flow/scripts
 	@echo "== eco route"
 	@mkdir -p $(@D)
 	@/usr/bin/time -f "== eco route: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh_route \
-	  ECO_ROUTE_IN=$< ECO_ROUTE_OUT=$@.tmp ECO_ROUTE_NETS=$(WORD_REFRESH)/patch_nets.txt ECO_ROUTE_CELLS=$(WORD_REFRESH)/patch_cells.txt \
+	  ECO_ROUTE_IN=$< ECO_ROUTE_OUT=$@.tmp ECO_ROUTE_NETS=$(WORD_REFRESH)/patch_nets.txt ECO_ROUTE_CELLS=$(WORD_REFRESH)/patch_cells.txt ECO_ROUTE_REPAIR=1 \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=5_7_route run > /dev/null
 	mv $@.tmp $@
 
-$(WORD_REFRESH_ROUTED)/5_route.odb: $(WORD_REFRESH_ROUTED)/5_2_route.odb
+# The held-net route leaves markers between the routed nets and the held wires,
+# which the router does not check against special wires; the repair runs the
+# router once more over the whole result with every net regular
+$(WORD_REFRESH_REPAIRED)/5_2_route.odb: $(WORD_REFRESH_ROUTED)/5_2_route.odb flow/scripts/eco_route_repair.tcl flow/scripts/eco_route_shapes.py
+	@echo "== eco route repair"
+	@mkdir -p $(@D)
+	@/usr/bin/time -f "== eco route repair: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh_repair \
+	  ECO_REPAIR_IN=$< ECO_REPAIR_OUT=$@.tmp ECO_REPAIR_NETS=$(WORD_REFRESH_ROUTED)/5_2_route.odb_eco_route/routed_nets.txt \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco_route_repair.tcl) RUN_LOG_NAME_STEM=5_7_repair run > /dev/null
+	@grep -E "FLW-993" $(BACKEND)/logs/asap7/bch_decoder/word_refresh_repair/5_7_repair.log
+	mv $@.tmp $@
+
+# The repair's comparison on a bad input (tests/cases/eco_repair_bad): it must
+# name the changed net and exit with 1
+.PHONY: eco-repair-bad
+eco-repair-bad:
+	@mkdir -p $(BUILD)/eco
+	@$(PYTHON) flow/scripts/eco_route_shapes.py compare tests/cases/eco_repair_bad/before.tsv \
+	  tests/cases/eco_repair_bad/after.tsv tests/cases/eco_repair_bad/nets.txt $(BUILD)/eco/repair_bad.txt; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && [ "$$(cat $(BUILD)/eco/repair_bad.txt)" = "b" ]; then \
+	  echo "eco_route_shapes failed on tests/cases/eco_repair_bad, as it must"; \
+	else echo "eco_route_shapes gave $$status on tests/cases/eco_repair_bad, not 1 with net b"; exit 1; fi
+
+$(WORD_REFRESH_REPAIRED)/5_route.odb: $(WORD_REFRESH_REPAIRED)/5_2_route.odb
 	@echo "== eco fill"
 	cp $(ECO_RESULTS)/6_final.sdc $(@D)/5_1_grt.sdc
-	@/usr/bin/time -f "== eco fill: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh_route do-5_3_fillcell do-5_route
+	@/usr/bin/time -f "== eco fill: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh_repair do-5_3_fillcell do-5_route
 	cp $(ECO_RESULTS)/6_final.sdc $(@D)/5_route.sdc
 
 # Release 1.0's timing and slew ECO, on the routed patch
-$(WORD_REFRESH)/5_route.odb: $(WORD_REFRESH_ROUTED)/5_route.odb flow/scripts/eco.tcl
+$(WORD_REFRESH)/5_route.odb: $(WORD_REFRESH_REPAIRED)/5_route.odb flow/scripts/eco.tcl
 	@echo "== eco timing"
-	@/usr/bin/time -f "== eco timing: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh ECO_SOURCE=$(WORD_REFRESH_ROUTED) \
+	@/usr/bin/time -f "== eco timing: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh ECO_SOURCE=$(WORD_REFRESH_REPAIRED) \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_8_timing run > /dev/null
 	@grep -E "FLW-097" $(WORD_REFRESH_LOGS)/5_8_timing.log
 
@@ -134,7 +159,7 @@ $(WORD_REFRESH)/6_final.gds: $(WORD_REFRESH)/6_final.odb flow/scripts/gds_wires.
 	mv $(WORD_REFRESH)/6_final_wires.gds $@
 
 .PHONY: eco-route eco-timing eco-final word-refresh
-eco-route: $(WORD_REFRESH_ROUTED)/5_route.odb
+eco-route: $(WORD_REFRESH_REPAIRED)/5_route.odb
 eco-timing: $(WORD_REFRESH)/5_route.odb
 eco-final: $(WORD_REFRESH)/6_final.odb
 word-refresh: $(WORD_REFRESH)/6_final.gds $(WORD_REFRESH)/1_2_yosys.v
@@ -155,6 +180,6 @@ eco-disturbance: $(WORD_REFRESH)/6_final.odb
 	DISTURB_DB=$(ECO_RESULTS)/6_final.odb DISTURB_SDC=$(ECO_RESULTS)/6_final.sdc DISTURB_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  DISTURB_OUT=$(abspath $(DISTURBANCE))/before.tsv $(DISTURB_SESSION) RUN_LOG_NAME_STEM=disturbance_before > /dev/null
 	DISTURB_DB=$(WORD_REFRESH)/6_final.odb DISTURB_SDC=$(WORD_REFRESH)/6_final.sdc DISTURB_SPEF=$(WORD_REFRESH)/6_final.spef \
-	  DISTURB_NETS=$(WORD_REFRESH_ROUTED)/5_2_route.odb_eco_route/routed_nets.txt \
+	  DISTURB_NETS=$(WORD_REFRESH_REPAIRED)/5_2_route.odb_eco_repair/routed_nets.txt \
 	  DISTURB_OUT=$(abspath $(DISTURBANCE))/after.tsv $(DISTURB_SESSION) RUN_LOG_NAME_STEM=disturbance_after > /dev/null
 	$(PYTHON) eco/disturbance.py $(DISTURBANCE)/before.tsv $(DISTURBANCE)/after.tsv | tee $(DISTURBANCE)/report.txt

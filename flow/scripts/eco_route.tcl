@@ -80,7 +80,13 @@ if {![info exists ::env(ECO_ROUTE_ROUND)]} {
   }
   set route_time [expr {([clock milliseconds] - $start) / 1000.0}]
   if {$violations > 0} {
-    utl::error FLW 983 "ECO route: $violations routing violations left ($work/drc_$round.rpt)"
+    # With ECO_ROUTE_REPAIR=1 the result goes on to eco_route_repair.tcl, which
+    # routes with every net regular and fails on any violation that it leaves
+    if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR) eq "1"} {
+      utl::warn FLW 988 "ECO route: $violations routing violations left ($work/drc_$round.rpt), for the repair stage"
+    } else {
+      utl::error FLW 983 "ECO route: $violations routing violations left ($work/drc_$round.rpt)"
+    }
   }
 
   # Proof by comparison
@@ -90,8 +96,8 @@ if {![info exists ::env(ECO_ROUTE_ROUND)]} {
   set compare_status [catch {exec {*}$python compare $work/before.tsv $work/after.tsv \
     $work/routed_nets.txt} comparison]
   puts $comparison
-  utl::info FLW 982 [format "ECO route: %d nets routed (%d listed, %d released), 0 violations, %.0f s" \
-    [llength $routed] [llength $listed] [expr {[llength $routed] - [llength $listed]}] $route_time]
+  utl::info FLW 982 [format "ECO route: %d nets routed (%d listed, %d released), %d violations, %.0f s" \
+    [llength $routed] [llength $listed] [expr {[llength $routed] - [llength $listed]}] $violations $route_time]
   if {$compare_status} {
     file delete $::env(ECO_ROUTE_OUT)
     utl::error FLW 984 "ECO route: wires outside the routed nets changed, or a routed net is open"
