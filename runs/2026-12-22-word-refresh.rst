@@ -209,10 +209,34 @@ word_refresh folder and overwrote the patched netlist (1_2_yosys.v) with a synth
 rtl/ before it stopped at global placement. Its files were deleted, and ``make signoff``
 made the patched netlist again before sign-off read it. The target now names ``run``.
 
+Route of the fixed patch (second attempt)
+-----------------------------------------
+
+In a new clean clone at 9d2ee36, ``make gds NUM_CORES=12`` rebuilt release 1.0 in 58 min
+of stage time and ``make base-check`` passed on all eight databases. The fixed patch (503
+new cells, 96 removed, 805 nets touched) and its legalization gave the same files as the
+scratch run (5_6_place.odb md5 7a60229d..., patch.json d94d7630...). The held-net route
+(12 threads, 20 min) released 680 held nets over the new cells and ran three rounds
+(1,485, 1,487 and 1,490 nets; 2, 3 and 1 violations) and stopped with FLW-983 on one M2
+corner-spacing marker between net4746 and the released held net _053795_.
+
+The second attempt, flow/scripts/eco_route_repair.tcl, ran the detailed router over the
+third round's database with every net regular (scratch folder, 12 threads). Pin access
+took 1 min 51 s; the first iteration found 473 markers (metal spacing 258 on M4, 105 on
+M5, 3 on M6; corner spacing 60 on M2 and M3; end-of-line 31), the second 474, with the
+total wire length unchanged (484,278 um), so the router changed nothing. In the third
+iteration it stopped with ``DRT-1231 Pin u_chien.eval_cycle[10]$_SDFFE_PP0P_/D does not
+have access point``, on a net that no ECO step routed. The attempt failed: it does not
+converge, and its markers on M4 to M6 were not traced to their nets in this session.
+The third attempt (the tool notes' recipe of destroying the wires of the nets that
+DRT-1231 names, or every wire with the guides kept) was not run.
+
+
 Not checked
 -----------
 
-- The three attempts that the route needs were not all made. The first, holding every other
+- Two of the three attempts were made (held wires; repair over the whole result, which
+  stopped on DRT-1231 with 473 markers unchanged). The earlier text follows. The first, holding every other
   wire as a special net, stays local but leaves spacing markers against held wires. Next in
   line are a plain detailed route of the result, which keeps untouched signal wires
   (runs/2026-12-22-eco-route.rst) but reads the whole die, and holding wires near the routed

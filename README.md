@@ -64,6 +64,12 @@ same patch, had the same fault. The bench, coverage and mutants run on the RTL a
 Release 1.1's figures come from the sign-off run and the own checks of that clean clone; its
 layout has the faults above, so they will change with the next one.
 
+A later clean clone at 9d2ee36 rebuilt release 1.0 (checksums equal) and ran the fixed
+patch (503 new cells); its held-net route stopped with one marker, and the repair stage
+that cda1247 adds (the router over the whole result, every net regular) did not converge
+and stopped on DRT-1231 (runs/2026-12-22-word-refresh.rst). `make signoff` therefore stops
+in the ECO route at this commit; the third route attempt is open.
+
 Release 1.0 is accf1be (runs/2026-12-21-release.rst). Its figures below name b7b0c61, whose
 databases the release run rebuilt bit for bit. A clean checkout builds either release:
 
