@@ -132,4 +132,6 @@ Records:
   routing.
 - 2026-12-22-word-refresh.rst: release 1.1 as an ECO on release 1.0's layout (patch,
   legalization, local route), its run from a clean clone that failed sign-off, and the fix
-  of the patch.
+  of the patch. A later clean clone at 9d2ee36 routed the fixed patch (503 cells):
+  the held-net route stopped on one marker, and the repair attempt (cda1247) stopped on
+  DRT-1231 with 473 markers unchanged.

@@ -196,7 +196,9 @@ report. The bank figures rest on the fakerams' typical-only models.
   side that is safe for hold).
 - Release 1.1 is not signed off: its layout has the patch fault and the route markers
   listed under Status. The next layout needs the fixed patch and a route that holds every
-  LEF rule against the held wires (runs/2026-12-22-word-refresh.rst).
+  LEF rule against the held wires (runs/2026-12-22-word-refresh.rst). Of the three route
+  attempts, two failed on the fixed patch (held wires: one marker left; the repair over the
+  whole result: DRT-1231, 473 markers unchanged), and the third was not run.
 - The ECO route stage (flow/scripts/eco_route.tcl) keeps every other wire and puts a hold
   buffer in after routing (shown on a copy of release 1.0 with one planted miss, -3.96 to
   +7.83 ps at FF in the project's own extraction, runs/2026-12-22-eco-route.rst), but its
