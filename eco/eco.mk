@@ -99,7 +99,7 @@ eco-patch: $(WORD_REFRESH)/5_5_patch.odb
 eco-place: $(WORD_REFRESH)/5_6_place.odb
 
 # Only the nets that the patch touched are routed again, then fill goes back in
-$(WORD_REFRESH_ROUTED)/5_2_route.odb: $(WORD_REFRESH)/5_6_place.odb flow/scripts/eco_route.tcl flow/scripts/eco_route_wires.py
+$(WORD_REFRESH_ROUTED)/5_2_route.odb: $(WORD_REFRESH)/5_6_place.odb flow/scripts/eco_route.tcl flow/scripts/eco_route_wires.py flow/scripts/eco_names.tcl
 	@echo "== eco route"
 	@mkdir -p $(@D)
 	@/usr/bin/time -f "== eco route: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh_route \
@@ -108,13 +108,16 @@ $(WORD_REFRESH_ROUTED)/5_2_route.odb: $(WORD_REFRESH)/5_6_place.odb flow/scripts
 	mv $@.tmp $@
 
 # The held-net route leaves markers between the routed nets and the held wires,
-# which the router does not check against special wires; the repair runs the
-# router once more over the whole result with every net regular
-$(WORD_REFRESH_REPAIRED)/5_2_route.odb: $(WORD_REFRESH_ROUTED)/5_2_route.odb flow/scripts/eco_route_repair.tcl flow/scripts/eco_route_shapes.py
+# which the router does not check against special wires; the repair destroys the
+# wires that it routed, keeps their guides, and routes them again with every
+# other net a regular net (ECO_REPAIR_CLEAR=1: the third attempt; the second,
+# the router over the result as it stands, did not converge)
+$(WORD_REFRESH_REPAIRED)/5_2_route.odb: $(WORD_REFRESH_ROUTED)/5_2_route.odb flow/scripts/eco_route_repair.tcl flow/scripts/eco_route_shapes.py flow/scripts/eco_names.tcl
 	@echo "== eco route repair"
 	@mkdir -p $(@D)
 	@/usr/bin/time -f "== eco route repair: %e s" $(BACKEND_ORFS) FLOW_VARIANT=word_refresh_repair \
 	  ECO_REPAIR_IN=$< ECO_REPAIR_OUT=$@.tmp ECO_REPAIR_NETS=$(WORD_REFRESH_ROUTED)/5_2_route.odb_eco_route/routed_nets.txt \
+	  ECO_REPAIR_CLEAR=1 ECO_REPAIR_END_ITER=64 \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco_route_repair.tcl) RUN_LOG_NAME_STEM=5_7_repair run > /dev/null
 	@grep -E "FLW-993" $(BACKEND)/logs/asap7/bch_decoder/word_refresh_repair/5_7_repair.log
 	mv $@.tmp $@

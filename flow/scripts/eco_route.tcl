@@ -4,24 +4,7 @@
 # ECO_ROUTE_ROUND set: nets released between two detailed_route calls of
 # one session stopped the router with DRT-0218, even on their own guides.
 
-proc read_names {path} {
-  set names {}
-  set file [open $path]
-  foreach line [split [read $file] "\n"] {
-    set name [string trim $line]
-    if {$name ne "" && $name ni $names} {
-      lappend names $name
-    }
-  }
-  close $file
-  return $names
-}
-
-proc write_names {path names} {
-  set file [open $path w]
-  puts $file [join $names "\n"]
-  close $file
-}
+source [file join [file dirname [file normalize [info script]]] eco_names.tcl]
 
 if {[info exists ::env(NUM_CORES)] && ![info exists ::env(ECO_ROUTE_THREADS)]} {
   set ::env(ECO_ROUTE_THREADS) $::env(NUM_CORES)
