@@ -119,7 +119,7 @@ $(WORD_REFRESH_REPAIRED)/5_2_route.odb: $(WORD_REFRESH_ROUTED)/5_2_route.odb flo
 	  ECO_REPAIR_IN=$< ECO_REPAIR_OUT=$@.tmp ECO_REPAIR_NETS=$(WORD_REFRESH_ROUTED)/5_2_route.odb_eco_route/routed_nets.txt \
 	  ECO_REPAIR_CLEAR=1 ECO_REPAIR_END_ITER=64 \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco_route_repair.tcl) RUN_LOG_NAME_STEM=5_7_repair run > /dev/null
-	@grep -E "FLW-993" $(BACKEND)/logs/asap7/bch_decoder/word_refresh_repair/5_7_repair.log
+	@grep -E "FLW-0993" $(BACKEND)/logs/asap7/bch_decoder/word_refresh_repair/5_7_repair.log
 	mv $@.tmp $@
 
 # The repair's comparison on a bad input (tests/cases/eco_repair_bad): it must
