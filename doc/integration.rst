@@ -37,14 +37,14 @@ timing models               as committed at accf1be                 written agai
 ==========================  ======================================  ======================================
 
 The ECO moved no pin, and the abstract that ``make views`` wrote from release 1.1's final
-database equals release 1.0's byte for byte. The timing models were written again. Timed
-flat with the flow's SPEF (``make eco-disturbance``, in the clean-clone run of release 1.1),
-the clock-to-output paths of the outputs moved by 2 to 3 ps, the whole status and data
-buses among them, and stat_data[7] by 20.9 ps, because its register now also drives the new
-logic. The worst output setup slack went from 219.4 to 218.3 ps and the worst output hold
-slack from 61.9 to 63.6 ps. Release 1.1 is not signed off yet (see the README): views/
-keeps release 1.0's abstract and models until it is, and these figures may change with the
-next layout.
+database equals release 1.0's byte for byte. The timing models were written again and are
+those in views/. Timed flat with the flow's SPEF (``make eco-disturbance``, in the
+clean-clone run of release 1.1 at 32fa9ad), the outputs' setup slack moved by at most
+2.4 ps and their hold slack by at most 1.2 ps, except two that lie downstream of nets that the
+ECO routed again: stat_data[7] lost 12.0 ps of setup (344.6 ps left) and gained 5.3 ps of
+hold, and stat_valid lost 4.7 ps of setup (214.7 ps left, now the worst output) and gained
+2.2 ps of hold. The worst output setup slack went from 219.4 to 214.7 ps and the worst
+output hold slack from 61.9 to 62.3 ps.
 
 
 Seven-layer stack

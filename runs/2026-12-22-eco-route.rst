@@ -171,13 +171,39 @@ The whole demonstration, with its two extractions, took 510 s. It runs again wit
     ECO_HOLD_WORK=<scratch folder> PLATFORM_DIR=<seven-layer platform> ECO_ROUTE_THREADS=4 \
     openroad -no_init -no_splash -exit flow/scripts/eco_hold_demo.tcl
 
+Repair after the held-net route
+-------------------------------
+
+On the word refresh patch (503 cells) the held-net route left markers that its router
+had not counted: sign-off's routing check found 75 on the first, 229-cell patch, and the
+router itself, run over the result with every net regular, found 473 (metal spacing on M4
+to M6, corner spacing and end-of-line on M2 to M4). Held wires are special wires to the
+router, so it does not check corner spacing and end-of-line rules against them, and it
+does not know their non-default rule (the clock nets' double spacing on M4 to M7). Run
+over the result as it stood, the router did not converge and stopped on DRT-1231.
+
+flow/scripts/eco_route_repair.tcl with ``ECO_REPAIR_CLEAR=1`` therefore destroys the wires
+that the held-net route wrote, keeps their guides, and runs the detailed router with every
+other net regular and wired. The router needs pin access only for the cleared nets, keeps
+the wires that meet every rule, and rewrites others only where a marker lies. A DRT-1231
+stop would clear the named pin's net as well and start a new session (up to three). On the
+503-cell patch it routed 1,491 nets in 22 minutes to 0 violations, and rewrote 475 other
+nets (+5.6 um) to get there (runs/2026-12-22-word-refresh.rst, third attempt). The ECO
+route of a patch is thus two stages: the held-net route finds the guides and the nets
+that block new pins, and the repair routes those nets again with every rule known.
+
+The stage was first run on the flow's own gcd design at two threads: with 43 of its 441
+nets cleared it ended with 0 violations and 4 other nets rewritten (67 s), with every wire
+destroyed (``ECO_REPAIR_CLEAR=all``) with the same shapes as before (97 s), and with a name
+that is not in the database it stopped with FLW-990 before routing.
+
 Not checked
 -----------
 
-- Sign-off's routing, DRC and LVS checks were not run on either result. The router's own
-  count is zero, and the wires are compared net by net, but the held nets' non-default
-  rule (double spacing on the clock trunk, M4 to M7) is seen by the router as plain special
-  wire, so a new wire may pass a trunk wire at the default spacing.
+- Sign-off's routing, DRC and LVS checks were not run on the ten-buffer result or the hold
+  demonstration, which used the held-net route alone. The router's own count is zero there,
+  but it does not hold every rule against held wires (see the repair above), so those
+  results may carry markers.
 - Antennas were not checked on the new routes.
 - The ten-buffer edit is not a 1.1 patch. A patch of 150 to 400 cells and about 30 flops
   will release more held nets, and the three-round limit has not been tried at that size.

@@ -227,22 +227,135 @@ M5, 3 on M6; corner spacing 60 on M2 and M3; end-of-line 31), the second 474, wi
 total wire length unchanged (484,278 um), so the router changed nothing. In the third
 iteration it stopped with ``DRT-1231 Pin u_chien.eval_cycle[10]$_SDFFE_PP0P_/D does not
 have access point``, on a net that no ECO step routed. The attempt failed: it does not
-converge, and its markers on M4 to M6 were not traced to their nets in this session.
-The third attempt (the tool notes' recipe of destroying the wires of the nets that
-DRT-1231 names, or every wire with the guides kept) was not run.
+converge, and its markers on M4 to M6 were not traced to their nets in that session.
 
+
+Route of the fixed patch (third attempt)
+----------------------------------------
+
+The third attempt starts from the held-net route's result as well, but takes out what the
+router could not judge there. ``ECO_REPAIR_CLEAR=1`` of flow/scripts/eco_route_repair.tcl
+destroys the wires of every net that the held-net route routed (the 805 touched nets, the
+686 held nets that it released, and the last blocker), keeps their guides, and runs the
+detailed router over the database with every other net a regular net with its wire. The
+router then routes those nets afresh against wires whose every rule it knows, the clock
+nets' non-default double spacing on M4 to M7 among them, which it did not see on the held
+special wires. A pin without an access point (DRT-1231) would clear that pin's net too and
+start a new session from the input; this run did not need it. eco.mk now chains the
+held-net route, this repair and fill.
+
+In a new clean clone at 8ab6a1a (build folder empty), ``make gds NUM_CORES=12`` rebuilt
+release 1.0 and ``make base-check`` passed on all eight databases. The clone was moved
+forward with ``git pull`` to 2541b0e while release 1.0's placement ran (the new stage's
+files and eco.mk, which release 1.0's steps do not read), to 9ffaba9 before the repair's last step, and to 32fa9ad before
+sign-off (the committed models and tb/pending). The patch and its legalization gave the same files as before (5_6_place.odb md5
+7a60229d..., patch.json d94d7630...). The held-net route took 48 min on this machine and
+ended as before, now with FLW-988 (one marker, handed on). The repair, at 12 threads::
+
+    [INFO FLW-0995] ECO route repair: session 1, 1491 wires destroyed
+    #scanned instances     = 71385        (pin access: 4,087 pins, 4 min 24 s)
+    iteration   0    1    2    3    4    5    6    7
+    violations  6193 979  711  66   11   6    6    0
+    nets routed by the stage: 1491, shapes changed by the repair: 1456, wire length 22951.316 um before, 22595.784 um after
+    other nets: 65750, shapes changed by the repair: 475, wire length 5872.512 um before, 5878.095 um after, added: 0, removed: 0
+    [INFO FLW-0993] ECO route repair (clear 1): 0 violations, 1491 nets cleared (0 after DRT-1231), 475 other nets routed again, 1674 s, 1 sessions
+
+Pin access covered only the cleared nets' pins, since a net with a wire needs none, and the
+detailed route took 22 min 17 s. To clear its markers the router also rewrote 475 nets
+that no ECO step had listed (3 of them clock nets), which changed their wire by +5.6 um in
+all. The block's wire length went from 477,788 um (release 1.0) to 483,943 um (+1.3%).
+The make rule's check for the stage's closing line looked for FLW-993 where the log prints
+FLW-0993, so it failed after the repair had written its result; 9ffaba9 fixes the pattern,
+and the rule's two remaining commands (the grep and the move of the result) were run by
+hand in the clone, so the repair was not run twice.
+
+The flow's timing step (flow/scripts/eco.tcl) then found one endpoint at -27.6 ps of setup
+in its own extraction and made 13 cells faster, which left +23.8 ps::
+
+    [INFO FLW-0970] Routed: setup -27.6 ps, hold 11.9 ps, 0 slew violations
+    [INFO FLW-0976] Setup, round 1: 1 endpoints within 10 ps, 13 cells faster
+    [INFO FLW-0970] After the ECO: setup 23.8 ps, hold 11.9 ps, 0 slew violations
+
+The endpoint's name was not logged and was not traced.
+
+``make eco-disturbance`` on the final databases of release 1.0 and of this run (flow
+SPEF, func; every net that either route step wrote counts as touched)::
+
+    endpoints: 22642 after the patch, 10014 downstream of it, 12628 not
+    endpoints                     setup before  setup after  hold before  hold after
+    not reached by the patch             23.4         24.3         14.2         14.2
+    reached by the patch                 32.6         23.8         12.2         11.9
+    largest loss on an endpoint not reached: setup -6.5 ps (u_sched.slot_tag[2][4]$_DFFE_PP_/SI), hold -6.9 ps (u_chien.u_roots.ep_row[0]$_DFFE_PP_/SI)
+
+The worst setup and hold slack of the paths that the patch does not reach did not fall.
+
+Sign-off of release 1.1
+-----------------------
+
+``make signoff NUM_CORES=12`` in the same clone at 32fa9ad (the steps above were up to date,
+so it ran the views, sign-off and the own checks) ended::
+
+    PASS  frozen       7 of 7 items passed, 438 s
+    PASS  lvs          7 of 7 items passed, 706 s
+    PASS  routing      7 of 7 items passed, 1622 s
+    PASS  gatesim      24 of 24 items passed, 1862 s
+    PASS  drc          3 of 3 items passed, 2184 s
+    PASS  rtl          7 of 7 items passed, 2566 s
+    SIGNOFF PASS bch_decoder: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+Every own check passed and failed on its bad input (floorplan, clock_tree, utilization,
+vt_share, gds_layers, track_share, the four-state simulation, the scan shift simulation
+through all nine chains, views_check, the clock-gate check and the repair's comparison).
+The five checks that failed on the first run's layout pass here: the fixed patch's
+netlist passes gatesim (24 of 24) and rtl, and the repaired route passes routing, DRC and
+LVS. tb/pending is empty.
+
+===================================  ==================  ==================
+sign-off and own checks              release 1.0         release 1.1
+                                     (b7b0c61)           (32fa9ad)
+===================================  ==================  ==================
+setup (func, SS)                     +23.4 ps            +23.8 ps
+hold (FF)                            +6.7 ps             +6.8 ps
+cells added, removed, moved          n/a                 503, 96, 0 (5 resized)
+nets routed again                    n/a                 2,266
+wire length                          477,788 um          483,944 um
+core insertion, skew at SS           340.0, 71.9 ps      340.9, 71.7 ps
+core port registers' mean at SS      333.2 ps            334.1 ps
+SLVT share                           6.88%               6.95%
+IR drop                              2.22%               2.22% (estimate)
+power (workload)                     57.7 mW             57.7 mW (estimate)
+synthesized cells                    59,494              59,897
+timed endpoints                      30,766              30,862
+===================================  ==================  ==================
+
+The chains are 881 (core4), 868 (core5) and 864 (core6) flops long, the others 863 and
+305, as before.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/bch_decoder.toml --release -j 8`` on the results of that run, in the
+same clone at 32fa9ad with an empty tb/pending, took 43 minutes on a loaded machine and
+ended::
+
+    PASS  mutants      2 of 2 items passed, 2162 s
+    PASS  rtl          7 of 7 items passed, 2582 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bch_decoder: 30 passed; not applicable: lock, antenna, levels, faults
+
+The record check compared the run's figures with runs/signoff.csv as the sign-off run
+wrote it (setup 23.753 ps, hold 6.843 ps, 59,897 cells, 57.7 mW, 30,862 timed endpoints),
+which is committed with this record. lock is not applicable in a clone outside the
+project's folder; ``signoff lock`` in the project's folder gave LOCK PASS.
 
 Not checked
 -----------
 
-- Two of the three attempts were made (held wires; repair over the whole result, which
-  stopped on DRT-1231 with 473 markers unchanged). The earlier text follows. The first, holding every other
-  wire as a special net, stays local but leaves spacing markers against held wires. Next in
-  line are a plain detailed route of the result, which keeps untouched signal wires
-  (runs/2026-12-22-eco-route.rst) but reads the whole die, and holding wires near the routed
-  nets' guides as regular wires. Failing those, 1.1 is to be routed from the patched
-  placement with every net routed again.
-- Release 1.1's views_check, scan shift and other own checks ran on the faulty layout; their
-  results are in the README.
+- The ECO route of release 1.1 is not strictly local: the repair reads the whole die and
+  rewrote 475 nets that no ECO step had listed. A route that keeps every untouched wire
+  and holds every rule against it was not found.
+- The setup endpoint that the timing step mended (-27.6 ps before its 13 swaps) was not
+  traced.
+- Release 1.1's latest late clock arrival at SS is 367.8 ps; the 350 ps cap is judged, as
+  for release 1.0, at the arrival midway between early and late.
 - The disturbance report uses the flow's extraction, not sign-off's, and func alone.
-- No release check (``signoff run --release``) was run, since the run failed.

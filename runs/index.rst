@@ -56,6 +56,10 @@ release 1.0 rebuilt    GDS                  n/a     n/a        n/a     0        
 release 1.1 ECO        ECO route            +25.8   0          +12.4   n/a       0      15,698  01a2922
 release 1.1 ECO        sign-off (FAIL)      +25.8   0          +7.2    n/a       75     15,698  4ec175e
 release 1.1 patch fix  gate simulation      n/a     n/a        n/a     n/a       n/a    n/a     40cd7f0
+release 1.1, repair    ECO route            -27.6   n/a        +11.9   n/a       0      n/a     2541b0e
+release 1.1, repair    ECO                  +23.8   0          +11.9   n/a       0      n/a     9ffaba9
+release 1.1            sign-off (PASS)      +23.8   0          +6.8    n/a       0      15,712  32fa9ad
+release 1.1            sign-off (release)   +23.8   0          +6.8    n/a       0      15,712  32fa9ad
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for
@@ -134,4 +138,6 @@ Records:
   legalization, local route), its run from a clean clone that failed sign-off, and the fix
   of the patch. A later clean clone at 9d2ee36 routed the fixed patch (503 cells):
   the held-net route stopped on one marker, and the repair attempt (cda1247) stopped on
-  DRT-1231 with 473 markers unchanged.
+  DRT-1231 with 473 markers unchanged. A third clean clone (8ab6a1a, moved forward to
+  32fa9ad) ran the third attempt, the repair with the held-net route's wires cleared (0
+  violations), and signed off release 1.1 with the release bars.

@@ -9,66 +9,60 @@ for ASAP7 with a seven-layer metal stack (M1 to M7) at 900 MHz, with 12 SRAM mac
 
 ![bch_decoder by unit](runs/layout.png)
 
-The layout of the release 1.1 run at 4ec175e, which is not signed off (`make picture` on
-its final database), with the cells coloured by unit. Registers carry their unit's name, and every other cell takes the unit of
+The layout of release 1.1 from its clean-clone run at 32fa9ad (`make picture` on its final
+database), with the cells coloured by unit. Registers carry their unit's name, and every other cell takes the unit of
 its net neighbours, so the colours of unnamed logic are inferred. The eight word-buffer
 banks (B0 to B7) and the four small memories (hatched) are outlined, and so are the Chien
 region and the south corridor below it.
 
 ## Status
 
-Release 1.1 is not signed off yet. It adds the WORD_REFRESH bit of the status record and the
-WORD_LIMIT field of REFRESH_LIMIT (doc/interface.rst), made as an ECO on the final layout
-of release 1.0: eco/patch.py copies the changed registers' logic from a synthesis of the new
-RTL into that database, eco/place.tcl legalizes the new cells with every other cell held,
-and flow/scripts/eco_route.tcl routes only the nets that the patch touched and the held
-nets that lie over the new cells (runs/2026-12-22-word-refresh.rst). The RTL and bench
-changes are patches in eco/, which `make eco-src` applies to copies, so rtl/ and tb/ still
-build release 1.0.
+Release 1.1 is signed off at 32fa9ad: `make signoff NUM_CORES=12` in a clean clone ended in
+SIGNOFF PASS (29 checks passed; lock, antenna, levels, faults and record not applicable)
+with every own check and its bad input, and `signoff run signoff/bch_decoder.toml
+--release` on its results passed as well (runs/2026-12-22-word-refresh.rst). Release 1.1
+adds the WORD_REFRESH bit of the status record and the WORD_LIMIT field of REFRESH_LIMIT
+(doc/interface.rst), made as an ECO on the final layout of release 1.0: eco/patch.py copies
+the changed registers' logic from a synthesis of the new RTL into that database,
+eco/place.tcl legalizes the 503 new cells with every other cell held, and the ECO route is
+two scripted stages. flow/scripts/eco_route.tcl routes the touched nets with every other
+wire held as a fixed special wire; flow/scripts/eco_route_repair.tcl then destroys the
+wires that it wrote, keeps their guides, and routes those nets again with every other net
+regular, since the router does not hold every rule against special wires
+(runs/2026-12-22-eco-route.rst). The RTL and bench changes are patches in eco/, which
+`make eco-src` applies to copies, so rtl/ and tb/ still build release 1.0.
 
-In a clean clone, `make gds NUM_CORES=12` at 43af688 rebuilt release 1.0's databases,
-equal to the release record's checksums, and `make signoff NUM_CORES=12` at 4ec175e then ran
-the ECO, the views and sign-off on them (the clone was moved forward between the two with
-`git pull`, and the ECO part was first made by `make word-refresh views` at 01a2922; the
-files that the earlier steps read did not change). Sign-off ended in SIGNOFF FAIL with 24
-checks passed (timing in func and shift at SS, TT and FF, frozen, equiv, bench, coverage,
-mutants, IR, power and the rest) and five failed, all listed in tb/pending:
+The clone started empty at 8ab6a1a: `make gds NUM_CORES=12` rebuilt release 1.0's databases
+equal to the release record's checksums, and the clone was then moved forward with `git
+pull` to 2541b0e (the repair stage), 9ffaba9 (its make rule) and 32fa9ad (release 1.1's
+timing models and an empty tb/pending) before `make word-refresh views` and `make signoff`;
+release 1.0's steps read none of the changed files.
 
-| check | figure | cause |
-|---|---|---|
-| gatesim, rtl | 8 of 24 gate-level runs fail; 40 registers differ from the RTL | the patch took over nets that differ from the new logic only when the address is REFRESH_LIMIT's, so bits 12:8 of the acknowledgment read 0; eco/patch.py now leaves out the old logic of the changed registers, and sign-off's gatesim (24 of 24 runs) and rtl checks pass on the new patch's netlist and legalized layout in a scratch run, but the layout was not routed again |
-| routing, drc, lvs | 75 markers and one M5 short; 14 DRC markers; one LVS short | every marker lies between a net that the ECO route stage routed and a wire that it held; the router counted 0, so it does not hold every rule of the LEF against held wires |
-
-The equiv check passed because its reference, release 1.0's synthesized netlist with the
-same patch, had the same fault. The bench, coverage and mutants run on the RTL and pass.
-
-| target | limit | release 1.0 (b7b0c61) | release 1.1 (4ec175e) |
+| target | limit | release 1.0 (b7b0c61) | release 1.1 (32fa9ad) |
 |---|---|---|---|
-| setup, func and shift | 0 ps | +23.4 ps (func, SS) | +25.8 ps (func, SS) |
-| hold, func and shift | 0 ps | +6.7 ps (FF) | +7.2 ps (FF) |
-| core port registers' mean arrival at SS | 330 to 350 ps | 333.2 ps | 339.2 ps |
-| core clock insertion and skew at SS | 350 ps, 80 ps | 340.0 ps, 71.9 ps | 346.0 ps, 71.1 ps |
+| setup, func and shift | 0 ps | +23.4 ps (func, SS) | +23.8 ps (func, SS) |
+| hold, func and shift | 0 ps | +6.7 ps (FF) | +6.8 ps (FF) |
+| core port registers' mean arrival at SS | 330 to 350 ps | 333.2 ps | 334.1 ps |
+| core clock insertion and skew at SS (midway arrival) | 350 ps, 80 ps | 340.0 ps, 71.9 ps | 340.9 ps, 71.7 ps (TT 251.3, 54.6; FF 203.0, 47.4) |
 | IR drop | 3% | 2.22% | 2.22% (estimate) |
-| SLVT share | 32% | 6.88% | 6.90% |
-| utilization at the floorplan, outline | 52% +- 1 | 52.03% | 52.03% (55.18% at the end), outline unchanged |
+| SLVT share | 32% | 6.88% | 6.95% |
+| utilization at the floorplan, outline | 52% +- 1 | 52.03% | 52.03% (55.23% at the end), outline unchanged |
 | M8, M9 and their vias | none | none | none |
 | group and nested latency | 4,300 and 4,500 cycles | 4,231, 4,204 | 4,231, 4,204 |
 | line and branch coverage | 90% | 99.67%, 98.61% | 99.67%, 98.62% |
-| mutants, all and control | 85%, 70% | 96.7%, 80% | 96.7%, 80% (seed 2: 93.3%, 90%) |
-| cells after synthesis | 1.5 times the plan | 59,494 | 59,715 (the new RTL's own synthesis) |
-| placed cells moved, removed, added | none moved | n/a | 0 moved, 7 removed, 229 added; 787 nets routed again (sign-off frozen) |
-| ECO route | local | n/a | 808 nets (410 touched, 398 over new cells or blocking), 0 router violations, no other wire changed, +3,306 um |
+| mutants, all and control | 85%, 70% | 96.7%, 80% | 96.7%, 80% |
+| cells after synthesis | 1.5 times the plan | 59,494 | 59,897 (the new RTL's own synthesis) |
+| placed cells moved, resized, removed, added | none moved | n/a | 0 moved, 5 resized, 96 removed, 503 added (sign-off frozen) |
+| nets routed again | only the patch's | n/a | 2,266 (sign-off frozen): 805 touched, 686 held nets over new cells or blocking, and the rest rewritten by the router in the repair |
+| wire length | record | 477,788 um | 483,944 um (+1.3%) |
+| worst slack of the endpoints that the patch does not reach (flow SPEF, func) | not below 1.0's | setup 23.4 ps, hold 14.2 ps | setup 24.3 ps, hold 14.2 ps (`make eco-disturbance`) |
 | views read back | within 5 ps | pass | pass (abstract equal to release 1.0's) |
 | power (workload) | none | 57.7 mW | 57.7 mW (estimate) |
 
-Release 1.1's figures come from the sign-off run and the own checks of that clean clone; its
-layout has the faults above, so they will change with the next one.
-
-A later clean clone at 9d2ee36 rebuilt release 1.0 (checksums equal) and ran the fixed
-patch (503 new cells); its held-net route stopped with one marker, and the repair stage
-that cda1247 adds (the router over the whole result, every net regular) did not converge
-and stopped on DRT-1231 (runs/2026-12-22-word-refresh.rst). `make signoff` therefore stops
-in the ECO route at this commit; the third route attempt is open.
+Release 1.1's figures come from the sign-off run and the own checks of that clean clone.
+The ECO route's first stage alone stays local but leaves markers; with the repair it routed
+1,491 nets again from their guides and rewrote 475 others, so it reads the whole die. It is
+listed under Open.
 
 Release 1.0 is accf1be (runs/2026-12-21-release.rst). Its figures below name b7b0c61, whose
 databases the release run rebuilt bit for bit. A clean checkout builds either release:
@@ -79,12 +73,8 @@ databases the release run rebuilt bit for bit. A clean checkout builds either re
 | 1.1 | `make signoff NUM_CORES=12` | the above, then the ECO in results/asap7/bch_decoder/word_refresh, its views and sign-off |
 
 Release 1.0's own sign-off configuration is that of accf1be; the working tree's
-signoff/bch_decoder.toml is release 1.1's. views/ holds release 1.0's abstract and models,
-which integration keeps until release 1.1 is signed off. The abstract of the release 1.1
-run equals release 1.0's byte for byte; its models, written at 01a2922, were committed for
-that run's rebuilt check (4ec175e) and then taken back, because that layout has faults.
-The next `make signoff` therefore builds models that differ from views/ until release
-1.1's are committed again.
+signoff/bch_decoder.toml is release 1.1's. views/ holds release 1.1's abstract (byte for
+byte release 1.0's) and its timing models; release 1.0's models are those of accf1be.
 
 ### RTL freeze
 
@@ -180,6 +170,12 @@ report. The bank figures rest on the fakerams' typical-only models.
   and the ECO stages (patch, legalization, local route) run from it in `make signoff`.
 - The cause of the non-local ECO route of release 1.0's record: an extraction in the same
   session had rewritten every wire (runs/2026-12-22-eco-route.rst).
+- Release 1.1 signed off from a clean clone at 32fa9ad, with the release bars, the views
+  (abstract equal to release 1.0's, models rebuilt and committed) and every own check.
+- The ECO route stages: the held-net route and the repair that routes its nets again with
+  every rule known (0 router violations; sign-off's routing, DRC and LVS pass on release
+  1.1). A hold buffer put in after routing on a copy of release 1.0 with one planted miss
+  went through both stages (runs/2026-12-22-eco-route.rst).
 
 ### Open
 
@@ -194,16 +190,18 @@ report. The bank figures rest on the fakerams' typical-only models.
   which OpenSTA reads as intended. No other timer was tried, and views_check compares only
   out_valid (a one-off session put all 109 clocked outputs within 2.3 ps of flat, on the
   side that is safe for hold).
-- Release 1.1 is not signed off: its layout has the patch fault and the route markers
-  listed under Status. The next layout needs the fixed patch and a route that holds every
-  LEF rule against the held wires (runs/2026-12-22-word-refresh.rst). Of the three route
-  attempts, two failed on the fixed patch (held wires: one marker left; the repair over the
-  whole result: DRT-1231, 473 markers unchanged), and the third was not run.
-- The ECO route stage (flow/scripts/eco_route.tcl) keeps every other wire and puts a hold
-  buffer in after routing (shown on a copy of release 1.0 with one planted miss, -3.96 to
-  +7.83 ps at FF in the project's own extraction, runs/2026-12-22-eco-route.rst), but its
-  router does not hold every spacing rule against the held wires, so a hold miss that swaps
-  cannot mend still has no signed-off fix after routing.
+- The ECO route is not strictly local. The held-net stage alone keeps every other wire but
+  leaves markers that its router does not count (one on the 503-cell patch, 75 and a short
+  on the 229-cell one). The repair that follows it routes the 1,491 nets that the first
+  stage wrote again from their guides and rewrote 475 other nets (+5.6 um, 3 of them clock
+  nets) to clear its markers, so sign-off counts 2,266 nets routed again against 805 that the
+  patch touched. Of the three attempts, the first two failed (runs/2026-12-22-word-refresh.rst);
+  the third is the one above.
+- The flow's timing step found one endpoint at -27.6 ps of setup after the repair and made 13
+  cells faster (+23.8 ps after); the endpoint was not traced.
+- Insertion delay is judged at the arrival midway between early and late, as for release
+  1.0; the latest late arrival at SS is 367.8 ps on release 1.1, above 350 ps, so a reading
+  of every sink at its late arrival would not meet the cap.
 - Two survivors of the extra mutant draws (seed 3 number 1, seed 4 number 102) have
   neither a test nor a reason (runs/2026-12-22-mutants.rst).
 - The sign-off DRC samples 66 of the die's 330 windows. Six more draws on the release
