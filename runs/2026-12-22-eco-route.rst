@@ -165,7 +165,22 @@ wire length of those nets       70.54 um   73.53 um
 other wires changed                        0 of 66,832
 ==============================  =========  ==========
 
-The whole demonstration, with its two extractions, took 510 s. It runs again with::
+The whole demonstration, with its two extractions, took 510 s.
+
+The demonstration now runs the repair after the held-net route, as the ECO stage does
+(eco_hold_demo.tcl). On the release 1.0 database rebuilt in the clean clone of release 1.1,
+at 4 threads on a machine loaded with that clone's release run, it ended::
+
+    [INFO FLW-0982] ECO route: 3 nets routed (2 listed, 1 released), 0 violations, 307 s
+    nets routed by the stage: 3, shapes changed by the repair: 3, wire length 73.532 um before, 71.944 um after
+    other nets: 66832, shapes changed by the repair: 0, wire length 0.000 um before, 0.000 um after, added: 0, removed: 0
+    [INFO FLW-0993] ECO route repair (clear 1): 0 violations, 3 nets cleared (0 after DRT-1231), 0 other nets routed again, 2807 s, 1 sessions
+    [INFO FLW-0994] Hold demonstration: hold slack at u_chien.pass_row[0]$_DFFE_PP_/D -3.96 ps before the buffer, 7.78 ps after
+
+The repair's detailed route read the whole die (pin access over 4,079 pins, a first
+iteration with 19 markers), and rewrote no other net. Sign-off was not run on this result.
+
+It runs again with::
 
     ECO_HOLD_DB=<flow results>/eco/5_route.odb ECO_HOLD_SDC=<flow results>/eco/5_route.sdc \
     ECO_HOLD_WORK=<scratch folder> PLATFORM_DIR=<seven-layer platform> ECO_ROUTE_THREADS=4 \

@@ -111,8 +111,19 @@ foreach line [split [exec grep -E "FLW-098|listed|other nets" $work/eco_route.lo
   puts $line
 }
 
-# Slack after, from the routed result's own extraction
-extract $work/eco_out.odb $work/eco_out.spef
+# The repair routes the held-net route's nets again with every rule known
+# (eco_route_repair.tcl, ECO_REPAIR_CLEAR=1), as the ECO stage does
+set ::env(ECO_REPAIR_IN) $work/eco_out.odb
+set ::env(ECO_REPAIR_OUT) $work/eco_repaired.odb
+set ::env(ECO_REPAIR_NETS) $work/eco_out_eco_route/routed_nets.txt
+set ::env(ECO_REPAIR_CLEAR) 1
+exec $openroad -no_init -no_splash -exit $scripts/eco_route_repair.tcl > $work/eco_repair.log 2>@ stderr
+foreach line [split [exec grep -E "FLW-099|nets routed by|other nets" $work/eco_repair.log] "\n"] {
+  puts $line
+}
+
+# Slack after, from the repaired result's own extraction
+extract $work/eco_repaired.odb $work/eco_out.spef
 read_spef $work/eco_out.spef
 set after [expr {[get_property [get_pins $endpoint] slack_min] * 1.0}]
 report_checks -path_delay min -to $endpoint -format full_clock_expanded -digits 2 > $work/after.rpt
