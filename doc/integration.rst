@@ -308,9 +308,9 @@ The scan shift simulation (``make scan-shift``) passes through all nine chains o
 placed netlist of the run at b7b0c61. The same simulation on that run's final netlist, with
 the buffers that the later stages added (``python3 tests/scan/run_scan.py`` on
 eco/6_final.odb with the chain record of base), also passes on all nine chains and
-7,209 flops. On release 1.1's final netlist of the run at 4ec175e, with the chain record of
+7,209 flops. On release 1.1's final netlist (the signed run at 32fa9ad), with the chain record of
 word_refresh, it passes on all nine chains and 7,233 flops (``make signoff`` runs it
-there), although that layout is not signed off for other faults.
+there).
 
 Supply and IR drop
 ------------------

@@ -313,4 +313,4 @@ LVS decks apply to the derived stack unchanged. Signals route on M2 to M7.
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | run table, run records, the layout picture and report excerpts |
 | eco/ | release 1.1: RTL and bench patches, the patched design description, the layout patch, legalization and disturbance scripts, release 1.0's checksums |
-| views/ | the abstract LEF and timing models of release 1.0 (make views) |
+| views/ | the abstract LEF and timing models of release 1.1 (make views; the abstract is release 1.0's) |
