@@ -180,9 +180,10 @@ report. The bank figures rest on the fakerams' typical-only models.
 ### Open
 
 - The scan inputs still reach the SI pins in func, where sign-off times them although SE
-  is 0. That path is the worst hold path of both modes (+6.7 ps at FF). A func constraint
+  is 0. That path is the worst hold path of both modes (+6.7 ps at FF on release 1.0, +6.8 ps on
+  release 1.1). A func constraint
   for the scan inputs was not tried.
-- The RC-3 port mean stands 3.2 ps above its 330 ps floor, less than the estimate's error
+- The RC-3 port mean stands 3.2 ps above its 330 ps floor (4.1 ps on release 1.1), less than the estimate's error
   at a single sink (up to 8.3 ps), and the wire figures of the balance step were fitted on
   the tree of f74dfd2, not on this one. The port registers sit 43 ps after the tree's mean,
   which leaves sign-off's port-path rule 6.0 ps of room at SS.
@@ -207,7 +208,8 @@ report. The bank figures rest on the fakerams' typical-only models.
 - The sign-off DRC samples 66 of the die's 330 windows. Six more draws on the release
   layout (`--seed 1` to `--seed 6`) passed as well, but the windows they share were not
   counted, so part of the die may still be unchecked.
-- The rtl check rests on random cycles for 1,346 of 22,737 compare points.
+- The rtl check rests on random cycles for 1,346 of 22,737 compare points on release 1.0,
+  and for 1,280 of 22,808 on release 1.1 (sign-off run at 32fa9ad).
 - The Chien region holds only part of the Chien unit's cells, and the south corridor is
   nearly empty (runs/layout.png).
 
