@@ -215,6 +215,10 @@ that is not in the database it stopped with FLW-990 before routing.
 Not checked
 -----------
 
+- The repair's recovery from DRT-1231 (clear the pin's net, start a new session) has not
+  run on a real stop: neither the 503-cell patch nor the hold demonstration hit DRT-1231.
+  Only its log pattern was tried, on a copied line of the earlier stop.
+
 - Sign-off's routing, DRC and LVS checks were not run on the ten-buffer result or the hold
   demonstration, which used the held-net route alone. The router's own count is zero there,
   but it does not hold every rule against held wires (see the repair above), so those
