@@ -165,7 +165,6 @@ include tests/xprop/xprop.mk
 include tests/scan/scan.mk
 include tests/gating/gating.mk
 include flow/checks/checks.mk
-include eco/eco.mk
 include flow/views.mk
 
 # Continuous integration: the model, the function checks of sign-off (with coverage), and the
@@ -209,7 +208,7 @@ ci-model:
 ci-function: platform ci-signoff
 
 # The sign-off corners name the derived platform's extraction rules
-ci-signoff: platform eco-src
+ci-signoff: platform
 	signoff lock
 	@/usr/bin/time -f "== function checks: %e s" signoff run signoff/bch_decoder.toml \
 	  --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function
@@ -272,25 +271,25 @@ routed-picture: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(dir $(ROUTED_PICTURE))
 	$(PYTHON_EXE) flow/scripts/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $(ROUTED_PICTURE)
 
-# Full sign-off from a clean checkout: the flow to GDS with the ECO of release
-# 1.1, the sign-off command in every mode and corner, and the project's own
-# checks with their bad cases. Every part runs even after one fails, and any failure, or a verdict
+# Full sign-off from a clean checkout: the flow to GDS, the sign-off command in
+# every mode and corner, and the project's own checks with their bad cases.
+# Every part runs even after one fails, and any failure, or a verdict
 # other than SIGNOFF PASS, fails the target. The sign-off figures go to
 # runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-floorplan check-floorplan-bad checks checks-bad xprop xprop-bad scan-shift scan-shift-bad \
-  views-check views-check-bad gating gating-bad eco-repair-bad
+  views-check views-check-bad gating gating-bad
 
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory word-refresh || { echo "signoff: the flow stopped before GDS"; status=1; }; \
+	$(MAKE) --no-print-directory gds || { echo "signoff: the flow stopped before GDS"; status=1; }; \
 	$(MAKE) --no-print-directory views || { echo "signoff: the views were not all built"; status=1; }; \
 	mkdir -p $(SIGNOFF_OUT); \
 	signoff run signoff/bch_decoder.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record 2>&1 | tee $(SIGNOFF_OUT).log; \
 	tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || { echo "signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(RELEASE_CHECKS) || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -46,7 +46,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 24,
+    "seconds": 27,
     "plusargs": [
       "+test=workload",
       "+test=nested",

@@ -41,6 +41,7 @@ module bch_decoder #(
   logic            grp_nested_en;
   logic            grp_pass_through;
   logic [6:0]      grp_refresh_limit;
+  logic [4:0]      grp_word_limit;
   logic            grp_end;
   logic            grp_abort;
   logic            oq_push;
@@ -183,6 +184,7 @@ module bch_decoder #(
     .grp_nested_en     (grp_nested_en),
     .grp_pass_through  (grp_pass_through),
     .grp_refresh_limit (grp_refresh_limit),
+    .grp_word_limit    (grp_word_limit),
     .grp_end           (grp_end),
     .grp_abort         (grp_abort),
     .oq_push           (oq_push),
@@ -338,6 +340,7 @@ module bch_decoder #(
     .grp_nested_en     (grp_nested_en),
     .grp_pass_through  (grp_pass_through),
     .grp_refresh_limit (grp_refresh_limit),
+    .grp_word_limit    (grp_word_limit),
     .grp_end           (grp_end),
     .grp_abort         (grp_abort),
     .bs_slot           (bs_slot),

@@ -9,7 +9,8 @@ module cfg_regs (
   output logic [15:0] write_value,
   output logic        nested_en,
   output logic        pass_through,
-  output logic [6:0]  refresh_limit
+  output logic [6:0]  refresh_limit,
+  output logic [4:0]  word_limit
 );
 
   localparam logic [11:0] ADDR_DECODE_CTRL = 12'h001;
@@ -30,6 +31,7 @@ module cfg_regs (
     end
     if (refresh_limit_hit) begin
       write_value[6:0] = write_data[6:0];
+      write_value[12:8] = write_data[12:8];
     end
   end
 
@@ -38,11 +40,13 @@ module cfg_regs (
       nested_en <= 1'b1;
       pass_through <= 1'b0;
       refresh_limit <= 7'd40;
+      word_limit <= 5'd0;
     end else if (write_en && decode_ctrl_hit) begin
       nested_en <= write_data[0];
       pass_through <= write_data[1];
     end else if (write_en && refresh_limit_hit) begin
       refresh_limit <= write_data[6:0];
+      word_limit <= write_data[12:8];
     end
   end
 

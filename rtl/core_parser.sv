@@ -24,6 +24,7 @@ module core_parser (
   input  logic        cfg_nested_en,
   input  logic        cfg_pass_through,
   input  logic [6:0]  cfg_refresh_limit,
+  input  logic [4:0]  cfg_word_limit,
 
   // byte stream
   output logic        bs_valid,
@@ -42,6 +43,7 @@ module core_parser (
   output logic        grp_nested_en,
   output logic        grp_pass_through,
   output logic [6:0]  grp_refresh_limit,
+  output logic [4:0]  grp_word_limit,
   output logic        grp_end,
   output logic        grp_abort,
 
@@ -190,6 +192,7 @@ module core_parser (
   assign grp_nested_en = cfg_nested_en;
   assign grp_pass_through = cfg_pass_through;
   assign grp_refresh_limit = cfg_refresh_limit;
+  assign grp_word_limit = cfg_word_limit;
 
   // register write and acknowledgment
   assign cfg_write = short_data && short_header[15:12] == TYPE_WRITE;

@@ -33,6 +33,7 @@ module ingest (
   output logic        grp_nested_en,
   output logic        grp_pass_through,
   output logic [6:0]  grp_refresh_limit,
+  output logic [4:0]  grp_word_limit,
   output logic        grp_end,
   output logic        grp_abort,
 
@@ -71,6 +72,7 @@ module ingest (
   logic        cfg_nested_en;
   logic        cfg_pass_through;
   logic [6:0]  cfg_refresh_limit;
+  logic [4:0]  cfg_word_limit;
 
   reset_sync u_ch_reset (
     .clk       (clk_ch),
@@ -120,7 +122,8 @@ module ingest (
     .write_value   (cfg_value),
     .nested_en     (cfg_nested_en),
     .pass_through  (cfg_pass_through),
-    .refresh_limit (cfg_refresh_limit)
+    .refresh_limit (cfg_refresh_limit),
+    .word_limit    (cfg_word_limit)
   );
 
   core_parser u_parser (
@@ -140,6 +143,7 @@ module ingest (
     .cfg_nested_en     (cfg_nested_en),
     .cfg_pass_through  (cfg_pass_through),
     .cfg_refresh_limit (cfg_refresh_limit),
+    .cfg_word_limit    (cfg_word_limit),
     .bs_valid          (bs_valid),
     .bs_byte           (bs_byte),
     .bs_slot           (bs_slot),
@@ -154,6 +158,7 @@ module ingest (
     .grp_nested_en     (grp_nested_en),
     .grp_pass_through  (grp_pass_through),
     .grp_refresh_limit (grp_refresh_limit),
+    .grp_word_limit    (grp_word_limit),
     .grp_end           (grp_end),
     .grp_abort         (grp_abort),
     .oq_push           (oq_push),

@@ -18,6 +18,7 @@ module sched (
   input  logic            grp_nested_en,
   input  logic            grp_pass_through,
   input  logic [6:0]      grp_refresh_limit,
+  input  logic [4:0]      grp_word_limit,
   input  logic            grp_end,
   input  logic            grp_abort,
   input  logic [1:0]      bs_slot,
@@ -156,6 +157,7 @@ module sched (
   logic              slot_nested_en [3];
   logic              slot_pass_through [3];
   logic [6:0]        slot_limit [3];
+  logic [4:0]        slot_word_limit [3];
   logic              slot_seq [3];
   logic              slot_sums [3];
   logic [5:0]        slot_row [3];
@@ -304,6 +306,8 @@ module sched (
   logic [6:0]        fin_count;
   logic [6:0]        slot_count [3];
   logic              slot_refresh [3];
+  logic              fin_word_refresh;
+  logic              slot_word_refresh [3];
 
   clock_gate u_gate (
     .clk_in  (clk),
@@ -693,6 +697,7 @@ module sched (
         slot_nested_en[slot_next] <= grp_nested_en;
         slot_pass_through[slot_next] <= grp_pass_through;
         slot_limit[slot_next] <= grp_refresh_limit;
+        slot_word_limit[slot_next] <= grp_word_limit;
         slot_seq[slot_next] <= next_seq;
         slot_sums[slot_next] <= 1'b0;
         slot_row[slot_next] <= '0;
@@ -780,6 +785,7 @@ module sched (
         slot_state[nest_slot] <= S_READY;
         slot_count[nest_slot] <= fin_count;
         slot_refresh[nest_slot] <= fin_count >= slot_limit[nest_slot];
+        slot_word_refresh[nest_slot] <= fin_word_refresh;
       end
 
       // a cut group keeps no pending work; jobs in flight end on their own
@@ -1075,12 +1081,16 @@ module sched (
     end
   end
 
-  // corrected count of the group being closed
+  // corrected count and word flag of the group being closed
   always_comb begin
     fin_count = '0;
+    fin_word_refresh = 1'b0;
     for (int w = 0; w < 4; w++) begin
       if (word_state[nest_slot][w] == W_DECODED) begin
         fin_count = fin_count + {1'b0, word_deg[nest_slot][w]};
+        if (slot_word_limit[nest_slot] != 5'd0 && word_deg[nest_slot][w] >= {1'b0, slot_word_limit[nest_slot]}) begin
+          fin_word_refresh = 1'b1;
+        end
       end
     end
   end
@@ -1101,7 +1111,7 @@ module sched (
       look_record = {2'b10, slot_tag[look_slot], 18'd0};
     end else begin
       look_record = {2'b00, slot_tag[look_slot], ~rec_decoded, rec_nested, ~&rec_decoded,
-                     slot_refresh[look_slot], 1'b0, slot_count[look_slot]};
+                     slot_refresh[look_slot], slot_word_refresh[look_slot], slot_count[look_slot]};
     end
   end
 

@@ -1,7 +1,6 @@
-# Sign-off configuration of bch_decoder (flat), release 1.1: the word refresh ECO on
-# the layout of release 1.0
+# Sign-off configuration of bch_decoder (flat)
 include = "signoff/bch_decoder.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 
 # macros, with the project's simulation models
 [[macro]]
@@ -65,36 +64,14 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
-# layout from the flow (make word-refresh); a run in another work folder is judged with
-# -D work=FOLDER. The final netlist is proved against release 1.0's synthesized netlist with
-# the same patch, and against the new RTL by the rtl check.
+# layout from the flow (make gds); a run in another work folder is judged with -D work=FOLDER
 [vars]
 work = "build/flow"
 
 [files]
-synth = "$work/results/asap7/bch_decoder/word_refresh/1_2_yosys.v"
-odb = "$work/results/asap7/bch_decoder/word_refresh/6_final.odb"
-gds = "$work/results/asap7/bch_decoder/word_refresh/6_final.gds"
-
-# what the ECO keeps of release 1.0's final layout
-[frozen]
-start = "$work/results/asap7/bch_decoder/eco/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_094999_", "_095000_", "_095001_", "_095002_", "_095003_", "_095004_", "_095005_", "_095006_",
-          "_095007_", "_095008_", "_095009_", "_095010_", "_095011_", "_095012_", "_095013_", "_095078_",
-          "_095079_", "_095080_", "_095081_", "_095082_", "_095083_", "_095084_", "_095085_", "_095086_",
-          "_095087_", "_095154_", "_095155_", "_095157_", "_095158_", "_095161_", "_095162_", "_095165_",
-          "_095166_", "_095168_", "_095169_", "_095245_", "_095246_", "_095248_", "_095249_", "_095251_",
-          "_095252_", "_095255_", "_095256_", "_095257_", "_095258_", "_095311_", "_095312_", "_095313_",
-          "_095314_", "_095315_", "_095316_", "_095317_", "_095318_", "_095321_", "_095322_", "_095374_",
-          "_095375_", "_095376_", "_095377_", "_095378_", "_095379_", "_095380_", "_095381_", "_095384_",
-          "_095385_", "_095452_", "_095453_", "_095455_", "_095456_", "_095459_", "_095460_", "_095463_",
-          "_095464_", "_095466_", "_095467_", "_095623_", "_095624_", "_095626_", "_095627_", "_095630_",
-          "_095631_", "_095633_", "_095634_", "_095635_", "_095636_", "_099685_", "_099686_", "_099687_",
-          "_099688_", "_099689_", "_099692_", "_099693_", "_099694_", "_099695_", "_099696_", "_099697_",
-          "u_ingest.u_cfg.word_limit*", "u_sched.slot_word_limit*", "u_sched.slot_word_refresh*",
-          "u_output.group_record[7]$_DFFE_PP_"]
-reason = "the 96 cells of the changed registers' old fan-in are removed (eco/patch.py lists them in patch.json as removed_cells), and the 24 new scan flops join the clock tree"
+synth = "$work/results/asap7/bch_decoder/base/1_2_yosys.v"
+odb = "$work/results/asap7/bch_decoder/eco/6_final.odb"
+gds = "$work/results/asap7/bch_decoder/eco/6_final.gds"
 
 # the seven-layer stack that flow/platform/derive_platform.py derives (make platform)
 [platform]

@@ -59,6 +59,7 @@ module tb_ingest;
   logic        grp_nested_en;
   logic        grp_pass_through;
   logic [6:0]  grp_refresh_limit;
+  logic [4:0]  grp_word_limit;
   logic        grp_end;
   logic        grp_abort;
   logic        oq_push;
@@ -100,6 +101,7 @@ module tb_ingest;
     .grp_nested_en     (grp_nested_en),
     .grp_pass_through  (grp_pass_through),
     .grp_refresh_limit (grp_refresh_limit),
+    .grp_word_limit    (grp_word_limit),
     .grp_end           (grp_end),
     .grp_abort         (grp_abort),
     .oq_push           (oq_push),
@@ -157,6 +159,7 @@ module tb_ingest;
     logic        nested_en;
     logic        pass_through;
     logic [6:0]  refresh_limit;
+    logic [4:0]  word_limit;
     logic [31:0] record;
   } control_t;
 
@@ -185,6 +188,7 @@ module tb_ingest;
   logic       model_nested_en = 1'b1;
   logic       model_pass_through = 1'b0;
   logic [6:0] model_refresh_limit = 7'd40;
+  logic [4:0] model_word_limit = 5'd0;
 
   function automatic int word_bytes(input int word);
     return word == 0 ? 1052 : word == 1 ? 1052 : word == 2 ? 1059 : 1066;
@@ -251,6 +255,7 @@ module tb_ingest;
         entry.nested_en = model_nested_en;
         entry.pass_through = model_pass_through;
         entry.refresh_limit = model_refresh_limit;
+        entry.word_limit = model_word_limit;
         exp_control.push_back(entry);
       end
       return;
@@ -275,7 +280,8 @@ module tb_ingest;
         entry.record = {2'b01, 2'b00, packet[0][11:0], 14'd0, beat[1:0]};
       end else if (packet[0][11:0] == 12'h002) begin
         model_refresh_limit = beat[6:0];
-        entry.record = {2'b01, 2'b00, packet[0][11:0], 9'd0, beat[6:0]};
+        model_word_limit = beat[12:8];
+        entry.record = {2'b01, 2'b00, packet[0][11:0], 3'd0, beat[12:8], 1'b0, beat[6:0]};
       end else begin
         entry.record = {2'b01, 2'b01, packet[0][11:0], beat};
       end
@@ -306,6 +312,7 @@ module tb_ingest;
     model_nested_en = 1'b1;
     model_pass_through = 1'b0;
     model_refresh_limit = 7'd40;
+    model_word_limit = 5'd0;
   endfunction
 
   // channel sequencer
@@ -541,10 +548,11 @@ module tb_ingest;
         checks_groups++;
         if (grp_tag != entry.tag || grp_nested_en != entry.nested_en
             || grp_pass_through != entry.pass_through
-            || grp_refresh_limit != entry.refresh_limit) begin
-          fail($sformatf("group start fields: tag %h/%h settings %b%b%0d/%b%b%0d", grp_tag,
+            || grp_refresh_limit != entry.refresh_limit || grp_word_limit != entry.word_limit) begin
+          fail($sformatf("group start fields: tag %h/%h settings %b%b%0d,%0d/%b%b%0d,%0d", grp_tag,
                          entry.tag, grp_nested_en, grp_pass_through, grp_refresh_limit,
-                         entry.nested_en, entry.pass_through, entry.refresh_limit));
+                         grp_word_limit, entry.nested_en, entry.pass_through, entry.refresh_limit,
+                         entry.word_limit));
         end
         if (!slot_free || slot_busy[slot_next]) begin
           fail("grp_start without a free slot");
