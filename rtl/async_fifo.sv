@@ -1,8 +1,8 @@
 // Sixteen-beat FIFO from clk_ch to clk_core with Gray pointers, and the two reset handshakes.
 // After a channel reset the channel holds channel_down until the core has drained every beat
-// written before the reset and acknowledged. After a core reset the core holds stop_request
-// until the channel has stopped writing and acknowledged, then steps its read pointer up to
-// the synchronized write pointer and releases. The write pointer moves at most once per
+// written before the reset and acknowledged. After a core reset the core holds the channel
+// closed and raises stop_request until the channel has stopped writing and acknowledged, then
+// steps its read pointer up to the synchronized write pointer and releases. The write pointer moves at most once per
 // channel cycle. The channel sees the read pointer in pairs of beats, and the core reads at
 // most once every two cycles, so that copy moves at most once every four core cycles. Each
 // synchronized copy therefore moves by at most one Gray step per cycle of its clock, for any
@@ -75,9 +75,10 @@ module async_fifo (
   logic        channel_down;
   logic        stop_ack;
   logic        core_rst_ch;
+  logic        core_rst_late;
   logic        stop_request_ch;
   logic        down_ack_ch;
-  logic        rearm_ch;
+  logic        closed_ch;
 
   // core side
   logic [4:0]  read_count;
@@ -91,7 +92,7 @@ module async_fifo (
   logic        flush_step;
   logic        flush_end;
   logic        stop_request;
-  logic        rearm;
+  logic        closed;
   logic        down_ack;
   logic        down_core;
   logic        stop_ack_core;
@@ -111,10 +112,10 @@ module async_fifo (
     .q   (stop_request_ch)
   );
 
-  sync_2ff u_sync_rearm (
+  sync_2ff u_sync_closed (
     .clk (clk_ch),
-    .d   (rearm),
-    .q   (rearm_ch)
+    .d   (closed),
+    .q   (closed_ch)
   );
 
   sync_2ff u_sync_down_ack (
@@ -163,8 +164,15 @@ module async_fifo (
     end
   end
 
-  assign wr_open = !ch_srst && !channel_down && !down_ack_ch && !core_rst_ch && !rearm_ch
-                   && !stop_request_ch && !stop_ack;
+  // The core's closure reaches the channel as one level, closed, since two core signals that
+  // hand over on one edge can be resolved apart here. The core reset counts one channel cycle
+  // longer for the same reason, because closed rises only one core cycle after it.
+  always_ff @(posedge clk_ch) begin
+    core_rst_late <= core_rst_ch;
+  end
+
+  assign wr_open = !ch_srst && !channel_down && !down_ack_ch && !core_rst_ch && !core_rst_late
+                   && !closed_ch && !stop_ack;
   assign write = wr_en && wr_open;
 
   // Zero only while both resets are asserted, and only after eight cycles in reset without
@@ -208,8 +216,8 @@ module async_fifo (
     link_next = link_state;
     if (rst) begin
       // A reset during the release must not raise the request again before the channel
-      // has answered the drop, or the core could act on the old acknowledgment. rearm keeps
-      // the channel closed meanwhile.
+      // has answered the drop, or the core could act on the old acknowledgment. closed keeps
+      // the channel shut meanwhile.
       if (stop_ack_core && (link_state == LINK_RELEASE || link_state == LINK_REARM)) begin
         link_next = LINK_REARM;
       end else begin
@@ -246,7 +254,7 @@ module async_fifo (
   always_ff @(posedge clk) begin
     link_state <= link_next;
     stop_request <= link_next == LINK_STOP || link_next == LINK_FLUSH;
-    rearm <= link_next == LINK_REARM;
+    closed <= link_next == LINK_STOP || link_next == LINK_FLUSH || link_next == LINK_REARM;
   end
 
   // channel reset acknowledgment

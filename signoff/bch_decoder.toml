@@ -40,8 +40,8 @@ reason = "Gray-coded FIFO pointers, one bit per sync_2ff: the write pointer coun
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rst_core_sync.srst_stage2", "u_ingest.u_fifo.stop_request", "u_ingest.u_fifo.stop_ack",
-        "u_ingest.u_fifo.channel_down", "u_ingest.u_fifo.down_ack", "u_ingest.u_fifo.rearm"]
-reason = "core reset state and the four-phase reset handshake flags between the domains, with the rearm hold of a core reset during the release"
+        "u_ingest.u_fifo.channel_down", "u_ingest.u_fifo.down_ack", "u_ingest.u_fifo.closed"]
+reason = "core reset state and the four-phase reset handshake flags between the domains, with closed, the core's one closure level for the channel"
 
 [[crossing]]
 scheme = "qualified"
