@@ -15,8 +15,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk_ch]
 # scan_mode is static and low in operation; it only bypasses the reset synchronizers.
 set_case_analysis 0 [get_ports scan_mode]
 # scan_en is static and low in operation, so every scan flop takes D and every
-# clock gate follows its enable. Its shift paths are timed in shift.sdc, and
-# the flow repairs them through impl.sdc.
+# clock gate follows its enable. shift.sdc times its paths into the SE and TE
+# pins, and the flow repairs them through impl.sdc.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load

@@ -12,9 +12,9 @@ set_clock_uncertainty -setup 67 [get_clocks clk_ch]
 set_clock_uncertainty -hold 8 [get_clocks clk_ch]
 
 # Test pins
-# Shifting: every scan flop takes SI and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
-# Test mode: the resets bypass their synchronizers.
+# Test mode: the resets bypass their synchronizers. scan_en stays free, so its
+# paths into the scan flops' SE pins and the clock gates' test enables are
+# timed against its port budget below, in both of its states.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drive and load
@@ -59,3 +59,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ch_n}]
 set sync_first_stages [get_pins -hierarchical {*u_sync*.stage1*/D}]
 set_max_delay 1111 -ignore_clock_latency -to $sync_first_stages
 set_false_path -hold -to $sync_first_stages
+
+# The FIFO entries reach the core's registers only through the read mux, as in
+# func; with scan_en free they are timed here too, so they keep its bound.
+set fifo_entries [get_cells {u_ingest.u_fifo.mem*}]
+set_max_delay 1111 -ignore_clock_latency -from $fifo_entries -to [get_clocks clk_core]
+set_false_path -hold -from $fifo_entries -to [get_clocks clk_core]
