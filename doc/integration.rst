@@ -231,8 +231,8 @@ at a packet boundary. No port takes a transfer while the logic behind it is in r
 
 At power-on both resets are asserted together for at least 16 channel cycles with both
 clocks running, since the FIFO pointers are zeroed only while both are asserted. ch_ready
-rises once both domains have completed their handshakes after the release (12 to 13
-channel cycles in simulation at 2:1).
+rises once both domains have completed their handshakes after the release, at the times
+that the interface specification gives under Resets.
 
 .. list-table::
    :header-rows: 1

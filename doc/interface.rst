@@ -32,6 +32,9 @@ scan_in            in     9      own       scan inputs, bit 8 for the channel ch
 scan_out           out    9      own       scan outputs, bit 8 for the channel chain
 =================  =====  =====  ========  ===================================================
 
+clk_ch may have any phase and a period of one to four clk_core periods. Below two, ch_ready
+throttles the stream.
+
 scan_en and scan_mode are 0 in functional operation. The chains are stitched by the layout
 flow. In the RTL, scan_out is driven low and scan_in is not read.
 
@@ -105,8 +108,9 @@ Status records
 --------------
 
 Every packet gives one record, and the records leave in the order of the packets' headers.
-A group's record follows its last data beat. stat_valid stays high, and stat_data stays
-unchanged, until the record is taken.
+A group's record follows its last data beat. stat_valid rises on the core edge after the one
+that takes the group's last beat, when the status port is free. stat_valid stays high, and
+stat_data stays unchanged, until the record is taken.
 
 Group record (bits 31:30 = 2'b00):
 
@@ -166,9 +170,10 @@ Bits 31:30 = 2'b11 are never sent.
 Flow control and ordering
 -------------------------
 
-ch_ready is low while the 16-entry FIFO could be full, while either domain is in reset, and
-while the handshakes after a reset are not done. A beat offered while ch_ready is low is not
-taken, and the sequencer holds it.
+ch_ready is low while the 16-entry FIFO could be full, while rst_ch_n is asserted, while
+rst_core_n is asserted beyond its first five channel cycles, and until the handshakes after
+a reset are done. A beat offered while ch_ready is low is not taken, and the sequencer holds
+it.
 
 The block holds three groups. A group header is taken from the FIFO only when a group slot
 is free, so a slow host holds the channel stream back through the FIFO. Acknowledgment and
@@ -199,13 +204,16 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously in every domain it
-reaches, through two non-scan flip-flops. scan_mode bypasses the synchronizers.
+reaches, through two non-scan flip-flops. scan_mode bypasses the synchronizers. A reset in
+operation may be of any length, and each acts as a full reset of its domain.
 
 Power-on: both resets are asserted together for at least 16 channel cycles, with both
 clocks running. Both FIFO pointers are zeroed only while both resets are asserted, and the
 zeroing waits for a settled window of several cycles in each domain, so a shorter
 power-on reset can leave them unknown. After both are released, ch_ready rises once both
-domains have completed their handshakes (12 to 13 channel cycles in simulation at 2:1).
+domains have completed their handshakes. In simulation at 2:1 it rises 12 to 14 channel
+cycles after the later release when both are released within one channel cycle (14 when
+the clock edges coincide), and as soon as 9 when one domain was released earlier.
 
 Channel reset alone (rst_ch_n low, rst_core_n high):
 
@@ -234,11 +242,17 @@ Core reset alone (rst_core_n low, rst_ch_n high):
   framer, which is not in reset, keeps counting packet lengths: beats taken before ch_ready
   falls are written to the FIFO and flushed, and once ch_ready rises again the framer
   discards the rest of a packet that was cut and forwards from the next header.
+- In the first five channel cycles after rst_core_n falls, ch_ready may be high or rise, and
+  every beat taken then is flushed.
 - The read pointer keeps its value during the reset, and the flush moves it to the
   synchronized write pointer.
 - No record is issued for a packet that was lost. The first record after the reset belongs
   to the first packet whose header is forwarded after the flush.
 - In the first cycle after the reset ends, out_valid and stat_valid are low, and out_ready
   and stat_ready are ignored until a beat or record is offered.
+
+In operation the two resets may overlap by any amount. Each then acts as it does alone, in
+the order in which they are asserted, so a core reset also loses the record of a packet cut
+by an earlier channel reset if that record has not left.
 
 No port takes a transfer while the logic behind it is in reset.

@@ -224,9 +224,10 @@ of a group take 4 (ceil(n/P) + 10) cycles, 3,440 at P = 10, so a group leaves ev
 cycles plus the small gaps between packets, against the goal of 4,300.
 
 The latency goal is 4,500 core cycles from a group's last input beat to its last output
-beat with two words failing the first pass, without contention. The worst case is two failed
-words of which word 3 is one, where the failures are known only when word 3's own search
-ends, and the first try at t = 20 fails. With C = ceil(n/P) + 10 for word 3:
+beat with two words failing the first pass, without contention, that is, with no other
+group ahead of it in the block and with out_ready and stat_ready high. The worst case is
+two failed words of which word 3 is one, where the failures are known only when word 3's
+own search ends, and the first try at t = 20 fails. With C = ceil(n/P) + 10 for word 3:
 
 ====================================================================  ===========
 step                                                                  cycles
@@ -239,12 +240,13 @@ Chien search of the first try at 20                                   C
 Chien search of the second try at 20 (extension, resume to 24 and
 load of the other word overlap)                                       C
 Chien search at 24                                                    C
-output of 512 beats, with stalls on beats that hold many errors       540
+output of 512 beats, with stalls on beats that hold many errors       551
 ====================================================================  ===========
 
-That is 1,020 + 4C: 4,472 at P = 10 (C = 863), 4,164 at P = 11 and 3,904 at P = 12. When
-both failures are known before word 3's search, the 250 cycles hide under it. P is set
-within 8 to 12 from the cell count after the first synthesis, and never below 10.
+That is 1,031 + 4C: 4,483 at P = 10 (C = 863), 4,175 at P = 11 and 3,915 at P = 12. The
+output line is the most seen in simulation, for groups of 73 to 76 errors packed 9 to 24 to
+a beat. When both failures are known before word 3's search, the 250 cycles hide under it.
+P is set within 8 to 12 from the cell count after the first synthesis, and never below 10.
 
 Floorplan
 ---------

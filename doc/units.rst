@@ -353,7 +353,8 @@ Word-buffer reads are issued one a cycle, four beats ahead at most. The error po
 the group's applied words are read ahead of the data, a row a cycle, into an eight-entry
 position queue. Up to two positions a cycle are XORed into the beat at the head of the
 data queue, and the beat leaves once the next position in the queue is known to belong to
-a later beat. A beat with k > 2 errors therefore holds the stream for ceil(k / 2) cycles.
+a later beat. A beat with k errors holds the stream for at least ceil(k / 2) cycles, and
+longer while its positions or the next one are still being read.
 out_ready reaches only the port register and a skid register. The status port register is
 loaded only while stat_valid is low, so back-to-back records take two cycles each.
 
