@@ -190,7 +190,7 @@ CI_FLOW := FLOW_WORK=$(CI_WORK) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKI
 CI_DB := $(CI_RESULTS)/3_3_place_gp_legal.odb
 
 .PHONY: ci ci-model ci-function ci-signoff ci-place ci-layout ci-supply ci-check-floorplan ci-early ci-xprop \
-  ci-gating ci-scan
+  ci-gating ci-scan ci-scan-enable
 ci:
 	@mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); \
@@ -213,7 +213,7 @@ ci-signoff: platform
 	@/usr/bin/time -f "== function checks: %e s" signoff run signoff/bch_decoder.toml \
 	  --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function
 
-ci-place: ci-supply ci-check-floorplan check-floorplan-bad ci-early ci-xprop ci-scan ci-gating
+ci-place: ci-supply ci-check-floorplan check-floorplan-bad ci-early ci-xprop ci-scan ci-gating ci-scan-enable
 
 # A flow step hands ORFS several targets that must run in order, so the flow runs in a make
 # of its own without parallel jobs
@@ -253,6 +253,13 @@ ci-gating:
 # their record (scan_chains.json)
 ci-scan: ci-layout
 	@/usr/bin/time -f "== scan shift: %e s" $(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_DB=$(CI_DB)
+
+# scan_en into the SE and TE pins in shift, on the legalized copy with estimated parasitics
+# and ideal clocks, since it has no clock tree
+ci-scan-enable: ci-layout
+	@/usr/bin/time -f "== scan enable: %e s" $(MAKE) --no-print-directory check-scan-enable check-scan-enable-bad \
+	  SCAN_ENABLE_DB=$(CI_DB) SCAN_ENABLE_SPEF= SCAN_ENABLE_FLAGS=--ideal-clocks CHECK_SETTINGS=$(CI_WORK)/objects/asap7/bch_decoder/base/vars.sh \
+	  CHECKS=$(CI_WORK)/checks NUM_CORES=2
 
 # Layout picture by unit, with the memories, the Chien region and the south corridor
 PYTHON_EXE ?= /opt/eda/bin/python3

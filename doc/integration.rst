@@ -195,8 +195,9 @@ because the kit's checks at SI carry no condition, and the block's worst hold pa
 path (+6.7 ps at FF from scan_in[1], run at b7b0c61). It is the same path that shift times,
 where the scan inputs do toggle.
 
-In scan shift both clocks run at 10 ns, scan_en and scan_mode are held at 1, and every port
-has 3,000 ps in and out against its own domain's clock. rst_core_n and rst_ch_n are
+In scan shift both clocks run at 10 ns, scan_mode is held at 1, and every port has 3,000 ps
+in and out against its own domain's clock. scan_en is free there, so its paths into the scan
+flops' SE pins and the clock gates' test enables are timed in both of its states. rst_core_n and rst_ch_n are
 asynchronous and have no budget at the boundary. Inside, the path from each reset pin to
 its synchronizer is bounded to 1,111 ps.
 

@@ -386,11 +386,11 @@ Timing closure
 
 Sign-off times two modes, each from its own constraints. In func, scan_en is held at 0 by
 case analysis, since it is static in operation, while its input delay stays for the port
-budget. In shift, scan_en and scan_mode are held at 1 and both clocks run at 10 ns. The flow
-reads a third file, impl.sdc, which takes the functional constraints and leaves scan_en
-free again, so that repair sees the shift paths too, at the functional clock. Before this split the worst func setup path of the
-signed layout ran from scan_en into a clock-gate test enable (+29.5 ps at SS) and the worst
-hold path from scan_in[2] into a scan input (+10.6 ps at FF).
+budget. In shift, scan_mode is held at 1, both clocks run at 10 ns, and scan_en is free, so
+its paths into the scan flops' SE pins and the clock gates' test enables are timed against
+its 3.0 ns input budget in both of its states. The flow reads a third file, impl.sdc, which
+takes the functional constraints and leaves scan_en free again, so that repair sees the
+scan_en paths too, at the functional clock.
 
 Timing is repaired after the tree, with the constraints read again so that the port
 budgets count from the built tree, and again after global routing, at SS and FF together.

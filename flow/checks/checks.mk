@@ -27,8 +27,9 @@ FINAL_GDS ?= $(FINAL_RESULTS)/6_final.gds
 PORT_REGISTERS ?= $(LATE_RESULTS)/port_registers.txt
 
 .PHONY: checks checks-bad
-checks: check-clock-tree check-utilization check-vt-share check-gds-layers check-track-share
-checks-bad: check-clock-tree-bad check-utilization-bad check-vt-share-bad check-gds-layers-bad check-track-share-bad
+checks: check-clock-tree check-utilization check-vt-share check-gds-layers check-track-share check-scan-enable
+checks-bad: check-clock-tree-bad check-utilization-bad check-vt-share-bad check-gds-layers-bad check-track-share-bad \
+  check-scan-enable-bad
 
 .PHONY: check-settings
 check-settings:
@@ -68,6 +69,16 @@ check-track-share:
 check-track-share-placed:
 	$(ON_DATABASE) flow/checks/track_share.py --db $(PLACED_DB) --report $(CHECKS)/track_share_placed.rpt
 
+# scan_en into the SE and TE pins in shift, at SS and FF
+SCAN_ENABLE_DB ?= $(FINAL_DB)
+SCAN_ENABLE_SPEF ?= $(FINAL_SPEF)
+SCAN_ENABLE_FLAGS ?=
+
+.PHONY: check-scan-enable
+check-scan-enable: check-settings
+	$(ON_DATABASE) flow/checks/scan_enable.py --db $(SCAN_ENABLE_DB) $(if $(SCAN_ENABLE_SPEF),--spef $(SCAN_ENABLE_SPEF)) \
+	  $(SCAN_ENABLE_FLAGS) --settings $(CHECK_SETTINGS) --openroad $(OPENROAD) --threads $(NUM_CORES) --report $(CHECKS)/scan_enable.rpt
+
 # Bad inputs, written by their generators. Each check must report a miss
 # on its bad input (exit 1 and a miss line); passing, or failing to read it
 # (exit 2), is a fault of the check.
@@ -95,7 +106,8 @@ define expect_miss
 	fi
 endef
 
-.PHONY: check-clock-tree-bad check-utilization-bad check-vt-share-bad check-gds-layers-bad check-track-share-bad
+.PHONY: check-clock-tree-bad check-utilization-bad check-vt-share-bad check-gds-layers-bad check-track-share-bad \
+  check-scan-enable-bad
 check-clock-tree-bad: $(BAD)/layout_bad.odb $(BAD)/layout_bad.sdc
 	$(call expect_miss,clock_tree,$(ON_DATABASE) flow/checks/clock_tree.py --db $(BAD)/layout_bad.odb \
 	  --sdc $(BAD)/layout_bad.sdc --port-registers $(BAD)/layout_bad_port_registers.txt \
@@ -117,3 +129,8 @@ check-gds-layers-bad: $(BAD)/gds_bad.gds
 check-track-share-bad: $(BAD)/layout_bad.odb
 	$(call expect_miss,track_share,$(ON_DATABASE) flow/checks/track_share.py --db $(BAD)/layout_bad.odb \
 	  --report $(BAD)/track_share.rpt)
+
+check-scan-enable-bad: check-settings
+	$(call expect_miss,scan_enable,$(ON_DATABASE) flow/checks/scan_enable.py --db $(SCAN_ENABLE_DB) \
+	  $(if $(SCAN_ENABLE_SPEF),--spef $(SCAN_ENABLE_SPEF)) $(SCAN_ENABLE_FLAGS) --sdc tests/cases/shift_bad.sdc \
+	  --settings $(CHECK_SETTINGS) --openroad $(OPENROAD) --threads $(NUM_CORES) --report $(BAD)/scan_enable.rpt)

@@ -1,0 +1,186 @@
+"""scan_en into every scan flop's SE and clock gate's test enable, timed in shift; runs under openroad -python."""
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import measure
+
+CORNERS = {"ss": "WC_NLDM_LIB_FILES", "ff": "BC_NLDM_LIB_FILES"}
+PORT = "scan_en"
+ENABLE_PIN = "SE"
+ENABLE_MASTERS = ("SDF", "ICG")
+
+# Endpoint and slack of the worst path from the port to each endpoint it reaches, one
+# line each. Under case analysis the port is a constant and reaches nothing.
+ENDPOINTS_TCL = r"""
+proc port_endpoints {port side} {
+  set lines {}
+  foreach path_end [find_timing_paths -from [get_ports $port] -path_delay $side \
+                      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend lines "[get_full_name [$path_end pin]] [$path_end slack]"
+  }
+  return [join $lines "\n"]
+}
+"""
+
+
+# odb escapes the brackets of a bus bit in a name, and the timer does not
+def plain(name):
+    return name.replace("\\", "")
+
+
+def enable_pins(block):
+    pins = []
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if not master.startswith(ENABLE_MASTERS):
+            continue
+        term = inst.findITerm(ENABLE_PIN)
+        if term is None:
+            raise measure.CannotRun(f"{inst.getName()} ({master}) has no {ENABLE_PIN} pin")
+        pins.append(plain(f"{inst.getName()}/{ENABLE_PIN}"))
+    return pins
+
+
+def session(arguments):
+    import openroad
+
+    settings = measure.read_settings(arguments.settings)
+    libraries = measure.setting(settings, CORNERS[arguments.session]).split()
+    libraries += settings.get("ADDITIONAL_LIBS", "").split()
+    tech = openroad.Tech()
+    for library in libraries:
+        tech.readLiberty(measure.existing(library, "Liberty file"))
+    design = openroad.Design(tech)
+    design.readDb(measure.existing(arguments.db, "database"))
+    block = design.getBlock()
+    if block is None:
+        raise measure.CannotRun(f"{arguments.db} holds no block")
+
+    routed = any(net.getWire() is not None for net in block.getNets())
+    if routed and not arguments.spef:
+        raise measure.CannotRun("the database is routed, so its SPEF must be given")
+
+    # evalTclString hands back an error's text as if it were a result
+    def tcl(command):
+        design.evalTclString(f"set ::check_status [catch {{{command}}} ::check_result]")
+        result = design.evalTclString("set ::check_result")
+        if design.evalTclString("set ::check_status") != "0":
+            raise measure.CannotRun(f"'{command[:80]}' failed: {result}")
+        return result
+
+    tcl(f"read_sdc {{{measure.existing(arguments.sdc, 'SDC')}}}")
+    tcl(f"source {{{measure.existing(measure.setting(settings, 'SET_RC_TCL'), 'RC set-up')}}}")
+    # Before the clock tree the gated nets are unbuffered, so their delays mean nothing
+    if not arguments.ideal_clocks:
+        tcl("set_propagated_clock [all_clocks]")
+    if arguments.spef:
+        tcl(f"read_spef {{{measure.existing(arguments.spef, 'SPEF')}}}")
+        parasitics = f"SPEF {arguments.spef}"
+    else:
+        tcl("estimate_parasitics -placement")
+        parasitics = "estimated from placement"
+    tcl(ENDPOINTS_TCL)
+
+    facts = {"corner": arguments.session, "parasitics": parasitics, "pins": enable_pins(block),
+             "clocks": "ideal" if arguments.ideal_clocks else "propagated"}
+    for side in ("max", "min"):
+        reached = {}
+        for line in tcl(f"port_endpoints {PORT} {side}").splitlines():
+            parts = line.split()
+            if len(parts) != 2:
+                raise measure.CannotRun(f"unreadable endpoint line '{line}'")
+            reached[plain(parts[0])] = float(parts[1]) * 1e12
+        facts[side] = reached
+    with open(arguments.facts, "w") as file:
+        json.dump(facts, file)
+
+
+def run_session(arguments, corner, folder):
+    facts = os.path.join(folder, f"{corner}.json")
+    command = [arguments.openroad, "-python", "-exit", "-no_splash", "-threads", str(arguments.threads),
+               os.path.abspath(__file__), "--session", corner, "--facts", facts,
+               "--db", arguments.db, "--settings", arguments.settings, "--sdc", arguments.sdc]
+    if arguments.spef:
+        command += ["--spef", arguments.spef]
+    if arguments.ideal_clocks:
+        command.append("--ideal-clocks")
+    log = os.path.splitext(arguments.report)[0] + f"_{corner}.log"
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        raise measure.CannotRun(f"the {corner} session took more than {arguments.timeout} s")
+    except OSError as error:
+        raise measure.CannotRun(f"openroad did not start: {error}")
+    os.makedirs(os.path.dirname(os.path.abspath(log)), exist_ok=True)
+    with open(log, "w") as file:
+        file.write(result.stdout + result.stderr)
+    if result.returncode != 0 or not os.path.isfile(facts):
+        tail = (result.stdout + result.stderr).strip().splitlines()[-5:]
+        raise measure.CannotRun(f"the {corner} session ended with status {result.returncode} ({log}): " + " | ".join(tail))
+    with open(facts) as file:
+        return json.load(file)
+
+
+def body(outcome, arguments):
+    outcome.read("database", measure.existing(arguments.db, "database"))
+    outcome.read("SDC", measure.existing(arguments.sdc, "SDC"))
+    if arguments.spef:
+        outcome.read("SPEF", measure.existing(arguments.spef, "SPEF"))
+    rows = []
+    with tempfile.TemporaryDirectory() as folder:
+        for corner in CORNERS:
+            facts = run_session(arguments, corner, folder)
+            pins = facts["pins"]
+            if not pins:
+                raise measure.CannotRun(f"no {ENABLE_PIN} pin on any {'/'.join(ENABLE_MASTERS)} cell")
+            for side, check in (("max", "setup"), ("min", "hold")):
+                reached = facts[side]
+                missing = [pin for pin in pins if pin not in reached]
+                slacks = [reached[pin] for pin in pins if pin in reached]
+                worst = min(slacks) if slacks else None
+                rows.append([corner.upper(), check, len(pins), len(pins) - len(missing),
+                             "-" if worst is None else f"{worst:.1f}"])
+                if worst is not None:
+                    outcome.figure(f"scan_en_{check}_{corner}_worst_ps", worst)
+                if missing:
+                    outcome.miss(f"{len(missing)} of {len(pins)} {ENABLE_PIN} pins have no {check} path from "
+                                 f"{PORT} at {corner.upper()}, such as {missing[0]}")
+            outcome.note(f"{corner.upper()}: parasitics {facts['parasitics']}, {facts['clocks']} clocks")
+    outcome.table(f"{ENABLE_PIN} pins of scan flops and clock gates with a timed path from {PORT}",
+                  ["corner", "check", "pins", "timed", "worst slack (ps)"], rows)
+    outcome.note("the worst slacks are for information; the sign-off command judges every path of the mode")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--db", required=True)
+    parser.add_argument("--spef")
+    parser.add_argument("--sdc", default=os.path.join(measure.REPOSITORY, "flow", "constraints", "shift.sdc"))
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--ideal-clocks", action="store_true")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--report")
+    parser.add_argument("--session", choices=sorted(CORNERS))
+    parser.add_argument("--facts")
+    arguments = parser.parse_args()
+
+    if arguments.session:
+        try:
+            session(arguments)
+        except measure.CannotRun as error:
+            print(f"scan_enable: could not run: {error}", file=sys.stderr)
+            return measure.CANNOT_RUN
+        return 0
+    return measure.run(measure.Outcome("scan_enable", arguments.report), lambda outcome: body(outcome, arguments))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
