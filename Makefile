@@ -167,6 +167,22 @@ include tests/gating/gating.mk
 include flow/checks/checks.mk
 include flow/views.mk
 
+# FIFO unit bench with delayed synchronizer inputs. Its bad input is the FIFO before the
+# closure mend, on which some runs must fail; a build or tool failure is no such miss.
+UNIT_FIFO_BAD := $(abspath $(BUILD)/unit_fifo_bad)
+
+.PHONY: unit-fifo unit-fifo-bad
+unit-fifo:
+	sh tests/unit/fifo/run.sh $(abspath $(BUILD)/unit_fifo)
+
+unit-fifo-bad:
+	@mkdir -p $(UNIT_FIFO_BAD)
+	@RTL_DIR=$(abspath tests/cases/fifo_bad) sh tests/unit/fifo/run.sh $(UNIT_FIFO_BAD) > $(UNIT_FIFO_BAD).log 2>&1; \
+	status=$$?; grep '^FAIL [0-9]* of' $(UNIT_FIFO_BAD).log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL [0-9]* of' $(UNIT_FIFO_BAD).log; then \
+	  echo "unit-fifo failed on tests/cases/fifo_bad, as it must"; \
+	else echo "unit-fifo gave $$status on tests/cases/fifo_bad, not 1 with failed runs"; exit 1; fi
+
 # Continuous integration: the model, the function checks of sign-off (with coverage), and the
 # flow through global placement with its checks. Every part runs in one parallel make, so that
 # a check starts as soon as what it reads is built.
@@ -190,11 +206,11 @@ CI_FLOW := FLOW_WORK=$(CI_WORK) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKI
 CI_DB := $(CI_RESULTS)/3_3_place_gp_legal.odb
 
 .PHONY: ci ci-model ci-function ci-signoff ci-place ci-layout ci-supply ci-check-floorplan ci-early ci-xprop \
-  ci-gating ci-scan ci-scan-enable
+  ci-gating ci-scan ci-scan-enable ci-fifo
 ci:
 	@mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -O -j $(CI_SLOTS) ci-model ci-signoff ci-place NUM_CORES=$(CI_CORES) \
+	$(MAKE) --no-print-directory -k -O -j $(CI_SLOTS) ci-model ci-signoff ci-place ci-fifo NUM_CORES=$(CI_CORES) \
 	  > $(CI_LOGS)/ci.log 2>&1; status=$$?; \
 	grep -E "^== .*: |^(PASS|FAIL|N/A) |^figures:|SIGNOFF|^[a-z_-]+: PASS|FAIL|misses$$|as it must|PSM-0040|lie on one|Error|rror:|not remade" \
 	  $(CI_LOGS)/ci.log; \
@@ -242,6 +258,9 @@ ci-check-floorplan: ci-layout
 ci-early: ci-layout
 	@/usr/bin/time -f "== early: %e s" signoff run signoff/bch_decoder.toml --early $(CI_DB) -j $(CI_CORES)
 
+ci-fifo:
+	@/usr/bin/time -f "== fifo: %e s" $(MAKE) --no-print-directory unit-fifo unit-fifo-bad
+
 ci-xprop:
 	@/usr/bin/time -f "== xprop: %e s" $(MAKE) --no-print-directory xprop xprop-bad
 
@@ -286,7 +305,7 @@ routed-picture: $(ECO_RESULTS)/6_final.gds
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-floorplan check-floorplan-bad checks checks-bad xprop xprop-bad scan-shift scan-shift-bad \
-  views-check views-check-bad gating gating-bad
+  views-check views-check-bad gating gating-bad unit-fifo unit-fifo-bad
 
 .PHONY: signoff
 signoff:

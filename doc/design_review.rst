@@ -48,7 +48,9 @@ as it stands is in the README.
      - Resets assert asynchronously and release synchronously. The port handshake flops are
        cleared at once by the reset that applies.
      - bench assertions in every run that no transfer completes while the logic behind the
-       port is in reset, with short and long pulses in the reset runs
+       port is in reset, with short and long pulses in the reset runs; the FIFO unit bench
+       (tests/unit/fifo), which delays each synchronizer input by up to 1,100 ps and misses
+       any channel edge with wr_open high from a core reset until its flush has ended
    * - DR-5
      - A clock-gated flop misses a synchronous reset when its gate is held off by a unit in
        reset, so out_valid can wake up as X or 1.
