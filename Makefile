@@ -293,7 +293,7 @@ picture:
 # Routed layout picture from the GDS, in the platform's layer colours
 ROUTED_PICTURE ?= $(BUILD)/picture/routed.png
 .PHONY: routed-picture
-routed-picture: $(ECO_RESULTS)/6_final.gds
+routed-picture: $(FINISH_RESULTS)/6_final.gds
 	@mkdir -p $(dir $(ROUTED_PICTURE))
 	$(PYTHON_EXE) flow/scripts/gds_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $(ROUTED_PICTURE)
 

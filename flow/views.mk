@@ -1,7 +1,7 @@
 # Hand-off views of bch_decoder, from the final database
 
 # VIEWS_RESULTS may name another run's results folder, which is then only read
-VIEWS_RESULTS ?= $(ECO_RESULTS)
+VIEWS_RESULTS ?= $(FINISH_RESULTS)
 VIEWS ?= $(BUILD)/views
 VIEWS_DIR := $(abspath $(VIEWS))
 VIEWS_WORK := $(VIEWS_DIR)/work
@@ -15,7 +15,7 @@ VIEWS_FILES := $(addprefix $(VIEWS_DIR)/bch_decoder,.gds .lef .v) \
 
 # $(1) log name, $(2) script; the session sees the flow's settings
 VIEWS_SESSION = VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
-  $(BACKEND_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(1) >$(VIEWS_WORK)/$(1).out 2>&1 \
+  $(BACKEND_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(1) >$(VIEWS_WORK)/$(1).out 2>&1 \
   || { tail -n 20 $(VIEWS_WORK)/$(1).out; exit 1; }
 
 .PHONY: views

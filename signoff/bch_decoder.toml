@@ -70,8 +70,8 @@ work = "build/flow"
 
 [files]
 synth = "$work/results/asap7/bch_decoder/base/1_2_yosys.v"
-odb = "$work/results/asap7/bch_decoder/eco/6_final.odb"
-gds = "$work/results/asap7/bch_decoder/eco/6_final.gds"
+odb = "$work/results/asap7/bch_decoder/hold/6_final.odb"
+gds = "$work/results/asap7/bch_decoder/hold/6_final.gds"
 
 # the seven-layer stack that flow/platform/derive_platform.py derives (make platform)
 [platform]
