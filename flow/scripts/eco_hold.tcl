@@ -26,9 +26,10 @@ foreach corner {slow fast} {
 }
 remove_fillers
 
-# Endpoints under eco.tcl's margin are buffered to 20 ps, since sign-off read
-# the one hold miss of the run at cff0cee 8.1 ps below this extraction at SS.
-set hold_margin 10
+# Sign-off read the scan-in paths of the run at cff0cee 7.7 to 8.1 ps below
+# this extraction at SS, and a net that the route releases can lose a few ps,
+# so every endpoint under 15 ps is buffered to 20 ps.
+set hold_margin 15
 set hold_target 20
 set max_buffers 8
 set buffer_cell BUFx2_ASAP7_75t_R
