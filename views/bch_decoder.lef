@@ -175,7 +175,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 59.904 213.894 59.928 ;
+        RECT  213.81 59.712 213.894 59.736 ;
     END
   END out_data[0]
   PIN out_data[10]
@@ -183,7 +183,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 55.392 213.894 55.416 ;
+        RECT  213.81 54.72 213.894 54.744 ;
     END
   END out_data[10]
   PIN out_data[11]
@@ -191,7 +191,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 54.528 213.894 54.552 ;
+        RECT  213.81 54.432 213.894 54.456 ;
     END
   END out_data[11]
   PIN out_data[12]
@@ -199,7 +199,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 54.432 213.894 54.456 ;
+        RECT  213.81 53.088 213.894 53.112 ;
     END
   END out_data[12]
   PIN out_data[13]
@@ -207,7 +207,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 54.24 213.894 54.264 ;
+        RECT  213.81 54.048 213.894 54.072 ;
     END
   END out_data[13]
   PIN out_data[14]
@@ -215,7 +215,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 53.952 213.894 53.976 ;
+        RECT  213.81 52.32 213.894 52.344 ;
     END
   END out_data[14]
   PIN out_data[15]
@@ -223,7 +223,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 53.472 213.894 53.496 ;
+        RECT  213.81 51.552 213.894 51.576 ;
     END
   END out_data[15]
   PIN out_data[16]
@@ -231,7 +231,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 52.224 213.894 52.248 ;
+        RECT  213.81 52.896 213.894 52.92 ;
     END
   END out_data[16]
   PIN out_data[17]
@@ -239,7 +239,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 51.84 213.894 51.864 ;
+        RECT  213.81 51.36 213.894 51.384 ;
     END
   END out_data[17]
   PIN out_data[18]
@@ -247,7 +247,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 53.664 213.894 53.688 ;
+        RECT  213.81 54.144 213.894 54.168 ;
     END
   END out_data[18]
   PIN out_data[19]
@@ -255,7 +255,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 52.416 213.894 52.44 ;
+        RECT  213.81 52.992 213.894 53.016 ;
     END
   END out_data[19]
   PIN out_data[1]
@@ -263,7 +263,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 59.808 213.894 59.832 ;
+        RECT  213.81 59.904 213.894 59.928 ;
     END
   END out_data[1]
   PIN out_data[20]
@@ -271,7 +271,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 51.648 213.894 51.672 ;
+        RECT  213.81 51.936 213.894 51.96 ;
     END
   END out_data[20]
   PIN out_data[21]
@@ -279,7 +279,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 52.8 213.894 52.824 ;
+        RECT  213.81 52.512 213.894 52.536 ;
     END
   END out_data[21]
   PIN out_data[22]
@@ -287,7 +287,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 52.032 213.894 52.056 ;
+        RECT  213.81 52.224 213.894 52.248 ;
     END
   END out_data[22]
   PIN out_data[23]
@@ -295,7 +295,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 53.76 213.894 53.784 ;
+        RECT  213.81 52.416 213.894 52.44 ;
     END
   END out_data[23]
   PIN out_data[24]
@@ -303,7 +303,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 52.704 213.894 52.728 ;
+        RECT  213.81 54.24 213.894 54.264 ;
     END
   END out_data[24]
   PIN out_data[25]
@@ -311,7 +311,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 52.992 213.894 53.016 ;
+        RECT  213.81 51.744 213.894 51.768 ;
     END
   END out_data[25]
   PIN out_data[26]
@@ -319,7 +319,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 51.456 213.894 51.48 ;
+        RECT  213.81 54.528 213.894 54.552 ;
     END
   END out_data[26]
   PIN out_data[27]
@@ -327,7 +327,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 53.856 213.894 53.88 ;
+        RECT  213.81 52.8 213.894 52.824 ;
     END
   END out_data[27]
   PIN out_data[28]
@@ -335,7 +335,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 53.088 213.894 53.112 ;
+        RECT  213.81 53.28 213.894 53.304 ;
     END
   END out_data[28]
   PIN out_data[29]
@@ -343,7 +343,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 51.936 213.894 51.96 ;
+        RECT  213.81 53.664 213.894 53.688 ;
     END
   END out_data[29]
   PIN out_data[2]
@@ -351,7 +351,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 60.48 213.894 60.504 ;
+        RECT  213.81 59.52 213.894 59.544 ;
     END
   END out_data[2]
   PIN out_data[30]
@@ -359,7 +359,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 51.744 213.894 51.768 ;
+        RECT  213.81 53.472 213.894 53.496 ;
     END
   END out_data[30]
   PIN out_data[31]
@@ -367,7 +367,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 54.336 213.894 54.36 ;
+        RECT  213.81 51.84 213.894 51.864 ;
     END
   END out_data[31]
   PIN out_data[32]
@@ -375,7 +375,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 53.184 213.894 53.208 ;
+        RECT  213.81 52.608 213.894 52.632 ;
     END
   END out_data[32]
   PIN out_data[33]
@@ -383,7 +383,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 53.28 213.894 53.304 ;
+        RECT  213.81 53.568 213.894 53.592 ;
     END
   END out_data[33]
   PIN out_data[34]
@@ -391,7 +391,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 52.896 213.894 52.92 ;
+        RECT  213.81 52.128 213.894 52.152 ;
     END
   END out_data[34]
   PIN out_data[35]
@@ -399,7 +399,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 52.32 213.894 52.344 ;
+        RECT  213.81 52.032 213.894 52.056 ;
     END
   END out_data[35]
   PIN out_data[36]
@@ -407,7 +407,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 51.552 213.894 51.576 ;
+        RECT  213.81 54.336 213.894 54.36 ;
     END
   END out_data[36]
   PIN out_data[37]
@@ -415,7 +415,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 53.376 213.894 53.4 ;
+        RECT  213.81 51.456 213.894 51.48 ;
     END
   END out_data[37]
   PIN out_data[38]
@@ -423,7 +423,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 51.36 213.894 51.384 ;
+        RECT  213.81 51.648 213.894 51.672 ;
     END
   END out_data[38]
   PIN out_data[39]
@@ -431,7 +431,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 52.512 213.894 52.536 ;
+        RECT  213.81 52.704 213.894 52.728 ;
     END
   END out_data[39]
   PIN out_data[3]
@@ -439,7 +439,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 59.04 213.894 59.064 ;
+        RECT  213.81 58.656 213.894 58.68 ;
     END
   END out_data[3]
   PIN out_data[40]
@@ -447,7 +447,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 52.128 213.894 52.152 ;
+        RECT  213.81 53.184 213.894 53.208 ;
     END
   END out_data[40]
   PIN out_data[41]
@@ -455,7 +455,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 52.608 213.894 52.632 ;
+        RECT  213.81 53.856 213.894 53.88 ;
     END
   END out_data[41]
   PIN out_data[42]
@@ -463,7 +463,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 53.568 213.894 53.592 ;
+        RECT  213.81 53.376 213.894 53.4 ;
     END
   END out_data[42]
   PIN out_data[43]
@@ -471,7 +471,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 54.144 213.894 54.168 ;
+        RECT  213.81 54.624 213.894 54.648 ;
     END
   END out_data[43]
   PIN out_data[44]
@@ -479,7 +479,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 54.048 213.894 54.072 ;
+        RECT  213.81 53.76 213.894 53.784 ;
     END
   END out_data[44]
   PIN out_data[45]
@@ -487,7 +487,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 54.624 213.894 54.648 ;
+        RECT  213.81 55.68 213.894 55.704 ;
     END
   END out_data[45]
   PIN out_data[46]
@@ -495,7 +495,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 55.296 213.894 55.32 ;
+        RECT  213.81 56.16 213.894 56.184 ;
     END
   END out_data[46]
   PIN out_data[47]
@@ -503,7 +503,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 55.68 213.894 55.704 ;
+        RECT  213.81 58.272 213.894 58.296 ;
     END
   END out_data[47]
   PIN out_data[48]
@@ -511,7 +511,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 56.352 213.894 56.376 ;
+        RECT  213.81 56.736 213.894 56.76 ;
     END
   END out_data[48]
   PIN out_data[49]
@@ -519,7 +519,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 57.024 213.894 57.048 ;
+        RECT  213.81 57.6 213.894 57.624 ;
     END
   END out_data[49]
   PIN out_data[4]
@@ -527,7 +527,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 59.52 213.894 59.544 ;
+        RECT  213.81 58.752 213.894 58.776 ;
     END
   END out_data[4]
   PIN out_data[50]
@@ -535,7 +535,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 58.752 213.894 58.776 ;
+        RECT  213.81 59.616 213.894 59.64 ;
     END
   END out_data[50]
   PIN out_data[51]
@@ -543,7 +543,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 57.696 213.894 57.72 ;
+        RECT  213.81 59.328 213.894 59.352 ;
     END
   END out_data[51]
   PIN out_data[52]
@@ -551,7 +551,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 58.656 213.894 58.68 ;
+        RECT  213.81 59.808 213.894 59.832 ;
     END
   END out_data[52]
   PIN out_data[53]
@@ -559,7 +559,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 59.424 213.894 59.448 ;
+        RECT  213.81 60 213.894 60.024 ;
     END
   END out_data[53]
   PIN out_data[54]
@@ -567,7 +567,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 60.288 213.894 60.312 ;
+        RECT  213.81 60.48 213.894 60.504 ;
     END
   END out_data[54]
   PIN out_data[55]
@@ -575,7 +575,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 61.92 213.894 61.944 ;
+        RECT  213.81 61.44 213.894 61.464 ;
     END
   END out_data[55]
   PIN out_data[56]
@@ -583,7 +583,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 63.264 213.894 63.288 ;
+        RECT  213.81 62.592 213.894 62.616 ;
     END
   END out_data[56]
   PIN out_data[57]
@@ -591,7 +591,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 62.88 213.894 62.904 ;
+        RECT  213.81 62.784 213.894 62.808 ;
     END
   END out_data[57]
   PIN out_data[58]
@@ -599,7 +599,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 62.976 213.894 63 ;
+        RECT  213.81 62.688 213.894 62.712 ;
     END
   END out_data[58]
   PIN out_data[59]
@@ -607,7 +607,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 63.84 213.894 63.864 ;
+        RECT  213.81 62.208 213.894 62.232 ;
     END
   END out_data[59]
   PIN out_data[5]
@@ -615,7 +615,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 58.08 213.894 58.104 ;
+        RECT  213.81 56.832 213.894 56.856 ;
     END
   END out_data[5]
   PIN out_data[60]
@@ -623,7 +623,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 63.744 213.894 63.768 ;
+        RECT  213.81 61.632 213.894 61.656 ;
     END
   END out_data[60]
   PIN out_data[61]
@@ -631,7 +631,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 63.936 213.894 63.96 ;
+        RECT  213.81 61.728 213.894 61.752 ;
     END
   END out_data[61]
   PIN out_data[62]
@@ -639,7 +639,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 63.552 213.894 63.576 ;
+        RECT  213.81 62.112 213.894 62.136 ;
     END
   END out_data[62]
   PIN out_data[63]
@@ -647,7 +647,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 61.536 213.894 61.56 ;
+        RECT  213.81 60.288 213.894 60.312 ;
     END
   END out_data[63]
   PIN out_data[6]
@@ -655,7 +655,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 57.408 213.894 57.432 ;
+        RECT  213.81 56.256 213.894 56.28 ;
     END
   END out_data[6]
   PIN out_data[7]
@@ -663,7 +663,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 57.6 213.894 57.624 ;
+        RECT  213.81 53.952 213.894 53.976 ;
     END
   END out_data[7]
   PIN out_data[8]
@@ -671,7 +671,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 56.736 213.894 56.76 ;
+        RECT  213.81 55.2 213.894 55.224 ;
     END
   END out_data[8]
   PIN out_data[9]
@@ -679,7 +679,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 55.968 213.894 55.992 ;
+        RECT  213.81 55.776 213.894 55.8 ;
     END
   END out_data[9]
   PIN out_last
@@ -687,7 +687,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 60.384 213.894 60.408 ;
+        RECT  213.81 60.096 213.894 60.12 ;
     END
   END out_last
   PIN out_ready
@@ -695,7 +695,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 59.712 213.894 59.736 ;
+        RECT  213.81 59.136 213.894 59.16 ;
     END
   END out_ready
   PIN out_valid
@@ -703,7 +703,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 60 213.894 60.024 ;
+        RECT  213.81 59.424 213.894 59.448 ;
     END
   END out_valid
   PIN rst_ch_n
@@ -727,7 +727,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  54.912 0 54.936 0.084 ;
+        RECT  54.816 0 54.84 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -815,7 +815,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  43.296 0 43.32 0.084 ;
+        RECT  50.112 0 50.136 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -823,7 +823,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48.864 0 48.888 0.084 ;
+        RECT  46.944 0 46.968 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -831,7 +831,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  46.656 0 46.68 0.084 ;
+        RECT  53.568 0 53.592 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -839,7 +839,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  43.008 0 43.032 0.084 ;
+        RECT  54.912 0 54.936 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -847,7 +847,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  53.472 0 53.496 0.084 ;
+        RECT  50.016 0 50.04 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -855,7 +855,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  50.016 0 50.04 0.084 ;
+        RECT  46.752 0 46.776 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -863,7 +863,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  52.704 0 52.728 0.084 ;
+        RECT  49.92 0 49.944 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -871,7 +871,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48.192 0 48.216 0.084 ;
+        RECT  46.848 0 46.872 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -879,7 +879,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48.096 0 48.12 0.084 ;
+        RECT  46.656 0 46.68 0.084 ;
     END
   END scan_out[8]
   PIN stat_data[0]
@@ -887,7 +887,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 91.2 213.894 91.224 ;
+        RECT  213.81 90.72 213.894 90.744 ;
     END
   END stat_data[0]
   PIN stat_data[10]
@@ -895,7 +895,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 90.144 213.894 90.168 ;
+        RECT  213.81 90.432 213.894 90.456 ;
     END
   END stat_data[10]
   PIN stat_data[11]
@@ -903,7 +903,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 89.856 213.894 89.88 ;
+        RECT  213.81 90.816 213.894 90.84 ;
     END
   END stat_data[11]
   PIN stat_data[12]
@@ -911,7 +911,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 90.72 213.894 90.744 ;
+        RECT  213.81 90.912 213.894 90.936 ;
     END
   END stat_data[12]
   PIN stat_data[13]
@@ -927,7 +927,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 90.912 213.894 90.936 ;
+        RECT  213.81 91.008 213.894 91.032 ;
     END
   END stat_data[14]
   PIN stat_data[15]
@@ -935,7 +935,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 90.528 213.894 90.552 ;
+        RECT  213.81 91.2 213.894 91.224 ;
     END
   END stat_data[15]
   PIN stat_data[16]
@@ -943,7 +943,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 91.008 213.894 91.032 ;
+        RECT  213.81 91.104 213.894 91.128 ;
     END
   END stat_data[16]
   PIN stat_data[17]
@@ -951,7 +951,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 90.336 213.894 90.36 ;
+        RECT  213.81 90.048 213.894 90.072 ;
     END
   END stat_data[17]
   PIN stat_data[18]
@@ -959,7 +959,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 90.048 213.894 90.072 ;
+        RECT  213.81 90.24 213.894 90.264 ;
     END
   END stat_data[18]
   PIN stat_data[19]
@@ -967,7 +967,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 91.104 213.894 91.128 ;
+        RECT  213.81 89.76 213.894 89.784 ;
     END
   END stat_data[19]
   PIN stat_data[1]
@@ -975,7 +975,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 90.816 213.894 90.84 ;
+        RECT  213.81 90.336 213.894 90.36 ;
     END
   END stat_data[1]
   PIN stat_data[20]
@@ -983,7 +983,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 89.952 213.894 89.976 ;
+        RECT  213.81 89.856 213.894 89.88 ;
     END
   END stat_data[20]
   PIN stat_data[21]
@@ -991,7 +991,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 90.432 213.894 90.456 ;
+        RECT  213.81 89.952 213.894 89.976 ;
     END
   END stat_data[21]
   PIN stat_data[22]
@@ -999,7 +999,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 89.76 213.894 89.784 ;
+        RECT  213.81 90.144 213.894 90.168 ;
     END
   END stat_data[22]
   PIN stat_data[23]
@@ -1007,7 +1007,7 @@ MACRO bch_decoder
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  213.81 90.24 213.894 90.264 ;
+        RECT  213.81 90.528 213.894 90.552 ;
     END
   END stat_data[23]
   PIN stat_data[24]
