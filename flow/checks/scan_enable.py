@@ -74,17 +74,22 @@ def session(arguments):
             raise measure.CannotRun(f"'{command[:80]}' failed: {result}")
         return result
 
-    tcl(f"read_sdc {{{measure.existing(arguments.sdc, 'SDC')}}}")
     tcl(f"source {{{measure.existing(measure.setting(settings, 'SET_RC_TCL'), 'RC set-up')}}}")
-    # Before the clock tree the gated nets are unbuffered, so their delays mean nothing
-    if not arguments.ideal_clocks:
-        tcl("set_propagated_clock [all_clocks]")
     if arguments.spef:
         tcl(f"read_spef {{{measure.existing(arguments.spef, 'SPEF')}}}")
         parasitics = f"SPEF {arguments.spef}"
     else:
         tcl("estimate_parasitics -placement")
         parasitics = "estimated from placement"
+
+    # The SDC's port references (at_mean_arrival) follow the built tree only when
+    # the clocks are propagated as it is read. Before the tree the gated nets
+    # are unbuffered, so their delays mean nothing and the clocks stay ideal.
+    if not arguments.ideal_clocks:
+        tcl("set ::clock_tree_built 1")
+    tcl(f"read_sdc {{{measure.existing(arguments.sdc, 'SDC')}}}")
+    if not arguments.ideal_clocks:
+        tcl("set_propagated_clock [all_clocks]")
     tcl(ENDPOINTS_TCL)
 
     facts = {"corner": arguments.session, "parasitics": parasitics, "pins": enable_pins(block),
