@@ -65,7 +65,7 @@ Pins
 Signal pins are on M4 on the east and west edges and on M5 on the south edge. Each is
 0.024 um along the edge and 0.084 um deep. The north edge has no pin. Positions are pin
 centres in um along the edge from the die's south-west corner, read from the final database
-with ``openroad -python -exit flow/scripts/pin_table.py 6_final.odb`` (run at b7b0c61).
+with ``openroad -python -exit flow/scripts/pin_table.py 6_final.odb`` (release 1.2).
 
 =====  =====  ===============  ====  ====  ================
 edge   layer  port             dir   pins  position (um)
@@ -76,24 +76,25 @@ west   M4     rst_ch_n         in    1     85.356
 west   M4     clk_ch           in    1     85.644
 west   M4     ch_ready         out   1     85.740
 south  M5     scan_in[8:0]     in    9     8.268 to 9.036
-south  M5     scan_out[8:0]    out   9     43.020 to 53.484
-south  M5     scan_en          in    1     54.924
+south  M5     scan_out[8:0]    out   9     46.668 to 54.924
+south  M5     scan_en          in    1     54.828
 south  M5     scan_mode        in    1     55.020
 south  M5     rst_core_n       in    1     111.852
 south  M5     clk_core         in    1     111.948
-east   M4     out_data[63:0]   out   64    51.372 to 63.948
-east   M4     out_ready        in    1     59.724
-east   M4     out_valid        out   1     60.012
-east   M4     out_last         out   1     60.396
+east   M4     out_data[63:0]   out   64    51.372 to 62.796
+east   M4     out_ready        in    1     59.148
+east   M4     out_valid        out   1     59.436
+east   M4     out_last         out   1     60.108
 east   M4     stat_data[31:0]  out   32    88.044 to 91.212
 east   M4     stat_valid       out   1     88.140
 east   M4     stat_ready       in    1     88.236
 =====  =====  ===============  ====  ====  ================
 
-The pins were placed again in this run, and scan_out, out_data, out_ready, out_valid and
-out_last moved against the layout of f74dfd2. The pin placer does not keep the bits of a
+Release 1.2 is a new layout, and its pin placer put scan_out, scan_en, out_data,
+out_ready, out_valid and out_last elsewhere along their edges than release 1.1 had them,
+by up to 11.9 um (scan_out[3]). The pin placer does not keep the bits of a
 bus in index order, and the single-bit ports sit among the bus bits (ch_valid lies between
-ch_data[0] and ch_data[1], out_ready between out_data[4] and out_data[1]). The chip must
+ch_data[0] and ch_data[1], out_ready between out_data[4] and out_data[51]). The chip must
 therefore route to each pin where it is, and take the positions from the abstract of the
 same run. ``--pins`` lists every pin on its own row, in order along each edge.
 
@@ -273,31 +274,26 @@ the whole test, scan_en is 1, both resets are held high and steady, and both clo
 clock gate open. No chain crosses a clock domain.
 
 =======  ===============  ================  ========  ===========  ===========
-chain    scan in          scan out          clock     release 1.0  release 1.1
+chain    scan in          scan out          clock     release 1.1  release 1.2
 =======  ===============  ================  ========  ===========  ===========
-core0    scan_in[0]       scan_out[0]       clk_core  863          863
-core1    scan_in[1]       scan_out[1]       clk_core  863          863
-core2    scan_in[2]       scan_out[2]       clk_core  863          863
-core3    scan_in[3]       scan_out[3]       clk_core  863          863
-core4    scan_in[4]       scan_out[4]       clk_core  863          881
-core5    scan_in[5]       scan_out[5]       clk_core  863          868
-core6    scan_in[6]       scan_out[6]       clk_core  863          864
-core7    scan_in[7]       scan_out[7]       clk_core  863          863
-channel  scan_in[8]       scan_out[8]       clk_ch    305          305
+core0    scan_in[0]       scan_out[0]       clk_core  863          866
+core1    scan_in[1]       scan_out[1]       clk_core  863          866
+core2    scan_in[2]       scan_out[2]       clk_core  863          866
+core3    scan_in[3]       scan_out[3]       clk_core  863          866
+core4    scan_in[4]       scan_out[4]       clk_core  881          866
+core5    scan_in[5]       scan_out[5]       clk_core  868          866
+core6    scan_in[6]       scan_out[6]       clk_core  864          866
+core7    scan_in[7]       scan_out[7]       clk_core  863          866
+channel  scan_in[8]       scan_out[8]       clk_ch    305          306
 =======  ===============  ================  ========  ===========  ===========
 
 The chains are stitched by location after global placement, and the flow writes their order
 to scan_chains.json in the base results, from the flop next to scan_in to the one next to
 scan_out. The 41 other registers are on no chain: the seven flops with an asynchronous
 clear (the first two stages of each reset synchronizer, ch_ready, out_valid and stat_valid)
-and 34 synchronizer flops.
-
-Release 1.1 adds 24 scan flops (WORD_LIMIT, its copy in each of the three group slots, the
-flag of each slot and the record's bit 7). The ECO puts each one on the chain of the flop
-nearest to it on the same clock branch, right after that flop, so 18 join core4, five
-core5 and one core6, 7,233 scan flops in all. The ECO writes the new order to
-scan_chains.json in the word_refresh results. A pattern set made for release 1.0 does not
-fit release 1.1.
+and 34 synchronizer flops. Release 1.2 has 7,234 scan flops, one more than release 1.1 on
+the channel chain, and its chains are stitched anew, so a pattern set made for release 1.1
+does not fit it.
 
 ASAP7's scan flop (SDFH) has only an inverted output, so every stage inverts the bit that it
 passes on. The test pattern generator must take the chain order and this inversion from
