@@ -60,6 +60,13 @@ release 1.1, repair    ECO route            -27.6   n/a        +11.9   n/a      
 release 1.1, repair    ECO                  +23.8   0          +11.9   n/a       0      n/a     9ffaba9
 release 1.1            sign-off (PASS)      +23.8   0          +6.8    n/a       0      15,712  32fa9ad
 release 1.1            sign-off (release)   +23.8   0          +6.8    n/a       0      15,712  32fa9ad
+release 1.2, new run   clock tree           +20.2   0          +18.9   n/a       n/a    15,276  cff0cee
+release 1.2, new run   global route         n/a     n/a        n/a     0         n/a    15,846  cff0cee
+release 1.2, new run   ECO                  +26.5   0          -16.3   0         0      15,846  cff0cee
+release 1.2, new run   sign-off (slack)     +26.5   0          -24.4   0         n/a    n/a     cff0cee
+hold ECO, 10 ps        sign-off (slack)     +26.5   0          +2.7    n/a       0      n/a     0baf5b8
+hold ECO, 15 ps        ECO                  +26.5   0          +15.1   n/a       0      15,847  2a8256e
+release 1.2            sign-off (PASS)      +26.5   0          +15.1   0         0      15,847  c2e6c5b
 =====================  ===================  ======  =========  ======  ========  =====  ======  ========
 
 The DRC column of a stopped detailed route counts its DRT-0255 misses, not markers, for
@@ -141,3 +148,7 @@ Records:
   DRT-1231 with 473 markers unchanged. A third clean clone (8ab6a1a, moved forward to
   32fa9ad) ran the third attempt, the repair with the held-net route's wires cleared (0
   violations), and signed off release 1.1 with the release bars.
+- 2026-12-23-release-1.2.rst: the FIFO's closure through one synchronized level with its
+  unit bench, scan_en timed in shift with its check, the new run from RTL at cff0cee, the
+  hold ECO on its routed database (0baf5b8 at 10 ps, 2a8256e at 15 ps), and release 1.2's
+  sign-off from that clean clone.

@@ -9,83 +9,79 @@ for ASAP7 with a seven-layer metal stack (M1 to M7) at 900 MHz, with 12 SRAM mac
 
 ![bch_decoder by unit](runs/layout.png)
 
-The layout of release 1.1 from its clean-clone run at 32fa9ad (`make picture` on its final
-database), with the cells coloured by unit. Registers carry their unit's name, and every other cell takes the unit of
-its net neighbours, so the colours of unnamed logic are inferred. The eight word-buffer
-banks (B0 to B7) and the four small memories (hatched) are outlined, and so are the Chien
-region and the south corridor below it.
+The layout of release 1.2 from its clean-clone run (`make picture` on its final
+database), with the cells coloured by unit. Registers carry their unit's name, and every
+other cell takes the unit of its net neighbours, so the colours of unnamed logic are
+inferred. The eight word-buffer banks (B0 to B7) and the four small memories (hatched) are
+outlined, and so are the Chien region and the south corridor below it.
 
 ## Status
 
-Release 1.1 is signed off at 32fa9ad: `make signoff NUM_CORES=12` in a clean clone ended in
-SIGNOFF PASS (29 checks passed; lock, antenna, levels, faults and record not applicable)
-with every own check and its bad input, and `signoff run signoff/bch_decoder.toml
---release` on its results passed as well (runs/2026-12-22-word-refresh.rst). Release 1.1
-adds the WORD_REFRESH bit of the status record and the WORD_LIMIT field of REFRESH_LIMIT
-(doc/interface.rst), made as an ECO on the final layout of release 1.0: eco/patch.py copies
-the changed registers' logic from a synthesis of the new RTL into that database,
-eco/place.tcl legalizes the 503 new cells with every other cell held, and the ECO route is
-two scripted stages. flow/scripts/eco_route.tcl routes the touched nets with every other
-wire held as a fixed special wire; flow/scripts/eco_route_repair.tcl then destroys the
-wires that it wrote, keeps their guides, and routes those nets again with every other net
-regular, since the router does not hold every rule against special wires
-(runs/2026-12-22-eco-route.rst). The RTL and bench changes are patches in eco/, which
-`make eco-src` applies to copies, so rtl/ and tb/ still build release 1.0.
+Release 1.2 is signed off at 26d371e. In a clean clone, `make signoff NUM_CORES=12` at
+c2e6c5b ended in SIGNOFF PASS (28 checks passed; lock, frozen, antenna, levels, faults and
+record not applicable) with every own check and its bad input. The clone then moved to
+26d371e, which corrects the scan enable check's slack figures, ran that check and its bad
+input again, and `signoff run signoff/bch_decoder.toml --release` on the same results
+passed as well (29 checks passed; runs/2026-12-23-release-1.2.rst). The commits after
+26d371e change only documents.
 
-The clone started empty at 8ab6a1a: `make gds NUM_CORES=12` rebuilt release 1.0's databases
-equal to the release record's checksums, and the clone was then moved forward with `git
-pull` to 2541b0e (the repair stage), 9ffaba9 (its make rule) and 32fa9ad (release 1.1's
-timing models and an empty tb/pending) before `make word-refresh views` and `make signoff`;
-release 1.0's steps read none of the changed files.
+Release 1.2 mends two faults of release 1.1. In the FIFO, two core flags handed the
+channel's closure over on one edge after a second core reset in the release handshake, and
+each crossed through its own synchronizer, so ch_ready could open for one channel cycle
+before the flush. The core now closes the channel through one synchronized level
+(closed), and the channel holds the core reset one cycle longer. The constraints held
+scan_en at 0 in func and at 1 in shift, so no mode timed it. shift.sdc now holds only
+scan_mode, and sign-off times scan_en into every SE pin and clock-gate test enable.
 
-| target | limit | release 1.0 (b7b0c61) | release 1.1 (32fa9ad) |
+The layout is a new run from RTL, and rtl/ and tb/ now hold release 1.1's change. After
+routing, the flow's hold ECO put 12 buffers before the four endpoints under 15 ps of hold
+(one of them scan_in[6] into the first flop of chain 6, at -24.4 ps at SS before it) and
+routed their 25 nets with every other wire held, then again with every rule known, and no
+other net changed. The outline is the frozen one, but this run placed the pins anew, so 92
+of the 145 pins moved along their edge against release 1.1, by up to 11.9 um, and views/
+holds the new abstract.
+
+| target | limit | release 1.1 (32fa9ad) | release 1.2 (26d371e) |
 |---|---|---|---|
-| setup, func and shift | 0 ps | +23.4 ps (func, SS) | +23.8 ps (func, SS) |
-| hold, func and shift | 0 ps | +6.7 ps (FF) | +6.8 ps (FF) |
-| core port registers' mean arrival at SS | 330 to 350 ps | 333.2 ps | 334.1 ps |
-| core clock insertion and skew at SS (midway arrival) | 350 ps, 80 ps | 340.0 ps, 71.9 ps | 340.9 ps, 71.7 ps (TT 251.3, 54.6; FF 203.0, 47.4) |
-| IR drop | 3% | 2.22% | 2.22% (estimate) |
-| SLVT share | 32% | 6.88% | 6.95% |
-| utilization at the floorplan, outline | 52% +- 1 | 52.03% | 52.03% (55.23% at the end), outline unchanged |
+| setup, func and shift | 0 ps | +23.8 ps (func, SS) | +26.5 ps (func, SS) |
+| hold, func and shift | 0 ps | +6.8 ps (FF) | +15.1 ps (FF) |
+| core port registers' mean arrival at SS | 330 to 350 ps | 334.1 ps | 337.0 ps |
+| core clock insertion and skew at SS (midway arrival) | 350 ps, 80 ps | 340.9 ps, 71.7 ps | 345.2 ps, 78.1 ps |
+| port-path registers from the clock's mean (clk_core, SS) | 55.6 ps | not recorded | 55.2 ps |
+| IR drop | 3% | 2.22% (estimate) | 2.22% (estimate) |
+| SLVT share | 32% | 6.95% | 7.99% |
+| utilization at the floorplan, outline | 52% +- 1 | 52.03%, outline of release 1.0 | 52.18%, the same outline |
 | M8, M9 and their vias | none | none | none |
 | group and nested latency | 4,300 and 4,500 cycles | 4,231, 4,204 | 4,231, 4,204 |
-| line and branch coverage | 90% | 99.67%, 98.61% | 99.67%, 98.62% |
+| line and branch coverage | 90% | 99.67%, 98.62% | 99.67%, 98.62% |
 | mutants, all and control | 85%, 70% | 96.7%, 80% | 96.7%, 80% |
-| cells after synthesis | 1.5 times the plan | 59,494 | 59,897 (the new RTL's own synthesis) |
-| placed cells moved, resized, removed, added | none moved | n/a | 0 moved, 5 resized, 96 removed, 503 added (sign-off frozen) |
-| nets routed again | only the patch's | n/a | 2,266 (sign-off frozen): 805 touched, 686 held nets over new cells or blocking, and the rest rewritten by the router in the repair |
-| wire length | record | 477,788 um | 483,944 um (+1.3%) |
-| worst slack of the endpoints that the patch does not reach (flow SPEF, func) | not below 1.0's | setup 23.4 ps, hold 14.2 ps | setup 24.3 ps, hold 14.2 ps (`make eco-disturbance`) |
-| views read back | within 5 ps | pass | pass (abstract equal to release 1.0's) |
-| power (workload) | none | 57.7 mW | 57.7 mW (estimate) |
+| cells after synthesis | 1.5 times the plan | 59,897 | 59,751 |
+| wire length | record | 483,944 um | 467,098 um |
+| power (workload) | none | 57.7 mW (estimate) | 57.6 mW (estimate) |
 
-Release 1.1's figures come from the sign-off run and the own checks of that clean clone.
-The ECO route's first stage alone stays local but leaves markers; with the repair it routed
-1,491 nets again from their guides and rewrote 475 others, so it reads the whole die. It is
-listed under Open.
+Each release builds from a checkout of its own commit:
 
-Release 1.0 is accf1be (runs/2026-12-21-release.rst). Its figures below name b7b0c61, whose
-databases the release run rebuilt bit for bit. A clean checkout builds either release:
+| release | checkout | command | layout |
+|---|---|---|---|
+| 1.2 | this one | `make signoff NUM_CORES=12` (`make gds` for the layout alone) | build/flow/results/asap7/bch_decoder/hold |
+| 1.1 | 32fa9ad | `make signoff NUM_CORES=12` | release 1.0's layout, then the ECO in eco/ (word_refresh) |
+| 1.0 | accf1be | `make signoff NUM_CORES=12` | build/flow/results/asap7/bch_decoder/eco |
 
-| release | command | result |
-|---|---|---|
-| 1.0 | `make gds NUM_CORES=12` | release 1.0's databases in build/flow/results/asap7/bch_decoder/base and eco, which `make base-check` holds to the release record's checksums (eco/release-1.0.md5) |
-| 1.1 | `make signoff NUM_CORES=12` | the above, then the ECO in results/asap7/bch_decoder/word_refresh, its views and sign-off |
-
-Release 1.0's own sign-off configuration is that of accf1be; the working tree's
-signoff/bch_decoder.toml is release 1.1's. views/ holds release 1.1's abstract (byte for
-byte release 1.0's) and its timing models; release 1.0's models are those of accf1be.
+The scripts and patches of release 1.1's ECO (eco/, with flow/scripts/eco_hold_demo.tcl)
+stay in the tree outside the build and CI, and run at 32fa9ad. The held-net route and its
+repair (flow/scripts/eco_route.tcl, eco_route_repair.tcl) serve release 1.2's hold ECO.
 
 ### RTL freeze
 
 The RTL is frozen at 51850ed. Later RTL changes need a reason from a report, a review case
-or a failing test. One change has been made since: 037694d removed logic that never acts
-(the ~we term of ram_arb's read tag, the refused-grant arms of u_bm and u_nested on arbiter
-port 0, and the root and position count saturation in chien_roots), with the mutant record
-and the coverage report as its reason (runs/2026-12-21-unused-logic.rst). Release 1.1's
-change of the specification (WORD_REFRESH) is the reason for the second, kept as
-eco/rtl.patch so that rtl/ stays release 1.0's. The outline is a
-contract with integration and stays the frozen one. The floorplan takes it as numbers, and
+or a failing test. Three changes have been made since. 037694d removed logic that never
+acts (the ~we term of ram_arb's read tag, the refused-grant arms of u_bm and u_nested on
+arbiter port 0, and the root and position count saturation in chien_roots), with the mutant
+record and the coverage report as its reason (runs/2026-12-21-unused-logic.rst). Release
+1.1's change of the specification (WORD_REFRESH) is the reason for the second, applied to
+rtl/ from eco/rtl.patch at b3c5017. The FIFO unit bench, which fails on the FIFO before
+it, is the reason for the third, the FIFO's single closure level (3230c9c). The outline is
+a contract with integration and stays the frozen one. The floorplan takes it as numbers, and
 flow/checks/utilization.py holds the floorplan to 52% of the core within one point and the
 outline to these figures:
 
@@ -99,34 +95,38 @@ track; the aspect ratio is 1.50 to 1.
 
 ### Targets
 
+The figures are release 1.2's, from the sign-off run of its clean clone and the own checks
+that `make signoff` ran on it.
+
 | target | limit | figure | source |
 |---|---|---|---|
-| group latency (bench_group_cycles) | 4,300 cycles | 4,231 | sign-off bench, b7b0c61 |
+| group latency (bench_group_cycles) | 4,300 cycles | 4,231 | sign-off bench |
 | nested latency (bench_max_nested_latency_cycles) | 4,500 cycles | 4,204 | as above |
-| line and branch coverage | 90% each | 99.67%, 98.61% | sign-off coverage, b7b0c61 |
-| mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 80% (16 of 20) | sign-off mutants, b7b0c61 |
-| cells | about 50,000 | 59,494 after synthesis (CHIEN_PAR = 10) | sign-off size, b7b0c61 |
-| die area (goal) | 30,500 um2 | 30,492.7 um2 | sign-off goals, b7b0c61 |
-| utilization and aspect at the floorplan | 52% +- 1, 1.5 to 1 | 52.03%, 1.5004 | flow/checks/utilization.py, b7b0c61 |
-| setup at 1.111 ns, func and shift | 0 ps | +23.4 ps (func, SS) | sign-off slack, b7b0c61 |
-| hold, func and shift | 0 ps | +6.7 ps (FF) | as above |
-| slew, capacitance, port buffers | 0.32 ns at SS | pass | sign-off electrical, b7b0c61 |
-| clock slew | 60 ps at TT | 37.7 ps | sign-off clocks, b7b0c61 |
-| port-path registers from the clock's mean (func) | 5% of the period (55.6 ps) | 49.5 ps (clk_core, SS), 11.7 ps (clk_ch) | as above |
-| IR drop | 3% | 2.22% on VDD, 2.14% on VSS (estimate: macro powers from the limits) | sign-off ir, b7b0c61 |
-| LVS | clean | pass | sign-off lvs, b7b0c61 |
-| DRC | no class beyond a stock block's | pass (66 of 330 windows, as the command samples them) | sign-off drc, b7b0c61 |
-| routing check | no marker | pass | sign-off routing, b7b0c61 |
-| global-route overflow | 0 | 0 (22.2% of resources used) | make signoff run at a12fe0b |
-| detailed-route violations | 0 | 0 | as above |
-| core clock insertion delay (midway arrival) | 350 ps | 340.0 ps at SS (TT 250.8, FF 202.6) | flow/checks/clock_tree.py on the routed database with the flow's SPEF, b7b0c61 |
-| core clock skew (midway arrival) | 80 ps | 71.9 ps at SS (TT 55.0, FF 47.7) | as above |
-| core port registers' mean arrival at SS (RC-3) | 330 to 350 ps | 333.2 ps (TT 244.5, FF 194.4, which the contract does not bound) | as above |
-| SLVT share | 32% of cells | 6.88% | flow/checks/vt_share.py, b7b0c61 |
-| M5, M6 and M7 tracks taken by power, and by signals | record (DR-11) | core 13.3/13.9/6.2% power, 7.1/9.5/0.7% signals; Chien region 13.2/13.9/5.9% power, 16.0/23.8/2.9% signals | flow/checks/track_share.py, b7b0c61 |
-| nothing on M8, M9 or their vias in the GDS | none | none | flow/checks/gds_layers.py, b7b0c61 |
-| views read back against the RTL and the flat layout | within 5 ps | pins and directions match; input setup and hold equal, output late and early within 0.4 ps at SS, TT and FF | flow/checks/views_check.py, release run at accf1be |
-| power | none | 57.7 mW (estimate) | sign-off power, b7b0c61 |
+| line and branch coverage | 90% each | 99.67%, 98.62% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 96.7% (29 of 30), 80% (16 of 20) | sign-off mutants |
+| cells | about 50,000 | 59,751 after synthesis (CHIEN_PAR = 10) | sign-off size |
+| die area (goal) | 30,500 um2 | 30,492.7 um2 | sign-off goals |
+| utilization and aspect at the floorplan | 52% +- 1, 1.5 to 1 | 52.18%, 1.5004 | flow/checks/utilization.py |
+| setup at 1.111 ns, func and shift | 0 ps | +26.5 ps (func, SS) | sign-off slack |
+| hold, func and shift | 0 ps | +15.1 ps (FF) | as above |
+| slew, capacitance, port buffers | 0.32 ns at SS | pass | sign-off electrical |
+| clock slew | 60 ps at TT | 37.0 ps | sign-off clocks |
+| port-path registers from the clock's mean (func) | 5% of the period (55.6 ps) | 55.2 ps (clk_core, SS), 0.9 ps (clk_ch) | as above |
+| IR drop | 3% | 2.22% on VDD, 2.14% on VSS (estimate: macro powers from the limits) | sign-off ir |
+| LVS | clean | pass | sign-off lvs |
+| DRC | no class beyond a stock block's | pass (66 of 330 windows, as the command samples them) | sign-off drc |
+| routing check | no marker | pass | sign-off routing |
+| global-route overflow | 0 | 0 (21.7% of resources used) | the flow's global route |
+| detailed-route violations | 0 | 0, and 0 after each hold ECO route | the flow's detailed route and the ECO route stages |
+| core clock insertion delay (midway arrival) | 350 ps | 345.2 ps at SS (TT 254.2, FF 208.0) | flow/checks/clock_tree.py on the routed database with the flow's SPEF |
+| core clock skew (midway arrival) | 80 ps | 78.1 ps at SS (TT 60.3, FF 56.8) | as above |
+| core port registers' mean arrival at SS (RC-3) | 330 to 350 ps | 337.0 ps (TT 247.3, FF 196.5, which the contract does not bound) | as above |
+| SLVT share | 32% of cells | 7.99% | flow/checks/vt_share.py |
+| M5, M6 and M7 tracks taken by power, and by signals | record (DR-11) | core 13.3/13.9/6.2% power, 7.1/8.5/0.8% signals; Chien region 13.2/13.9/5.9% power, 17.4/23.6/2.8% signals | flow/checks/track_share.py |
+| nothing on M8, M9 or their vias in the GDS | none | none | flow/checks/gds_layers.py |
+| scan_en into every SE pin and clock-gate test enable in shift | timed | all 7,275 (the clock step's gate clones included) with a setup and a hold path at SS and FF | flow/checks/scan_enable.py |
+| views read back against the RTL and the flat layout | within 5 ps | pins and directions match; input setup and hold equal, output late and early within 0.6 ps at SS, TT and FF | flow/checks/views_check.py |
+| power | none | 57.6 mW (estimate) | sign-off power |
 
 The clock figures are the flow's own extraction, taken midway between the early and the
 late arrival, the basis of the port reference; the latest late arrival is in the check's
@@ -140,78 +140,77 @@ report. The bank figures rest on the fakerams' typical-only models.
   generated case sets (tests/cases/).
 - RTL of every unit at full size; CHIEN_PAR = 10 from the cell count
   (runs/2026-12-20-chien-par.rst). The logic that never acted is gone
-  (runs/2026-12-21-unused-logic.rst).
+  (runs/2026-12-21-unused-logic.rst). Release 1.1's WORD_REFRESH is in rtl/.
+- The FIFO's closure: the core closes the channel through one synchronized level, so
+  ch_ready stays low from a second core reset in the release handshake until the flush
+  after it. The FIFO unit bench (`make unit-fifo`) delays every synchronizer input by up to
+  1,100 ps and passes all ten of its delay sets, and it fails six of them on the FIFO
+  before the mend (runs/2026-12-23-release-1.2.rst).
 - Testbench of 12 runs, all passing, with coverage and mutants as in the table. Every
   survivor of both draws is listed with the reason no port shows it
   (runs/2026-12-21-mutants.rst). The clock-gate enables of survivors 20 and 22 are seen by
   the own clock-gate check (`make gating`), since the sign-off bench may not reach inside
   the design.
-- Constraints by mode: scan_en is held at 0 in func and times at 10 ns in shift, and the
-  flow repairs both through its own impl.sdc (runs/2026-12-21-scan-constraints.rst).
-- RC-3: the core port registers' mean clock arrival is 333.2 ps at SS on the routed tree,
+- Constraints by mode: scan_en is held at 0 in func, and in shift it is free and timed at
+  10 ns against its 3.0 ns budget into every SE pin and clock-gate test enable, which the
+  scan enable check shows on the final layout. The flow repairs these paths through its own
+  impl.sdc (runs/2026-12-21-scan-constraints.rst, runs/2026-12-23-release-1.2.rst).
+- RC-3: the core port registers' mean clock arrival is 337.0 ps at SS on the routed tree,
   from one list of port registers that the balance step writes and the clock check reads
   (runs/2026-12-21-clock-arrival.rst).
 - The outline is the frozen one, given to the floorplan as numbers.
-- Clock tree, power grid, timing, routing, DRC and LVS as in the table; the ECO step swaps
+- Clock tree, power grid, timing, routing, DRC and LVS as in the table. The ECO step swaps
   flavours on the database itself and stops if a routed net loses its wires
-  (runs/2026-12-21-closure.rst).
+  (runs/2026-12-21-closure.rst), and the hold ECO buffers what the swaps can't mend and
+  routes only the buffers' nets and those they cross (runs/2026-12-23-release-1.2.rst).
 - Hand-off views built by `make views`, read back by `make views-check`, and the LEF and
   timing models committed in views/ under `[[rebuilt]]`. The models give each output an
   early clock-to-output arc, so a top times output hold from them as flat timing does.
-- `make signoff` from a clean checkout to SIGNOFF PASS (b7b0c61), with every own check and
-  its bad input, and release 1.0 from a clean checkout of accf1be with the release bars.
-- CI: `.ci/run` in a clean clone took 10 min 5 s at abd5a63 on the idle machine, against
-  24.3 minutes at 38a48c1, with every named check and bad case
-  (runs/2026-12-21-ci-settings.rst).
-- Release 1.1 specification, model, case sets (wordlimit, wordnested, wordorder), RTL
-  patch and bench patch, with coverage and both required mutant draws at release 1.0's
-  figures (runs/2026-12-22-mutants.rst).
-- Release 1.0's layout rebuilds from a clean checkout bit for bit (eco/release-1.0.md5),
-  and the ECO stages (patch, legalization, local route) run from it in `make signoff`.
-- The cause of the non-local ECO route of release 1.0's record: an extraction in the same
-  session had rewritten every wire (runs/2026-12-22-eco-route.rst).
-- Release 1.1 signed off from a clean clone at 32fa9ad, with the release bars, the views
-  (abstract equal to release 1.0's, models rebuilt and committed) and every own check.
+- `make signoff` from a clean clone to SIGNOFF PASS with every own check and its bad
+  input, and `--release`, for release 1.2 (26d371e), release 1.1 (32fa9ad) and release 1.0
+  (accf1be).
+- CI: `.ci/run` in a clean clone with an empty HOME, with every named check and bad case
+  (runs/2026-12-21-ci-settings.rst). At f01d357 it passed in 804 s, beside a layout run.
 - The ECO route stages: the held-net route and the repair that routes its nets again with
-  every rule known (0 router violations; sign-off's routing, DRC and LVS pass on release
-  1.1). A hold buffer put in after routing on a copy of release 1.0 with one planted miss
-  went through both stages (runs/2026-12-22-eco-route.rst).
+  every rule known. On release 1.2 they routed the hold buffers' 25 nets to 0 router
+  violations and changed no other net (runs/2026-12-22-eco-route.rst for release 1.1).
 
 ### Open
 
-- The scan inputs still reach the SI pins in func, where sign-off times them although SE
-  is 0. That path is the worst hold path of both modes (+6.7 ps at FF on release 1.0, +6.8 ps on
-  release 1.1). A func constraint
-  for the scan inputs was not tried.
-- The RC-3 port mean stands 3.2 ps above its 330 ps floor (4.1 ps on release 1.1), less than the estimate's error
-  at a single sink (up to 8.3 ps), and the wire figures of the balance step were fitted on
-  the tree of f74dfd2, not on this one. The port registers sit 43 ps after the tree's mean,
-  which leaves sign-off's port-path rule 6.0 ps of room at SS.
+- The first flop of each scan chain is a core port register, which the tree clocks late
+  (about 345 ps at SS), while the scan inputs' budgets count from the clock's mean (about
+  290 ps). Those scan-in paths are the first to miss hold after routing: on release 1.2
+  scan_in[6] read -24.4 ps and scan_in[5] +2.7 ps at sign-off before the hold ECO buffered
+  them. The flow's repair before routing does not keep them, and a func constraint for the
+  scan inputs was not tried.
+- The core clock stands close to three limits at SS: the port-path registers lie up to
+  55.2 ps from the clock's mean against sign-off's 55.6 ps, the skew is 78.1 ps against
+  80 ps, and the insertion 345.2 ps against 350 ps. The RC-3 port mean is 7.0 ps above its
+  330 ps floor. The wire figures of the balance step were fitted on the tree of f74dfd2,
+  not on this one.
+- Insertion delay is judged at the arrival midway between early and late, as for release
+  1.0; the latest late arrival at SS is 372.3 ps on release 1.2, above 350 ps, so a reading
+  of every sink at its late arrival would not meet the cap.
+- The FIFO unit bench does not fail without core_rst_late, which rests on reasoning alone.
+  With a synchronizer that resolves late, a core reset of two cycles can be missed by the
+  channel's copy, and ch_ready then falls about six channel cycles after rst_core_n, one
+  beyond the interface's five (no beat is lost). The bench allows the first three channel
+  edges of every core reset, and runs no overlapping resets and no channel period below
+  2,210 ps (runs/2026-12-23-release-1.2.rst).
 - The models' early clock-to-output arcs are kept apart from the late ones by an sdf_cond,
   which OpenSTA reads as intended. No other timer was tried, and views_check compares only
-  out_valid (a one-off session put all 109 clocked outputs within 2.3 ps of flat, on the
-  side that is safe for hold).
-- The ECO route is not strictly local. The held-net stage alone keeps every other wire but
-  leaves markers that its router does not count (one on the 503-cell patch, 75 and a short
-  on the 229-cell one). The repair that follows it routes the 1,491 nets that the first
-  stage wrote again from their guides and rewrote 475 other nets (+5.6 um, 3 of them clock
-  nets) to clear its markers, so sign-off counts 2,266 nets routed again against 805 that the
-  patch touched. Of the three attempts, the first two failed (runs/2026-12-22-word-refresh.rst);
-  the third is the one above.
-- The flow's timing step found one endpoint at -27.6 ps of setup after the repair and made 13
-  cells faster (+23.8 ps after); the endpoint was not traced.
-- Insertion delay is judged at the arrival midway between early and late, as for release
-  1.0; the latest late arrival at SS is 367.8 ps on release 1.1, above 350 ps, so a reading
-  of every sink at its late arrival would not meet the cap.
+  out_valid (a one-off session on release 1.0 put all 109 clocked outputs within 2.3 ps of
+  flat, on the side that is safe for hold).
 - Two survivors of the extra mutant draws (seed 3 number 1, seed 4 number 102) have
   neither a test nor a reason (runs/2026-12-22-mutants.rst).
-- The sign-off DRC samples 66 of the die's 330 windows. Six more draws on the release
-  layout (`--seed 1` to `--seed 6`) passed as well, but the windows they share were not
-  counted, so part of the die may still be unchecked.
-- The rtl check rests on random cycles for 1,346 of 22,737 compare points on release 1.0,
-  and for 1,280 of 22,808 on release 1.1 (sign-off run at 32fa9ad).
+- The sign-off DRC samples 66 of the die's 330 windows. More draws were run on release 1.0
+  only.
+- The rtl check rests on random cycles for 374 of 22,811 compare points on release 1.2.
 - The Chien region holds only part of the Chien unit's cells, and the south corridor is
   nearly empty (runs/layout.png).
+- Release 1.1's layout (32fa9ad) keeps the weaknesses listed for it: its ECO route
+  rewrote 475 nets that no step had listed, and an endpoint at -27.6 ps after its repair
+  was not traced (runs/2026-12-22-word-refresh.rst).
 
 ## Hand-off views
 
@@ -248,8 +247,10 @@ mutants checks; and the layout flow from RTL through global placement, failing o
 unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply.
 On a legalized copy of the global placement it runs the floorplan and scan check,
 `signoff run --early`, the supply check, the four-state simulation, the scan shift
-simulation through all nine chains and the clock-gate check, each with its bad input. All
-parts run in one parallel make. The flow runs in build/ci/flow with settings of its own:
+simulation through all nine chains, the clock-gate check and the scan enable check (every
+SE pin timed from scan_en in shift), each with its bad input, and beside them the FIFO unit
+bench with delayed synchronizer inputs and its bad input (the FIFO before the closure
+mend). All parts run in one parallel make. The flow runs in build/ci/flow with settings of its own:
 global placement without its timing-driven and routability-driven modes, no metrics
 reports, and the slow corner's libraries alone. No CI check reads what they change, and
 `make place` keeps the flow's own settings.
@@ -258,14 +259,17 @@ The full sign-off, outside CI, is
 
     make signoff NUM_CORES=12
 
-It runs the flow from RTL to GDS (a few hours at 12 threads, which the recorded runs
-used; results repeat exactly only at the same thread count), the views, the sign-off
-command in every mode and corner with `--record`, and the project's own checks with their
-bad inputs, and fails unless every part passes. It builds release 1.0's layout first and
-then the ECO of release 1.1 on it (`make word-refresh`). Other targets: `make place` (flow
-through placement), `make gds` (release 1.0), `make base-check`, `make eco-src` (the
-patched RTL and bench), `make views`, `make eco-disturbance` (endpoint slacks before and
-after the ECO), `make picture PICTURE_DB=...` (the layout picture above).
+It runs the flow from RTL to GDS (about an hour and a half at 12 threads, which the
+recorded runs used; results repeat exactly only at the same thread count), the views, the
+sign-off command in every mode and corner with `--record`, and the project's own checks
+with their bad inputs, and fails unless every part passes. After routing the flow swaps
+cell flavours for timing on the routed database (flow/scripts/eco.tcl), then buffers every
+endpoint that stays under 15 ps of hold (flow/scripts/eco_hold.tcl), routes the buffers'
+nets with every other wire held (flow/scripts/eco_route.tcl), routes those nets again with
+every rule known (flow/scripts/eco_route_repair.tcl), and swaps flavours once more. Other
+targets: `make place` (flow through placement), `make gds` (the layout), `make hold` (the
+hold ECO), `make views`, `make unit-fifo`, `make picture PICTURE_DB=...` (the layout
+picture above). The unit benches in tests/unit run by their own scripts.
 
 Tools needed: the `signoff` command (the project's sign-off: only SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus
@@ -314,5 +318,5 @@ LVS decks apply to the derived stack unchanged. Signals route on M2 to M7.
 | flow/ | platform derivation, constraints by mode, flow settings and hooks, own checks |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | run table, run records, the layout picture and report excerpts |
-| eco/ | release 1.1: RTL and bench patches, the patched design description, the layout patch, legalization and disturbance scripts, release 1.0's checksums |
-| views/ | the abstract LEF and timing models of release 1.1 (make views; the abstract is release 1.0's) |
+| eco/ | release 1.1's ECO on release 1.0's layout: RTL and bench patches (now applied to rtl/ and tb/), the patched design description, the layout patch, legalization and disturbance scripts, release 1.0's checksums. Outside the build and CI, they run at 32fa9ad, with flow/scripts/eco_hold_demo.tcl |
+| views/ | the abstract LEF and timing models of release 1.2 (make views) |
