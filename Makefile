@@ -305,7 +305,7 @@ routed-picture: $(FINISH_RESULTS)/6_final.gds
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-floorplan check-floorplan-bad checks checks-bad xprop xprop-bad scan-shift scan-shift-bad \
-  views-check views-check-bad gating gating-bad unit-fifo unit-fifo-bad
+  views-check views-check-bad gating gating-bad unit-fifo unit-fifo-bad eco-repair-bad
 
 .PHONY: signoff
 signoff:

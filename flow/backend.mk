@@ -115,6 +115,18 @@ $(HOLD_REPAIRED)/5_2_route.odb: $(BACKEND_STAMPS)/hold_repair.sha
 	  && grep -E "FLW-0993" $(HOLD_LOGS)/hold_repair/5_7_repair.log; \
 	else cp $(HOLD_ROUTED)/5_2_route.odb $@; fi
 
+# The repair's comparison on a bad input (tests/cases/eco_repair_bad): it must
+# name the changed net and exit with 1
+.PHONY: eco-repair-bad
+eco-repair-bad:
+	@mkdir -p $(BUILD)/eco
+	@$(PYTHON) flow/scripts/eco_route_shapes.py compare tests/cases/eco_repair_bad/before.tsv \
+	  tests/cases/eco_repair_bad/after.tsv tests/cases/eco_repair_bad/nets.txt $(BUILD)/eco/repair_bad.txt; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && [ "$$(cat $(BUILD)/eco/repair_bad.txt)" = "b" ]; then \
+	  echo "eco_route_shapes failed on tests/cases/eco_repair_bad, as it must"; \
+	else echo "eco_route_shapes gave $$status on tests/cases/eco_repair_bad, not 1 with net b"; exit 1; fi
+
 # Fill, then the flavour swaps of eco.tcl again on the routed buffers
 $(HOLD_REPAIRED)/5_route.odb: $(HOLD_REPAIRED)/5_2_route.odb
 	@echo "== hold_fill"

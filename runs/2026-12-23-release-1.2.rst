@@ -144,7 +144,10 @@ databases and ended in 29 minutes::
 
     SIGNOFF PASS bch_decoder: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
-Every own check passed and failed on its bad input. The scan enable check read its slacks
+Every own check passed and failed on its bad input. The repair's own comparison
+(``make eco-repair-bad``), which release 1.1's ECO rules held and the hold ECO now needs,
+was not in that run's list; it went back into ``make signoff`` at the next commit and was
+run by hand on tests/cases/eco_repair_bad, where it failed as it must. The scan enable check read its slacks
 before the clock tree's port references were in place, so the clone was moved to 26d371e,
 the check and its bad input were run again (all 7,275 SE pins timed, hold from scan_en
 +143.6 ps at SS and +98.4 ps at FF, setup +6,437 ps), and ``signoff run
