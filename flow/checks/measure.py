@@ -1,7 +1,9 @@
 """Shared parts of the layout measurement scripts."""
 
+import json
 import os
 import re
+import subprocess
 import sys
 import traceback
 
@@ -144,3 +146,66 @@ def run(outcome, body):
         traceback.print_exc()
         return outcome.cannot_run(f"{type(error).__name__}: {error}")
     return outcome.finish()
+
+
+# One corner in a session of its own, for the timing checks
+
+def open_corner(arguments, library_setting):
+    """Design of arguments.db with the Liberty files that the flow setting names, and a Tcl runner.
+
+    The caller must keep the returned Tech as long as the Design: openroad crashes
+    once the Tech is collected."""
+    import openroad
+
+    settings = read_settings(arguments.settings)
+    libraries = setting(settings, library_setting).split()
+    libraries += settings.get("ADDITIONAL_LIBS", "").split()
+    tech = openroad.Tech()
+    for library in libraries:
+        tech.readLiberty(existing(library, "Liberty file"))
+    design = openroad.Design(tech)
+    design.readDb(existing(arguments.db, "database"))
+    block = design.getBlock()
+    if block is None:
+        raise CannotRun(f"{arguments.db} holds no block")
+
+    routed = any(net.getWire() is not None for net in block.getNets())
+    if routed and not arguments.spef:
+        raise CannotRun("the database is routed, so its SPEF must be given")
+
+    # evalTclString hands back an error's text as if it were a result, so every
+    # command runs under catch
+    def tcl(command):
+        design.evalTclString(f"set ::check_status [catch {{{command}}} ::check_result]")
+        result = design.evalTclString("set ::check_result")
+        if design.evalTclString("set ::check_status") != "0":
+            raise CannotRun(f"'{command[:80]}' failed: {result}")
+        return result
+
+    return settings, tech, design, block, tcl
+
+
+def run_corner(script, arguments, corner, folder, extra=()):
+    """Runs script's --session for one corner under openroad and returns the facts it wrote."""
+    facts = os.path.join(folder, f"{corner}.json")
+    command = [arguments.openroad, "-python", "-exit", "-no_splash", "-threads", str(arguments.threads),
+               os.path.abspath(script), "--session", corner, "--facts", facts,
+               "--db", arguments.db, "--settings", arguments.settings, "--sdc", arguments.sdc]
+    if arguments.spef:
+        command += ["--spef", arguments.spef]
+    command += list(extra)
+    log = os.path.splitext(arguments.report)[0] + f"_{corner}.log"
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"the {corner} session took more than {arguments.timeout} s")
+    except OSError as error:
+        raise CannotRun(f"openroad did not start: {error}")
+    os.makedirs(os.path.dirname(os.path.abspath(log)), exist_ok=True)
+    with open(log, "w") as file:
+        file.write(result.stdout + result.stderr)
+    if result.returncode != 0 or not os.path.isfile(facts):
+        tail = (result.stdout + result.stderr).strip().splitlines()[-5:]
+        raise CannotRun(f"the {corner} session ended with status {result.returncode} ({log}): " + " | ".join(tail))
+    with open(facts) as file:
+        return json.load(file)

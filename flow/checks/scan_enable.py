@@ -3,7 +3,6 @@
 import argparse
 import json
 import os
-import subprocess
 import sys
 import tempfile
 
@@ -48,31 +47,7 @@ def enable_pins(block):
 
 
 def session(arguments):
-    import openroad
-
-    settings = measure.read_settings(arguments.settings)
-    libraries = measure.setting(settings, CORNERS[arguments.session]).split()
-    libraries += settings.get("ADDITIONAL_LIBS", "").split()
-    tech = openroad.Tech()
-    for library in libraries:
-        tech.readLiberty(measure.existing(library, "Liberty file"))
-    design = openroad.Design(tech)
-    design.readDb(measure.existing(arguments.db, "database"))
-    block = design.getBlock()
-    if block is None:
-        raise measure.CannotRun(f"{arguments.db} holds no block")
-
-    routed = any(net.getWire() is not None for net in block.getNets())
-    if routed and not arguments.spef:
-        raise measure.CannotRun("the database is routed, so its SPEF must be given")
-
-    # evalTclString hands back an error's text as if it were a result
-    def tcl(command):
-        design.evalTclString(f"set ::check_status [catch {{{command}}} ::check_result]")
-        result = design.evalTclString("set ::check_result")
-        if design.evalTclString("set ::check_status") != "0":
-            raise measure.CannotRun(f"'{command[:80]}' failed: {result}")
-        return result
+    settings, tech, design, block, tcl = measure.open_corner(arguments, CORNERS[arguments.session])
 
     tcl(f"source {{{measure.existing(measure.setting(settings, 'SET_RC_TCL'), 'RC set-up')}}}")
     if arguments.spef:
@@ -107,29 +82,8 @@ def session(arguments):
 
 
 def run_session(arguments, corner, folder):
-    facts = os.path.join(folder, f"{corner}.json")
-    command = [arguments.openroad, "-python", "-exit", "-no_splash", "-threads", str(arguments.threads),
-               os.path.abspath(__file__), "--session", corner, "--facts", facts,
-               "--db", arguments.db, "--settings", arguments.settings, "--sdc", arguments.sdc]
-    if arguments.spef:
-        command += ["--spef", arguments.spef]
-    if arguments.ideal_clocks:
-        command.append("--ideal-clocks")
-    log = os.path.splitext(arguments.report)[0] + f"_{corner}.log"
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)
-    except subprocess.TimeoutExpired:
-        raise measure.CannotRun(f"the {corner} session took more than {arguments.timeout} s")
-    except OSError as error:
-        raise measure.CannotRun(f"openroad did not start: {error}")
-    os.makedirs(os.path.dirname(os.path.abspath(log)), exist_ok=True)
-    with open(log, "w") as file:
-        file.write(result.stdout + result.stderr)
-    if result.returncode != 0 or not os.path.isfile(facts):
-        tail = (result.stdout + result.stderr).strip().splitlines()[-5:]
-        raise measure.CannotRun(f"the {corner} session ended with status {result.returncode} ({log}): " + " | ".join(tail))
-    with open(facts) as file:
-        return json.load(file)
+    extra = ["--ideal-clocks"] if arguments.ideal_clocks else []
+    return measure.run_corner(__file__, arguments, corner, folder, extra)
 
 
 def body(outcome, arguments):
