@@ -170,7 +170,7 @@ report. The bank figures rest on the fakerams' typical-only models.
   input, and `--release`, for release 1.2 (26d371e), release 1.1 (32fa9ad) and release 1.0
   (accf1be).
 - CI: `.ci/run` in a clean clone with an empty HOME, with every named check and bad case
-  (runs/2026-12-21-ci-settings.rst). At b4e5bd9 it passed in 305 s on the idle machine.
+  (runs/2026-12-21-ci-settings.rst). At 8a00bf3 it passed in 317 s on the idle machine.
 - The ECO route stages: the held-net route and the repair that routes its nets again with
   every rule known. On release 1.2 they routed the hold buffers' 25 nets to 0 router
   violations and changed no other net (runs/2026-12-22-eco-route.rst for release 1.1).
