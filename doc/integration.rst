@@ -262,7 +262,8 @@ that the interface specification gives under Resets.
    * - rst_core_n alone
      - out_valid and stat_valid fall at once. Every group in the block is lost without a
        record, and the configuration registers return to their reset values. ch_ready falls
-       within five channel cycles, and beats taken meanwhile are flushed.
+       within the window that the interface specification gives under Resets, and beats
+       taken meanwhile are flushed.
      - In the first cycle out_valid and stat_valid are low, and out_ready and stat_ready are
        ignored until a beat or record is offered. ch_ready rises once the core has flushed
        the FIFO. The rest of a packet cut by the reset is discarded, and the first record

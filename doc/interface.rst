@@ -171,8 +171,8 @@ Flow control and ordering
 -------------------------
 
 ch_ready is low while the 16-entry FIFO could be full, while rst_ch_n is asserted, while
-rst_core_n is asserted beyond its first five channel cycles, and until the handshakes after
-a reset are done. A beat offered while ch_ready is low is not taken, and the sequencer holds
+rst_core_n is asserted beyond the window given under Resets, and until the handshakes
+after a reset are done. A beat offered while ch_ready is low is not taken, and the sequencer holds
 it.
 
 The block holds three groups. A group header is taken from the FIFO only when a group slot
@@ -237,13 +237,13 @@ Core reset alone (rst_core_n low, rst_ch_n high):
 - out_valid and stat_valid fall at once, asynchronously. Every group in the block is lost
   without a record, and the configuration registers return to their reset values. The host
   buffer interface shares rst_core_n.
-- ch_ready falls on a clk_ch edge within five channel cycles, through a synchronizer of
-  the core's state, and stays low until the core has left reset and flushed the FIFO. The
+- ch_ready falls on a clk_ch edge through a synchronizer of the core's state. The
   framer, which is not in reset, keeps counting packet lengths: beats taken before ch_ready
   falls are written to the FIFO and flushed, and once ch_ready rises again the framer
   discards the rest of a packet that was cut and forwards from the next header.
-- In the first five channel cycles after rst_core_n falls, ch_ready may be high or rise, and
-  every beat taken then is flushed.
+- In the first six channel cycles after rst_core_n falls (eight when the clk_ch period is
+  below two clk_core periods), ch_ready may be high or rise, and every beat taken then is
+  flushed. After them it is low until the core has left reset and flushed the FIFO.
 - The read pointer keeps its value during the reset, and the flush moves it to the
   synchronized write pointer.
 - No record is issued for a packet that was lost. The first record after the reset belongs

@@ -738,8 +738,10 @@ module bch_decoder_tb;
         fail($sformatf("ch_ready is high %0d clk_ch edges after the channel reset, before its synchronizer releases", ch_edges_after_ch_release));
       end
       // The channel learns of a core reset through a synchronizer, so ch_ready may still be
-      // high at the first five clk_ch edges after rst_core_n falls, even after a short pulse
-      // and even if it has just risen at the end of an earlier reset.
+      // high at the first clk_ch edges after rst_core_n falls, even after a short pulse and
+      // even if it has just risen at the end of an earlier reset. The interface allows six
+      // channel cycles (eight below a 2:1 clock ratio) for synchronizers that resolve late;
+      // with this bench's zero-delay synchronizers ch_ready is low after the fifth edge.
       if (ch_ready && !rst_core_n && ch_edges_since_core_reset > 5) begin
         fail($sformatf("ch_ready is still high %0d clk_ch edges into the core reset", ch_edges_since_core_reset));
       end

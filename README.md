@@ -192,9 +192,7 @@ report. The bank figures rest on the fakerams' typical-only models.
   1.0; the latest late arrival at SS is 372.3 ps on release 1.2, above 350 ps, so a reading
   of every sink at its late arrival would not meet the cap.
 - The FIFO unit bench does not fail without core_rst_late, which rests on reasoning alone.
-  With a synchronizer that resolves late, a core reset of two cycles can be missed by the
-  channel's copy, and ch_ready then falls about six channel cycles after rst_core_n, one
-  beyond the interface's five (no beat is lost). The bench allows the first three channel
+  The bench allows the first three channel
   edges of every core reset, and runs no overlapping resets and no channel period below
   2,210 ps (runs/2026-12-23-release-1.2.rst).
 - The models' early clock-to-output arcs are kept apart from the late ones by an sdf_cond,
