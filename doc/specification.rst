@@ -348,17 +348,22 @@ feeds, on a leaf whose other sinks sat 119 um east, and its clock pin saw 88 ps 
 
 After the tree is built, it is balanced at SS on the arrival midway between the early and
 the late arrival, which is the reference that the port budgets count from, with the clock
-wires estimated at 0.0118 kohm and 0.1291 fF per micron. Those two figures were fitted to the
-routed tree of f74dfd2 and its SPEF by the project's clock-wire fit, which read that tree
-within 0.2 ps on average. M5's own figures, which the tree builder uses, read it 34 ps late,
-so a balance made with them left the registers about 20% earlier than it aimed.
+wires estimated at 0.0140 kohm and 0.1285 fF per micron. Those two figures were fitted to the
+routed tree of release 1.2 and its SPEF by the project's clock-wire fit, which read that
+tree within 0.5 ps on average. M5's own figures, which the tree builder uses, read it 31 ps
+late, so a balance made with them leaves the registers well earlier than it aims.
 
 The balance takes four steps. A clock gate whose registers come after 280 ps is hung one
 level higher, and a leaf whose registers arrive before 258 ps on average gets a buffer
 stage of its own. A stage at the clk_core port then raises the whole core tree, in the
-slowest buffer size that keeps every other core sink under 336 ps. Last, the leaves of
-the core port registers get stages of their own, and then weaker sizes of those stage
-buffers, until each group's mean reaches 340 ps or its latest register would pass 344 ps.
+slowest buffer size that keeps every other core sink under 336 ps. Then the leaves of
+the core port registers get stages of their own, each a fast SLVT BUFx12, while their
+group's mean is under 340 ps, and a stage that takes the late arrival of one of the group's
+registers past 364 ps is taken out again. Last, each group's own stage buffer is tried in
+every size from BUFx12 to BUFx2, SLVT and LVT, and keeps the one that puts the group's mean
+latest with every late arrival at most 364 ps. That ceiling is on the late arrival because
+the port registers are the latest sinks and the late arrival runs 7 to 8% above the
+midway.
 Raising only the port branches would have stretched the spread between the earliest
 sinks (about 235 ps after the tree builder) and the port registers (340 ps) past the
 80 ps limit. Raising the root first moves everything together and leaves the port stages a

@@ -143,8 +143,8 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
 # From here on clock wires are estimated with the resistance and capacitance
-# per micron that the routed tree of an earlier run gave (cts.mk). With M5's
-# own figures the estimate read that tree 34 ps slow on average.
+# per micron that a routed tree of this flow gave (cts.mk). With M5's own
+# figures the estimate reads such a tree about 30 ps slow on average.
 set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 estimate_parasitics -placement
 
@@ -161,15 +161,20 @@ report_worst_slack -min
 # whole core tree is then raised by a stage at its root and the core port
 # registers' leaves get stages of their own, each while every sink stays
 # under its ceiling. All figures are at SS, midway between the early and the
-# late arrival, which is the reference that the port budgets count from. The
-# late arrival runs about 7% above it.
+# late arrival, which is the reference that the port budgets count from,
+# except the port registers' ceiling. The late arrival runs 7 to 8% above the
+# midway, and the port registers are the latest sinks, so their ceiling is
+# put on the late arrival, 3.8 ps under the 367.8 ps that the latest late
+# arrival must not pass.
 set gate_limit 280e-12
 set leaf_floor 258e-12
 set root_ceiling 336e-12
 set port_floor 340e-12
-set port_ceiling 344e-12
+set port_late_ceiling 364e-12
 set stage_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set port_stage_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# A port stage starts in the fastest buffer, SLVT, so that a stage is the
+# smallest step the balance can take; LVT and weaker sizes then slow it
+set port_stage_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set root_buffers {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
@@ -177,7 +182,7 @@ set root_buffers {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f
 # not mix into the midway, so only the slow scene's paths count
 set ::balance_scene [expr {"slow" in [sta::get_scenes] ? "slow" : [lindex [sta::get_scenes] 0]}]
 
-proc clock_arrival {pin_name clock} {
+proc clock_arrival {pin_name clock {kind midway}} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set edge [[sta::find_clock $clock] time rise]
   set bounds {}
@@ -198,6 +203,9 @@ proc clock_arrival {pin_name clock} {
       return ""
     }
     lappend bounds $best
+  }
+  if {$kind eq "late"} {
+    return [lindex $bounds 1]
   }
   return [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2}]
 }
@@ -467,8 +475,8 @@ detailed_placement
 
 # Port registers, one stage a round
 # A leaf group gets a stage while its mean is under port_floor; a stage that
-# takes the group's latest register over port_ceiling is taken out again, and
-# that group is left as it is.
+# takes a register of the group past port_late_ceiling is taken out again,
+# and that group is left as it is.
 set finished {}
 for {set round 1} {$round <= 4} {incr round} {
   set arrivals [core_arrivals $block]
@@ -492,12 +500,16 @@ for {set round 1} {$round <= 4} {incr round} {
     set buffer [add_stage $block $port_stage_buffer $net $pins "[label_of $net_name]_port$round"]
     lappend stages [list $buffer $net $pins]
   }
-  set arrivals [core_arrivals $block]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
   set removed 0
   foreach stage $stages {
     lassign $stage buffer net pins
     foreach pin $pins {
-      if {[lindex [dict get $arrivals [[$pin getInst] getName]] 1] > $port_ceiling} {
+      set late [clock_arrival [pin_name $pin] clk_core late]
+      if {$late > $port_late_ceiling} {
+        utl::info FLW 967 [format "Port stage %s taken out: %s at %.1f ps late" [$buffer getName] \
+          [pin_name $pin] [expr {$late * 1e12}]]
         remove_stage $buffer $net $pins
         dict set finished [$net getName] 1
         incr removed
@@ -514,12 +526,20 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # Port registers, fine steps
-# A whole stage moves a group by about 18 ps. A group still under port_floor
-# whose leaf has a stage of ours gets that buffer in weaker sizes, each a few
-# ps slower, and keeps the weakest that leaves its latest register under
-# port_ceiling. A size changes no wire, so the parasitics stay as estimated.
-set weaker {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L
-  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# A whole stage moves a group by 30 to 40 ps at SS. A group still under
+# port_floor whose leaf has a stage of ours tries that buffer in every size
+# of the ladder, SLVT and LVT, and keeps the one that puts the group's mean
+# latest while every register's late arrival stays under port_late_ceiling.
+# The ladder is not in delay order across the two flavours, so every size is
+# tried. The nets on a swapped buffer are not estimated again inside this
+# loop (nor in the root rounds), so these readings can come out a few ps
+# early; the closing lines below estimate every net again before they report.
+set ladder {}
+foreach flavour {SL L} {
+  foreach size {x12 x10 x8 x6f x5 x4 x3 x2} {
+    lappend ladder "BUF${size}_ASAP7_75t_$flavour"
+  }
+}
 set arrivals [core_arrivals $block]
 set groups {}
 foreach name [dict keys $port_registers] {
@@ -539,33 +559,46 @@ dict for {net_name members} $groups {
     continue
   }
   set original [[$driver getMaster] getName]
-  set kept $original
-  foreach master_name $weaker {
+  set best ""
+  foreach master_name $ladder {
     $driver swapMaster [[ord::get_db] findMaster $master_name]
     sta::worst_slack_cmd max
+    set sum 0
     set latest 0
     foreach pin $pins {
-      set latest [expr {max($latest, [clock_arrival $pin clk_core])}]
+      set sum [expr {$sum + [clock_arrival $pin clk_core]}]
+      set latest [expr {max($latest, [clock_arrival $pin clk_core late])}]
     }
-    if {$latest > $port_ceiling} {
-      break
+    set mean [expr {$sum / [llength $pins]}]
+    if {$latest <= $port_late_ceiling && ($best eq "" || $mean > [lindex $best 1])} {
+      set best [list $master_name $mean $latest]
     }
-    set kept $master_name
   }
+  if {$best eq ""} {
+    set best [list $original [expr {$total / [llength $members]}] 0]
+  }
+  lassign $best kept mean latest
   $driver swapMaster [[ord::get_db] findMaster $kept]
   if {$kept ne $original} {
     incr resized
   }
+  utl::info FLW 969 [format "Port group %s: %s in %s, mean %.1f ps, latest late arrival %.1f ps" $net_name \
+    [$driver getName] $kept [expr {$mean * 1e12}] [expr {$latest * 1e12}]]
 }
-utl::info FLW 961 "Port registers, fine steps: [dict size $groups] leaf groups, $resized stage buffers made weaker"
+utl::info FLW 961 "Port registers, fine steps: [dict size $groups] leaf groups, $resized stage buffers resized"
 
 set total 0
 set arrivals [core_arrivals $block]
 foreach name [dict keys $port_registers] {
   set total [expr {$total + [lindex [dict get $arrivals $name] 1]}]
 }
-utl::info FLW 966 [format "Core port registers: mean %.1f ps, latest other sink %.1f ps" \
-  [expr {$total / [dict size $port_registers] * 1e12}] [expr {[latest_other $arrivals $port_registers] * 1e12}]]
+set latest_late 0
+foreach name [dict keys $port_registers] {
+  set latest_late [expr {max($latest_late, [clock_arrival [pin_name [lindex [dict get $arrivals $name] 0]] clk_core late])}]
+}
+utl::info FLW 966 [format "Core port registers: mean %.1f ps, latest late arrival %.1f ps, latest other sink %.1f ps" \
+  [expr {$total / [dict size $port_registers] * 1e12}] [expr {$latest_late * 1e12}] \
+  [expr {[latest_other $arrivals $port_registers] * 1e12}]]
 estimate_parasitics -placement
 
 # Setup and hold at the slow and fast corners together
@@ -573,6 +606,16 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+sta::worst_slack_cmd max
+set total 0
+set latest_late 0
+foreach name [dict keys $port_registers] {
+  set pin "$name/CLK"
+  set total [expr {$total + [clock_arrival $pin clk_core]}]
+  set latest_late [expr {max($latest_late, [clock_arrival $pin clk_core late])}]
+}
+utl::info FLW 968 [format "Core port registers after repair: mean %.1f ps, latest late arrival %.1f ps" \
+  [expr {$total / [dict size $port_registers] * 1e12}] [expr {$latest_late * 1e12}]]
 
 report_clock_skew
 report_tns

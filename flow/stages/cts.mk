@@ -22,9 +22,9 @@ export SETUP_SLACK_MARGIN = 20
 
 # Clock wire resistance (kohm/um) and capacitance (fF/um) for the estimates
 # of the tree balance and the repair after it, fitted by
-# flow/checks/clock_wire_fit.py to the routed tree of f74dfd2 and the flow's
-# SPEF: with them the estimate reads that tree's 6,936 core sinks within 0.5 ps
-# on average (each from -7.8 to +8.3 ps), where M5's own figures read them
-# 34 ps late.
-export CLOCK_WIRE_RES = 0.0118
-export CLOCK_WIRE_CAP = 0.1291
+# flow/checks/clock_wire_fit.py to the routed tree of release 1.2 (flow run at
+# c2e6c5b) and the flow's SPEF: with them the estimate reads that tree's 6,960
+# core sinks within 0.5 ps on average (each from -11.0 to +7.6 ps), where M5's
+# own figures read them 31 ps late.
+export CLOCK_WIRE_RES = 0.0140
+export CLOCK_WIRE_CAP = 0.1285
