@@ -1,4 +1,5 @@
-# Hold buffers on the routed database, for the endpoints that the flavour swaps leave short
+# Hold buffers and driver sizes on the routed database, for the endpoints and slews that the
+# flavour swaps leave short
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -86,8 +87,54 @@ foreach name $ends {
     $name $before [get_property $pin slack_min] $count]
 }
 
-# Legalization of the new cells alone, each with a free site on either side
-# for pin access among the held wires
+# Slew misses that eco.tcl's flavour swaps leave
+# A driver of a net that misses its slew limit, a buffer already in its
+# fastest flavour, takes the size two steps larger in that flavour, and is
+# legalized and routed with the hold buffers: its input and output nets are
+# routed again. On the layout of 5c71652 one BUFx10 in SLVT with 98 loads
+# left 8 pins at 0.3232 ns at FF against 0.32 ns.
+set buffer_sizes {x2 x3 x4 x5 x6f x8 x10 x12 x16f}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set slew_drivers [dict create]
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1007 "Slew ECO: no instance $inst_name"
+  }
+  foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set slew_drivers [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+dict for {name driver} $slew_drivers {
+  set master [[$driver getMaster] getName]
+  if {![regexp {^BUF(x[0-9]+f?)_ASAP7_75t_(\S+)$} $master -> size flavour]
+      || [lsearch -exact $buffer_sizes $size] < 0} {
+    utl::error FLW 1008 "Slew ECO: driver $name is a $master, which this stage does not size"
+  }
+  set index [expr {min([lsearch -exact $buffer_sizes $size] + 2, [llength $buffer_sizes] - 1)}]
+  set larger "BUF[lindex $buffer_sizes $index]_ASAP7_75t_$flavour"
+  if {$larger eq $master} {
+    utl::error FLW 1008 "Slew ECO: driver $name is already a $master"
+  }
+  $driver swapMaster [[ord::get_db] findMaster $larger]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  lappend new_cells $name
+  utl::info FLW 1009 "Slew ECO: $name from $master to $larger"
+}
+
+# Legalization of the new and resized cells alone, each with a free site on
+# either side for pin access among the held wires
 set new_insts [lmap name $new_cells {$block findInst $name}]
 set old_places {}
 foreach inst [$block getInsts] {
@@ -122,7 +169,8 @@ if {$moved > 0} {
 check_placement -verbose
 global_connect
 
-# Nets to route: each endpoint's old net and every new one
+# Nets to route: each endpoint's old net, every new one, and the nets of each
+# resized driver
 set file [open $work/hold_nets.txt w]
 foreach name $nets {
   puts $file $name
