@@ -6,49 +6,46 @@ copy is a flat hard block of 213.894 x 142.560 um on the seven-layer stack (M1 t
 takes the channel stream on its west edge on clk_ch, and returns corrected data and one
 status record per group on its east edge on clk_core. Its supply pins are M7 straps.
 
-The figures below come from the release 1.2 run at c2e6c5b unless another run is named.
+The figures below come from the release 1.3 run at 9176401 unless another run is named.
 That is ``make signoff NUM_CORES=12`` in a clean clone, whose flow inputs are those of
-2a8256e. It ended in SIGNOFF PASS with 28 checks passed in func and shift at SS, TT and FF
+5c7202a. It ended in SIGNOFF PASS with 28 checks passed in func and shift at SS, TT and FF
 (lock, frozen, antenna, levels, faults and record do not apply), and the project's own
 checks passed with their bad inputs. The sign-off command's recorded figures are in
-runs/signoff.csv, and the run is described in runs/2026-12-23-release-1.2.rst.
+runs/signoff.csv, and the run is described in runs/2026-12-23-release-1.3.rst. Figures
+named as release 1.2's come from runs/2026-12-23-release-1.2.rst; the placement, pins and
+scan chains are the same in both.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is a new layout of the same block from RTL, on the frozen outline. Its RTL
-holds release 1.1's WORD_REFRESH (see Data and status) and mends the FIFO's closure, and
-its shift constraints time scan_en. After routing, a hold ECO put 12 buffers before four
-endpoints. For integration, these change against release 1.1:
+Release 1.3 is release 1.2's block with its core clock tree balanced again, so that no core
+sink arrives later than 367.8 ps at SS even on the late arrival. RTL, constraints,
+floorplan, placement, pins and scan chains are release 1.2's. For integration, these
+change against release 1.2:
 
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38
 
    * - item
-     - release 1.1
      - release 1.2
+     - release 1.3
    * - abstract (LEF)
-     - release 1.0's, byte for byte
-     - new, with 92 of the 145 pins moved along their edge by up to 11.9 um (see Pins), on
-       the same outline
+     - as committed at c2e6c5b
+     - release 1.2's, byte for byte
    * - timing models
-     - as committed at 32fa9ad
+     - as committed at c2e6c5b
      - written again, and committed in views/
-   * - scan chains
-     - as listed under Test
-     - stitched anew, 866 flops on each core chain and 306 on the channel chain
-   * - ch_ready after a second core reset in the FIFO's release handshake
-     - could open for one channel cycle before the flush, and a packet whose header was
-       taken then was lost without a record
-     - stays low until the flush, since the core closes the channel through one
-       synchronized level
-   * - scan_en in shift
-     - held at 1 by case analysis, so no path from it was timed
-     - free, and timed into every SE pin and clock-gate test enable
+   * - core clock at SS (see Clocks)
+     - latest late arrival 372.3 ps, port registers' mean 337.0 ps
+     - latest late arrival 363.5 ps, port registers' mean 331.2 ps
 
-Release 1.1 (32fa9ad) was an ECO on the layout of release 1.0 (accf1be) and moved no pin,
-so the same changes apply to a chip that still holds release 1.0, and WORD_REFRESH as well.
+Release 1.2 (26d371e) was a new layout from RTL. Against release 1.1 it moved 92 of the
+145 pins along their edge by up to 11.9 um, stitched the scan chains anew (866 flops on
+each core chain and 306 on the channel chain), mended the FIFO's closure so that ch_ready
+stays low after a second core reset in the release handshake until the flush, and timed
+scan_en in shift. Those changes apply to a chip that holds release 1.1 or 1.0, together
+with release 1.1's WORD_REFRESH (see Data and status).
 
 Seven-layer stack
 -----------------
@@ -68,7 +65,8 @@ Pins
 Signal pins are on M4 on the east and west edges and on M5 on the south edge. Each is
 0.024 um along the edge and 0.084 um deep. The north edge has no pin. Positions are pin
 centres in um along the edge from the die's south-west corner, read from the final database
-with ``openroad -python -exit flow/scripts/pin_table.py 6_final.odb`` (release 1.2).
+with ``openroad -python -exit flow/scripts/pin_table.py 6_final.odb`` (release 1.2; release 1.3
+keeps every pin where it is).
 
 =====  =====  ===============  ====  ====  ================
 edge   layer  port             dir   pins  position (um)
@@ -93,7 +91,7 @@ east   M4     stat_valid       out   1     88.140
 east   M4     stat_ready       in    1     88.236
 =====  =====  ===============  ====  ====  ================
 
-Release 1.2 is a new layout, and its pin placer put scan_out, scan_en, out_data, out_ready,
+Release 1.2 was a new layout, and its pin placer put scan_out, scan_en, out_data, out_ready,
 out_valid and out_last elsewhere along their edges than release 1.1 had them, scan_out[3]
 farthest, and it swapped 15 bits of stat_data within the bus's span. The pin placer does
 not keep the bits of a bus in index order, and the single-bit ports sit among the bus bits
@@ -120,59 +118,58 @@ sign-off's rule on registers of port paths: at every corner, each must be clocke
 clk_ch).
 
 The clock check passes on this layout, and with it review case RC-3 is closed. The core
-port registers' mean arrival is 337.0 ps at SS, 13.0 ps before the neighbours' 350 ps.
+port registers' mean arrival is 331.2 ps at SS, 18.8 ps before the neighbours' 350 ps.
 
 ========  ======  =========  =====  =========  =========  =======  ==========  =========
 clock     corner  insertion  skew   latest     port regs  against  sign-off's  farthest
                   (ps)       (ps)   late (ps)  mean (ps)  350 ps   mean (ps)   from it
 ========  ======  =========  =====  =========  =========  =======  ==========  =========
-clk_core  SS      345.2      78.1   372.3      337.0      -13.0    290.0       55.2
-clk_core  TT      254.2      60.3   273.4      247.3      -102.7   212.6       41.6
-clk_core  FF      208.0      56.8   222.0      196.5      -153.5   168.9       35.7
-clk_ch    SS      160.3      2.5    171.6      (none)     (none)   159.0       0.9
-clk_ch    TT      119.5      2.6    127.7      (none)     (none)   118.2       0.8
-clk_ch    FF      97.8       2.9    104.3      (none)     (none)   96.5        0.9
+clk_core  SS      339.3      79.6   363.5      331.2      -18.8    285.5       53.8
+clk_core  TT      255.6      65.3   272.6      245.1      -104.9   210.5       45.2
+clk_core  FF      208.8      57.8   222.6      196.3      -153.7   168.1       40.8
+clk_ch    SS      164.0      2.7    175.5      (none)     (none)   162.6       1.2
+clk_ch    TT      122.3      2.7    130.6      (none)     (none)   121.0       1.1
+clk_ch    FF      100.2      2.8    106.8      (none)     (none)   98.9        1.1
 ========  ======  =========  =====  =========  =========  =======  ==========  =========
 
-Run: release 1.2. The first six columns come from flow/checks/clock_tree.py on the final
+Run: release 1.3. The first six columns come from flow/checks/clock_tree.py on the final
 database with the flow's own SPEF. Insertion (the latest sink), skew and the port mean are
 taken midway between early and late arrival with the SDC's derates, over the 6,960 sinks of
 clk_core (the eight banks among them) and the 327 of clk_ch. The latest late arrival is the
-latest sink's late arrival with the 5% derate, about 8% above the midway insertion. At SS it
-reaches 372.3 ps at u_output.skid_data[1], so a chip that measures insertion on the late
-arrival will read more than 350 ps. The specification's 350 ps applies midway, like the port
+latest sink's late arrival with the 5% derate, 7 to 8% above the midway. At SS it reaches
+363.5 ps at a core port register, so a chip that measures insertion on the late arrival
+will read more than 350 ps. The specification's 350 ps applies midway, like the port
 reference. The offset at TT and FF is shown against the same 350 ps, although the
 specification gives the neighbours' figure at SS alone.
 
 The last two columns come from sign-off's clocks check in func, and shift gives the same
 mean. The mean is the mean arrival of every register of the clock, with the memories left
 out, and the SDC's port reference is the register nearest that mean
-(u_output.data_entry[172] on clk_core, 290.0 ps at SS). The farthest column is the port
-register farthest from that mean among the 183 on clk_core and 20 on clk_ch
-(u_output.skid_data[1], at 345.2 ps at SS). It leaves only 0.3 ps under sign-off's 55.6 ps
-limit at SS (55.23 ps against 55.55 ps in the check), so the core port registers cannot be
-raised any further without missing that rule.
+(u_chien.g_slot[18].u_slot.shadow[13] on clk_core, at the mean of 285.5 ps at SS). The
+farthest column is the port register farthest from that mean among the 183 on clk_core and
+20 on clk_ch (u_wbuf.select_stage2[2], at 339.3 ps at SS). It leaves 1.8 ps under
+sign-off's 55.6 ps limit at SS (53.80 ps against 55.55 ps in the check).
 
-At the east edge the port budgets are timed from that reference, 290.0 ps at SS, while the
-neighbours' edge comes at 350 ps, 60.0 ps later. An input (out_ready, stat_ready) that uses
-its whole budget therefore arrives 60.0 ps later than sign-off timed it. An output (out_*,
-stat_*) has 60.0 ps more setup time at the neighbour than sign-off saw, and 60.0 ps less
+At the east edge the port budgets are timed from that reference, 285.5 ps at SS, while the
+neighbours' edge comes at 350 ps, 64.5 ps later. An input (out_ready, stat_ready) that uses
+its whole budget therefore arrives 64.5 ps later than sign-off timed it. An output (out_*,
+stat_*) has 64.5 ps more setup time at the neighbour than sign-off saw, and 64.5 ps less
 hold margin. Sign-off's worst east-edge paths at SS cover that shift:
 
 =========================================  =========  ==============
-path at SS (release 1.2)                   sign-off   against 350 ps
+path at SS (release 1.3)                   sign-off   against 350 ps
 =========================================  =========  ==============
-out_ready setup (u_output.skid_data[21])   +180.3 ps  +120.3 ps
-output hold (stat_data[30])                +139.7 ps  +79.7 ps
-output setup (stat_valid)                  +203.5 ps  +263.5 ps
+out_ready setup (u_output.skid_data[34])   +174.5 ps  +110.0 ps
+output hold (out_data[37])                 +143.9 ps  +79.4 ps
+output setup (stat_valid)                  +200.0 ps  +264.5 ps
 =========================================  =========  ==============
 
 The sign-off column holds the endpoint slacks of sign-off's timing run. The last column
-takes the 60.0 ps between the reference and 350 ps off the input setup and the output hold,
+takes the 64.5 ps between the reference and 350 ps off the input setup and the output hold,
 and adds it to the output setup.
 
-At FF sign-off's worst output hold is +72.2 ps (stat_data[30]) on a reference of 168.9 ps,
-so it holds while the neighbours' arrival at FF stays below 241.1 ps. The specification
+At FF sign-off's worst output hold is +74.8 ps (out_data[41]) on a reference of 168.1 ps,
+so it holds while the neighbours' arrival at FF stays below 242.9 ps. The specification
 gives no FF figure for the neighbours, and the chip should check the east interface with
 their own FF arrival, or time it flat with the block's final netlist and SPEF.
 
@@ -181,8 +178,8 @@ Port budgets
 
 The budgets are the specification's, and the constraints of each mode set exactly these
 values (flow/constraints/func.sdc and shift.sdc). Each counts from the SDC's port reference
-of its clock, which is described above (290.0 ps for clk_core and 159.0 ps for clk_ch at
-SS, release 1.2). Every input is driven by a BUFx4_ASAP7_75t_R and every output drives
+of its clock, which is described above (285.5 ps for clk_core and 162.6 ps for clk_ch at
+SS, release 1.3). Every input is driven by a BUFx4_ASAP7_75t_R and every output drives
 5 fF. All minimum delays are 0 ps.
 
 =================  ==========================================  ========  ========  ========
@@ -202,7 +199,7 @@ In func, scan_en and scan_mode are held at 0 by case analysis, since both are st
 operation. Their input delays stay in the constraints for the budget, but no functional
 path is timed from them. The scan inputs still reach the SI pins of the scan flops in func,
 because the kit's checks at SI carry no condition. The worst of these hold paths is
-+16.3 ps at FF, from scan_in[2] into u_synd_ram.rd_out[19] (release 1.2). It is the same
++11.4 ps at FF, from scan_in[5] into u_wbuf.u_bank0.rd_out[6] (release 1.3). It is the same
 path that shift times, where the scan inputs do toggle.
 
 In scan shift both clocks run at 10 ns, scan_mode is held at 1, and every port has 3,000 ps
@@ -272,7 +269,7 @@ that the interface specification gives under Resets.
 
 The cycle behaviour is in the interface specification, section Resets. The testbench runs
 reset_ch and reset_core assert each reset alone in mid-traffic with short and long pulses.
-Both pass in sign-off's bench check of the release 1.2 run, and its gatesim check passes
+Both pass in sign-off's bench check of the release 1.3 run, and its gatesim check passes
 them on the synthesized and the final netlist.
 
 Test
@@ -314,8 +311,9 @@ leaves scan_out[0] 866 shifts later unchanged, and so does a bit on the channel 
 the same bit on core0 (863 flops) came out as its complement.
 
 The scan shift simulation (``make scan-shift``), which ``make signoff`` runs on the placed
-netlist, passes through all nine chains and 7,234 flops in the release 1.2 run. The same
-simulation, run on its own on that run's final netlist with the buffers that the later
+netlist, passes through all nine chains and 7,234 flops in the release 1.3 run, whose
+placed netlist is release 1.2's. The same simulation, run on its own on release 1.2's final
+netlist with the buffers that the later
 stages added (hold/6_final.odb, with the chain record of base), also passes on all nine
 chains and 7,234 flops, and it reads no chain as inverting.
 
@@ -329,11 +327,11 @@ so each VDD strap lies 0.64 um east of a VSS strap. The straps run from y = 2.15
 above M7, so the chip's grid must join the straps on M7 itself.
 
 Sign-off feeds each rail at its ten straps as ideal sources at 0.7 V. With the power of the
-workload below, it finds a static drop of 15.5 mV (2.22%) on VDD and 15.0 mV (2.14%) on
-VSS, both worst at u_errpos_ram1 (release 1.2 run). The 3% per rail is shared between the
+workload below, it finds a static drop of 15.6 mV (2.22%) on VDD and 15.0 mV (2.15%) on
+VSS, both worst at u_errpos_ram1 (release 1.3 run). The 3% per rail is shared between the
 levels, because the chip grid's drop to the straps adds to the block's. The block takes
-2.22% on VDD and 2.14% on VSS, which leaves the chip 0.78% (5.5 mV) to the VDD straps and
-0.86% (6.0 mV) to the VSS straps of each copy at this power. These figures rest on the
+2.22% on VDD and 2.15% on VSS, which leaves the chip 0.78% (5.4 mV) to the VDD straps and
+0.85% (6.0 mV) to the VSS straps of each copy at this power. These figures rest on the
 macros' typical-only models and are estimates. The grid and its IR history are in the run
 record IR drop at the small memories, and the share of M5 to M7 tracks that the grid takes
 is in the run record M5 to M7 track share of power and signals.
@@ -341,8 +339,8 @@ is in the run record M5 to M7 track share of power and signals.
 Power
 -----
 
-Sign-off's power check gives 57.6 mW for one copy at TT in the func mode (release 1.2
-run), so eight copies draw about 461 mW on the same activity. The activity comes from
+Sign-off's power check gives 57.8 mW for one copy at TT in the func mode (release 1.3
+run), so eight copies draw about 462 mW on the same activity. The activity comes from
 the testbench's workload run (``+test=workload``) on the final netlist without cell
 delays. It streams 14 groups back to back (the six groups of tests/cases/workload.hex
 twice, then the two of clean.hex), with 0 to 16 errors in every word so that no group needs
@@ -353,10 +351,10 @@ a nested pass, at 1.111 ns on clk_core and 2.222 ns on clk_ch, for 61,389 core c
 part                mW
 ==================  =====
 memories            42.1
-clock network       5.6
+clock network       5.7
 registers           5.4
 combinational       4.6
-total               57.6
+total               57.8
 ==================  =====
 
 Of the memories' 42.1 mW, 30.0 mW are the figures that the specification gives them (3 mW
@@ -394,7 +392,7 @@ parasitics.
 write_timing_model gives each output a single clock-to-output table, taken from the late
 path. Flat timing is faster on the early path even without derates, because OpenSTA loads
 min paths with the low end of each cell pin's capacitance range (27 ps on out_valid at SS
-on release 1.0, not measured again on release 1.2). The model script therefore measures
+on release 1.0, not measured again on release 1.2 or 1.3). The model script therefore measures
 each output's early and late arrival without derates at the constraints' 5 fF load, and
 adds a second clock-to-output group to every output, the late table moved by the difference
 and marked sdf_cond "early" so that OpenSTA keeps both. OpenSTA takes the later group for
@@ -404,7 +402,7 @@ and its transitions. No timer other than OpenSTA was tried with these models
 
 The abstract and the three models are committed in views/, each naming its generator on its
 first line, and sign-off's rebuilt check compares them with every rebuild (4 of 4 equal in
-the release 1.2 run). The netlist, the SPEF files and the GDS are not committed. The chip
+the release 1.3 run). The netlist, the SPEF files and the GDS are not committed. The chip
 takes them from the build of the run that wrote the committed views, or from a rebuild,
 which the rebuilt check holds to those views.
 
@@ -416,29 +414,29 @@ flat final database with that corner's SPEF, with zero external delay, 5 fF on o
 and no port driver. ``make views-check-bad`` renames one pin of the abstract and drops
 another, turns a pin of the SS model around, moves its out_ready setup arc by 30 ps and
 removes the early groups of out_valid, and the check must report each of the five (it did
-in the release 1.2 run, with 6 misses).
+in the release 1.3 run, with 6 misses).
 
-The check passes on the release 1.2 run. The abstract has the 143 signal pins of the RTL,
+The check passes on the release 1.3 run. The abstract has the 143 signal pins of the RTL,
 each on its placed shape, and 20 supply straps. The port figures, in ps from the clock pin:
 
 ======  ===================================  ======  ======  ==========
 corner  figure                               flat    model   difference
 ======  ===================================  ======  ======  ==========
-SS      out_ready setup                      59.53   59.53   +0.00
-SS      out_ready hold                       159.54  159.54  +0.00
-SS      out_valid clock-to-output, late      503.94  503.40  -0.53
-SS      out_valid clock-to-output, early     474.38  473.90  -0.48
-TT      out_ready setup                      34.75   34.75   +0.00
-TT      out_ready hold                       124.75  124.75  +0.00
-TT      out_valid clock-to-output, late      363.37  362.84  -0.53
-TT      out_valid clock-to-output, early     342.91  342.45  -0.46
-FF      out_ready setup                      19.99   19.99   -0.00
-FF      out_ready hold                       105.22  105.22  +0.00
-FF      out_valid clock-to-output, late      282.70  282.17  -0.53
-FF      out_valid clock-to-output, early     268.13  267.65  -0.47
+SS      out_ready setup                      59.29   59.29   +0.00
+SS      out_ready hold                       147.90  147.90  +0.00
+SS      out_valid clock-to-output, late      493.66  493.13  -0.53
+SS      out_valid clock-to-output, early     465.22  464.74  -0.48
+TT      out_ready setup                      29.55   29.55   +0.00
+TT      out_ready hold                       117.73  117.73  +0.00
+TT      out_valid clock-to-output, late      358.27  357.75  -0.53
+TT      out_valid clock-to-output, early     338.75  338.29  -0.46
+FF      out_ready setup                      13.73   13.73   +0.00
+FF      out_ready hold                       100.57  100.57  +0.00
+FF      out_valid clock-to-output, late      280.54  280.01  -0.53
+FF      out_valid clock-to-output, early     266.59  266.12  -0.47
 ======  ===================================  ======  ======  ==========
 
-Run: release 1.2, from the report build/views/work/views_check.rpt of that run.
+Run: release 1.3, from the report build/views/work/views_check.rpt of that run.
 A model is held to within 5 ps of the flat figure on setup, hold and both clock-to-output
 figures.
 
@@ -448,7 +446,7 @@ is, without the port reference or the 350 ps contract in between. Only the paths
 table are compared by the check. The early groups of all 109 clocked outputs were compared
 once in a separate session on release 1.0's final database (accf1be), with zero output
 delay and 5 fF on each output, and lay 0.2 to 2.3 ps earlier than flat at each corner,
-which is the safe side for hold. That comparison was not made again on release 1.2.
+which is the safe side for hold. That comparison was not made again on release 1.2 or 1.3.
 
 Hold margin inside the block
 ----------------------------
@@ -456,14 +454,14 @@ Hold margin inside the block
 A chip that times the block flat, with its final netlist and SPEF, can read hold inside it
 somewhat worse than sign-off of the block alone, because the clock arrives through the
 chip's tree and the boundary nets carry the chip's parasitics. These are the block's own
-margins at FF in func (release 1.2, the endpoint slacks of sign-off's timing run):
+margins at FF in func (release 1.3, the endpoint slacks of sign-off's timing run):
 
 ==========================  =====================================================  ========
 path                        worst path                                             slack
 ==========================  =====================================================  ========
-scan input to a scan flop   scan_in[2] to u_synd_ram.rd_out[19]                    +16.3 ps
-register to a memory input  u_bm.synd_addr[5] to u_synd_ram                        +15.1 ps
-register to register        u_wbuf.u_bank5.rd_out[50] to u_wbuf.u_bank4.rd_out[1]  +16.8 ps
+scan input to a scan flop   scan_in[5] to u_wbuf.u_bank0.rd_out[6]                 +11.4 ps
+register to a memory input  u_syndrome.row_data[517] to u_synd_ram                 +14.9 ps
+register to register        u_chien.g_slot[5].u_slot.shadow[12] to .active[12]     +14.9 ps
 ==========================  =====================================================  ========
 
 Estimates
@@ -472,14 +470,14 @@ Estimates
 The four memory macros (fakeram_256x64, fakeram7_256x32, fakeram7_128x64 and
 fakeram7_64x28) have a typical view only (0.7 V, 25 C). At SS and FF their timing is that
 view with a 10% derate in place of the 5% OCV of the cells, and their clock pins load the
-tree with their typical capacitance. These figures of the release 1.2 run rest on those
+tree with their typical capacitance. These figures of the release 1.3 run rest on those
 models or are estimates for another reason:
 
 - setup and hold of paths that start or end at a memory, at SS and FF, in sign-off and in
   the Liberty models of the block
 - the bank clock arrivals, which enter the insertion and skew of the clock table
-- the power of 57.6 mW, whose memory part is the Liberty power plus the specification's
+- the power of 57.8 mW, whose memory part is the Liberty power plus the specification's
   fixed figures, without glitches and without nested passes in the activity
-- the IR drop of 2.22% and 2.14%, and the chip's share of the 3% derived from it
+- the IR drop of 2.22% and 2.15%, and the chip's share of the 3% derived from it
 - the east interface margins against the neighbours' 350 ps, which take the neighbours'
   arrival as exactly 350 ps at SS and leave TT and FF to their own figures

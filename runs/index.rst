@@ -152,3 +152,8 @@ Records:
   unit bench, scan_en timed in shift with its check, the new run from RTL at cff0cee, the
   hold ECO on its routed database (0baf5b8 at 10 ps, 2a8256e at 15 ps), and release 1.2's
   sign-off from that clean clone.
+- 2026-12-23-release-1.3.rst: the core clock's latest late arrival, grown from 367.8 to
+  372.3 ps in release 1.2; the clock wire figures refitted on release 1.2's tree, the port
+  ceiling put on the late arrival, SLVT port stages with a full size ladder, the
+  development run from release 1.2's placement, and release 1.3's sign-off from a clean
+  clone.

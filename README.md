@@ -9,7 +9,7 @@ for ASAP7 with a seven-layer metal stack (M1 to M7) at 900 MHz, with 12 SRAM mac
 
 ![bch_decoder by unit](runs/layout.png)
 
-The layout of release 1.2 from its clean-clone run (`make picture` on its final
+The layout of release 1.3 from its clean-clone run (`make picture` on its final
 database), with the cells coloured by unit. Registers carry their unit's name, and every
 other cell takes the unit of its net neighbours, so the colours of unnamed logic are
 inferred. The eight word-buffer banks (B0 to B7) and the four small memories (hatched) are
@@ -17,59 +17,56 @@ outlined, and so are the Chien region and the south corridor below it.
 
 ## Status
 
-Release 1.2 is signed off at 26d371e. In a clean clone, `make signoff NUM_CORES=12` at
-c2e6c5b ended in SIGNOFF PASS (28 checks passed; lock, frozen, antenna, levels, faults and
-record not applicable) with every own check and its bad input. The clone then moved to
-26d371e, which corrects the scan enable check's slack figures, ran that check and its bad
-input again, and `signoff run signoff/bch_decoder.toml --release` on the same results
-passed as well (29 checks passed; runs/2026-12-23-release-1.2.rst). The commits after
-26d371e change only documents.
+Release 1.3 is signed off at 9176401. In a clean clone, `make signoff NUM_CORES=12` at
+9176401 ended in SIGNOFF PASS (28 checks passed; lock, frozen, antenna, levels, faults and
+record not applicable) with every own check and its bad input, and `signoff run
+signoff/bch_decoder.toml --release` on the same results passed as well (29 checks passed;
+runs/2026-12-23-release-1.3.rst). The commits after 9176401 change only documents, the run
+record, runs/signoff.csv and runs/layout.png.
 
-Release 1.2 mends two faults of release 1.1. In the FIFO, two core flags handed the
-channel's closure over on one edge after a second core reset in the release handshake, and
-each crossed through its own synchronizer, so ch_ready could open for one channel cycle
-before the flush. The core now closes the channel through one synchronized level
-(closed), and the channel holds the core reset one cycle longer. The constraints held
-scan_en at 0 in func and at 1 in shift, so no mode timed it. shift.sdc now holds only
-scan_mode, and sign-off times scan_en into every SE pin and clock-gate test enable.
+Release 1.3 mends the core clock tree of release 1.2. The balance step had estimated clock
+wires with figures fitted on an earlier tree, and it capped the core port registers at
+344 ps midway between early and late arrival, so their late arrival at SS, which the
+project lists as a miss against the 350 ps cap, reached 372.3 ps against release 1.1's
+367.8 ps. The wire figures are now fitted on release 1.2's routed tree, the port
+registers' ceiling is on their late arrival (364 ps), and each port stage starts in SLVT
+and takes the size among sixteen that puts its group latest under that ceiling. RTL,
+constraints, floorplan, placement, pins and scan chains are release 1.2's. The clock step,
+routing, the hold ECO and the timing models are new. The hold ECO now also takes a buffer
+whose net misses the slew limit after the flavour swaps two sizes larger, and routes its
+nets with the hold buffers' (runs/2026-12-23-release-1.3.rst).
 
-The layout is a new run from RTL, and rtl/ and tb/ now hold release 1.1's change. After
-routing, the flow's hold ECO put 12 buffers before the four endpoints under 15 ps of hold
-(one of them scan_in[6] into the first flop of chain 6, at -24.4 ps at SS before it) and
-routed their 25 nets with every other wire held, then again with every rule known, and no
-other net changed. The outline is the frozen one, but this run placed the pins anew, so 92
-of the 145 pins moved along their edge against release 1.1, by up to 11.9 um, and views/
-holds the new abstract.
-
-| target | limit | release 1.1 (32fa9ad) | release 1.2 (26d371e) |
+| target | limit | release 1.2 (26d371e) | release 1.3 (9176401) |
 |---|---|---|---|
-| setup, func and shift | 0 ps | +23.8 ps (func, SS) | +26.5 ps (func, SS) |
-| hold, func and shift | 0 ps | +6.8 ps (FF) | +15.1 ps (FF) |
-| core port registers' mean arrival at SS | 330 to 350 ps | 334.1 ps | 337.0 ps |
-| core clock insertion and skew at SS (midway arrival) | 350 ps, 80 ps | 340.9 ps, 71.7 ps | 345.2 ps, 78.1 ps |
-| port-path registers from the clock's mean (clk_core, SS) | 55.6 ps | not recorded | 55.2 ps |
+| setup, func and shift | 0 ps | +26.5 ps (func, SS) | +21.3 ps (func, SS) |
+| hold, func and shift | 0 ps | +15.1 ps (FF) | +11.4 ps (FF) |
+| core port registers' mean arrival at SS | 330 to 350 ps | 337.0 ps | 331.2 ps |
+| core clock insertion and skew at SS (midway arrival) | 350 ps, 80 ps | 345.2 ps, 78.1 ps | 339.3 ps, 79.6 ps |
+| latest late arrival of the core clock at SS | 350 ps, a listed miss, kept at or under release 1.1's 367.8 ps | 372.3 ps | 363.5 ps |
+| port-path registers from the clock's mean (clk_core, SS) | 55.6 ps | 55.2 ps | 53.8 ps |
 | IR drop | 3% | 2.22% (estimate) | 2.22% (estimate) |
-| SLVT share | 32% | 6.95% | 7.99% |
-| utilization at the floorplan, outline | 52% +- 1 | 52.03%, outline of release 1.0 | 52.18%, the same outline |
+| SLVT share | 32% | 7.99% | 8.06% |
+| utilization at the floorplan, outline | 52% +- 1 | 52.18%, the frozen outline | 52.18%, the same placement |
 | M8, M9 and their vias | none | none | none |
 | group and nested latency | 4,300 and 4,500 cycles | 4,231, 4,204 | 4,231, 4,204 |
 | line and branch coverage | 90% | 99.67%, 98.62% | 99.67%, 98.62% |
 | mutants, all and control | 85%, 70% | 96.7%, 80% | 96.7%, 80% |
-| cells after synthesis | 1.5 times the plan | 59,897 | 59,751 |
-| wire length | record | 483,944 um | 467,098 um |
-| power (workload) | none | 57.7 mW (estimate) | 57.6 mW (estimate) |
+| cells after synthesis | 1.5 times the plan | 59,751 | 59,751 |
+| wire length | record | 467,098 um | 467,349 um |
+| power (workload) | none | 57.6 mW (estimate) | 57.8 mW (estimate) |
 
 Each release builds from a checkout of its own commit:
 
 | release | checkout | command | layout |
 |---|---|---|---|
-| 1.2 | this one | `make signoff NUM_CORES=12` (`make gds` for the layout alone) | build/flow/results/asap7/bch_decoder/hold |
+| 1.3 | this one | `make signoff NUM_CORES=12` (`make gds` for the layout alone) | build/flow/results/asap7/bch_decoder/hold |
+| 1.2 | 26d371e | `make signoff NUM_CORES=12` | build/flow/results/asap7/bch_decoder/hold |
 | 1.1 | 32fa9ad | `make signoff NUM_CORES=12` | release 1.0's layout, then the ECO in eco/ (word_refresh) |
 | 1.0 | accf1be | `make signoff NUM_CORES=12` | build/flow/results/asap7/bch_decoder/eco |
 
 The scripts and patches of release 1.1's ECO (eco/, with flow/scripts/eco_hold_demo.tcl)
 stay in the tree outside the build and CI, and run at 32fa9ad. The held-net route and its
-repair (flow/scripts/eco_route.tcl, eco_route_repair.tcl) serve release 1.2's hold ECO.
+repair (flow/scripts/eco_route.tcl, eco_route_repair.tcl) serve the hold ECO.
 
 ### RTL freeze
 
@@ -95,7 +92,7 @@ track; the aspect ratio is 1.50 to 1.
 
 ### Targets
 
-The figures are release 1.2's, from the sign-off run of its clean clone and the own checks
+The figures are release 1.3's, from the sign-off run of its clean clone and the own checks
 that `make signoff` ran on it.
 
 | target | limit | figure | source |
@@ -107,26 +104,27 @@ that `make signoff` ran on it.
 | cells | about 50,000 | 59,751 after synthesis (CHIEN_PAR = 10) | sign-off size |
 | die area (goal) | 30,500 um2 | 30,492.7 um2 | sign-off goals |
 | utilization and aspect at the floorplan | 52% +- 1, 1.5 to 1 | 52.18%, 1.5004 | flow/checks/utilization.py |
-| setup at 1.111 ns, func and shift | 0 ps | +26.5 ps (func, SS) | sign-off slack |
-| hold, func and shift | 0 ps | +15.1 ps (FF) | as above |
+| setup at 1.111 ns, func and shift | 0 ps | +21.3 ps (func, SS) | sign-off slack |
+| hold, func and shift | 0 ps | +11.4 ps (FF) | as above |
 | slew, capacitance, port buffers | 0.32 ns at SS | pass | sign-off electrical |
 | clock slew | 60 ps at TT | 37.0 ps | sign-off clocks |
-| port-path registers from the clock's mean (func) | 5% of the period (55.6 ps) | 55.2 ps (clk_core, SS), 0.9 ps (clk_ch) | as above |
-| IR drop | 3% | 2.22% on VDD, 2.14% on VSS (estimate: macro powers from the limits) | sign-off ir |
+| port-path registers from the clock's mean (func) | 5% of the period (55.6 ps) | 53.8 ps (clk_core, SS), 1.2 ps (clk_ch) | as above |
+| IR drop | 3% | 2.22% on VDD, 2.15% on VSS (estimate: macro powers from the limits) | sign-off ir |
 | LVS | clean | pass | sign-off lvs |
 | DRC | no class beyond a stock block's | pass (66 of 330 windows, as the command samples them) | sign-off drc |
 | routing check | no marker | pass | sign-off routing |
 | global-route overflow | 0 | 0 (21.7% of resources used) | the flow's global route |
 | detailed-route violations | 0 | 0, and 0 after each hold ECO route | the flow's detailed route and the ECO route stages |
-| core clock insertion delay (midway arrival) | 350 ps | 345.2 ps at SS (TT 254.2, FF 208.0) | flow/checks/clock_tree.py on the routed database with the flow's SPEF |
-| core clock skew (midway arrival) | 80 ps | 78.1 ps at SS (TT 60.3, FF 56.8) | as above |
-| core port registers' mean arrival at SS (RC-3) | 330 to 350 ps | 337.0 ps (TT 247.3, FF 196.5, which the contract does not bound) | as above |
-| SLVT share | 32% of cells | 7.99% | flow/checks/vt_share.py |
+| core clock insertion delay (midway arrival) | 350 ps | 339.3 ps at SS (TT 255.6, FF 208.8) | flow/checks/clock_tree.py on the routed database with the flow's SPEF |
+| core clock latest late arrival at SS | 350 ps (listed miss), at most release 1.1's 367.8 ps | 363.5 ps | as above |
+| core clock skew (midway arrival) | 80 ps | 79.6 ps at SS (TT 65.3, FF 57.8) | as above |
+| core port registers' mean arrival at SS (RC-3) | 330 to 350 ps | 331.2 ps (TT 245.1, FF 196.3, which the contract does not bound) | as above |
+| SLVT share | 32% of cells | 8.06% | flow/checks/vt_share.py |
 | M5, M6 and M7 tracks taken by power, and by signals | record (DR-11) | core 13.3/13.9/6.2% power, 7.1/8.5/0.8% signals; Chien region 13.2/13.9/5.9% power, 17.4/23.6/2.8% signals | flow/checks/track_share.py |
 | nothing on M8, M9 or their vias in the GDS | none | none | flow/checks/gds_layers.py |
 | scan_en into every SE pin and clock-gate test enable in shift | timed | all 7,275 (the clock step's gate clones included) with a setup and a hold path at SS and FF | flow/checks/scan_enable.py |
 | views read back against the RTL and the flat layout | within 5 ps | pins and directions match; input setup and hold equal, output late and early within 0.6 ps at SS, TT and FF | flow/checks/views_check.py |
-| power | none | 57.6 mW (estimate) | sign-off power |
+| power | none | 57.8 mW (estimate) | sign-off power |
 
 The clock figures are the flow's own extraction, taken midway between the early and the
 late arrival, the basis of the port reference; the latest late arrival is in the check's
@@ -155,42 +153,52 @@ report. The bank figures rest on the fakerams' typical-only models.
   10 ns against its 3.0 ns budget into every SE pin and clock-gate test enable, which the
   scan enable check shows on the final layout. The flow repairs these paths through its own
   impl.sdc (runs/2026-12-21-scan-constraints.rst, runs/2026-12-23-release-1.2.rst).
-- RC-3: the core port registers' mean clock arrival is 337.0 ps at SS on the routed tree,
+- RC-3: the core port registers' mean clock arrival is 331.2 ps at SS on the routed tree,
   from one list of port registers that the balance step writes and the clock check reads
   (runs/2026-12-21-clock-arrival.rst).
 - The outline is the frozen one, given to the floorplan as numbers.
 - Clock tree, power grid, timing, routing, DRC and LVS as in the table. The ECO step swaps
   flavours on the database itself and stops if a routed net loses its wires
   (runs/2026-12-21-closure.rst), and the hold ECO buffers what the swaps can't mend and
-  routes only the buffers' nets and those they cross (runs/2026-12-23-release-1.2.rst).
+  routes only the buffers' nets and those they cross (runs/2026-12-23-release-1.2.rst). It
+  also sizes up a buffer whose net the flavour swaps leave over the slew limit
+  (runs/2026-12-23-release-1.3.rst).
 - Hand-off views built by `make views`, read back by `make views-check`, and the LEF and
   timing models committed in views/ under `[[rebuilt]]`. The models give each output an
   early clock-to-output arc, so a top times output hold from them as flat timing does.
 - `make signoff` from a clean clone to SIGNOFF PASS with every own check and its bad
-  input, and `--release`, for release 1.2 (26d371e), release 1.1 (32fa9ad) and release 1.0
-  (accf1be).
+  input, and `--release`, for release 1.3 (9176401), release 1.2 (26d371e), release 1.1
+  (32fa9ad) and release 1.0 (accf1be).
 - CI: `.ci/run` in a clean clone with an empty HOME, with every named check and bad case
   (runs/2026-12-21-ci-settings.rst). At 8a00bf3 it passed in 317 s on the idle machine.
 - The ECO route stages: the held-net route and the repair that routes its nets again with
-  every rule known. On release 1.2 they routed the hold buffers' 25 nets to 0 router
+  every rule known. On release 1.3 they routed the hold ECO's 90 nets to 0 router
   violations and changed no other net (runs/2026-12-22-eco-route.rst for release 1.1).
 
 ### Open
 
 - The first flop of each scan chain is a core port register, which the tree clocks late
-  (about 345 ps at SS), while the scan inputs' budgets count from the clock's mean (about
-  290 ps). Those scan-in paths are the first to miss hold after routing: on release 1.2
-  scan_in[6] read -24.4 ps and scan_in[5] +2.7 ps at sign-off before the hold ECO buffered
-  them. The flow's repair before routing does not keep them, and a func constraint for the
-  scan inputs was not tried.
-- The core clock stands close to three limits at SS: the port-path registers lie up to
-  55.2 ps from the clock's mean against sign-off's 55.6 ps, the skew is 78.1 ps against
-  80 ps, and the insertion 345.2 ps against 350 ps. The RC-3 port mean is 7.0 ps above its
-  330 ps floor. The wire figures of the balance step were fitted on the tree of f74dfd2,
-  not on this one.
-- Insertion delay is judged at the arrival midway between early and late, as for release
-  1.0; the latest late arrival at SS is 372.3 ps on release 1.2, above 350 ps, so a reading
-  of every sink at its late arrival would not meet the cap.
+  (about 340 ps at SS), while the scan inputs' budgets count from the clock's mean (about
+  286 ps). Those scan-in paths are the first to miss hold after routing, and the hold ECO
+  buffers them (on release 1.3 it took scan_in[6] into chain 6's first flop from -21.1 ps in the flow's
+  view, and scan_in[5] into chain 5's first flop, which the flow read above 15 ps, is
+  sign-off's worst hold path at +11.4 ps at FF). The flow's repair before routing does not keep them, and a func
+  constraint for the scan inputs was not tried.
+- The core clock stands close to its limits at SS: the skew is 79.6 ps against 80 ps, the
+  RC-3 port mean 331.2 ps against its 330 ps floor, and the port-path registers lie
+  53.8 ps from the clock's mean against sign-off's 55.6 ps. The insertion is 339.3 ps
+  against 350 ps. The earliest sink came 4.6 ps earlier on the routed tree than in the
+  clock step, which took most of the skew margin.
+- Insertion delay is judged at the arrival midway between early and late; the latest late
+  arrival at SS is 363.5 ps, above 350 ps, so a reading of every sink at its late arrival
+  would not meet the cap. The port mean's 330 ps floor and the late arrival's 7 to 8% above
+  the midway leave no tree that meets both on the late reading.
+- The clock step's own session reads the port registers about 4 ps later than a new
+  session on the database it writes (seen on release 1.2 and 1.3); the cause was not found,
+  and the ceiling of 364 ps is read in that session. The step also reads arrivals after a
+  size swap without estimating the swapped cell's nets again, which a probe showed up to
+  6.5 ps early; its closing figures estimate every net again. A fix was probed, not run
+  through the flow (runs/2026-12-23-release-1.3.rst).
 - The FIFO unit bench does not fail without core_rst_late, which rests on reasoning alone.
   The bench allows the first three channel
   edges of every core reset, and runs no overlapping resets and no channel period below
@@ -317,4 +325,4 @@ LVS decks apply to the derived stack unchanged. Signals route on M2 to M7.
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | run table, run records, the layout picture and report excerpts |
 | eco/ | release 1.1's ECO on release 1.0's layout: RTL and bench patches (now applied to rtl/ and tb/), the patched design description, the layout patch, legalization and disturbance scripts, release 1.0's checksums. Outside the build and CI, they run at 32fa9ad, with flow/scripts/eco_hold_demo.tcl |
-| views/ | the abstract LEF and timing models of release 1.2 (make views) |
+| views/ | the abstract LEF and timing models of release 1.3 (make views) |
