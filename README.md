@@ -170,20 +170,21 @@ report. The bank figures rest on the fakerams' typical-only models.
   input, and `--release`, for release 1.3 (9176401), release 1.2 (26d371e), release 1.1
   (32fa9ad) and release 1.0 (accf1be).
 - CI: `.ci/run` in a clean clone with an empty HOME, with every named check and bad case
-  (runs/2026-12-21-ci-settings.rst). At 8a00bf3 it passed in 317 s on the idle machine.
+  (runs/2026-12-21-ci-settings.rst). At 3260dec it passed in 367 s, beside no other run.
 - The ECO route stages: the held-net route and the repair that routes its nets again with
   every rule known. On release 1.3 they routed the hold ECO's 90 nets to 0 router
-  violations and changed no other net (runs/2026-12-22-eco-route.rst for release 1.1).
+  violations, and the repair routed 11 other nets again (runs/2026-12-22-eco-route.rst for
+  release 1.1, runs/2026-12-23-release-1.3.rst).
 
 ### Open
 
 - The first flop of each scan chain is a core port register, which the tree clocks late
   (about 340 ps at SS), while the scan inputs' budgets count from the clock's mean (about
   286 ps). Those scan-in paths are the first to miss hold after routing, and the hold ECO
-  buffers them (on release 1.3 it took scan_in[6] into chain 6's first flop from -21.1 ps in the flow's
-  view, and scan_in[5] into chain 5's first flop, which the flow read above 15 ps, is
-  sign-off's worst hold path at +11.4 ps at FF). The flow's repair before routing does not keep them, and a func
-  constraint for the scan inputs was not tried.
+  buffers them: on release 1.3 it took scan_in[6] into chain 6's first flop from -21.1 ps
+  in the flow's view, and scan_in[5] into chain 5's first flop, which the flow read above
+  15 ps, is sign-off's worst hold path at +11.4 ps at FF. The flow's repair before routing
+  does not keep them, and a func constraint for the scan inputs was not tried.
 - The core clock stands close to its limits at SS: the skew is 79.6 ps against 80 ps, the
   RC-3 port mean 331.2 ps against its 330 ps floor, and the port-path registers lie
   53.8 ps from the clock's mean against sign-off's 55.6 ps. The insertion is 339.3 ps
@@ -199,6 +200,8 @@ report. The bank figures rest on the fakerams' typical-only models.
   size swap without estimating the swapped cell's nets again, which a probe showed up to
   6.5 ps early; its closing figures estimate every net again. A fix was probed, not run
   through the flow (runs/2026-12-23-release-1.3.rst).
+- On release 1.3 the hold ECO's route repair routed 11 nets again beyond the 90 it was
+  given (release 1.2's routed none); which nets and why was not traced.
 - The FIFO unit bench does not fail without core_rst_late, which rests on reasoning alone.
   The bench allows the first three channel
   edges of every core reset, and runs no overlapping resets and no channel period below
@@ -211,7 +214,7 @@ report. The bank figures rest on the fakerams' typical-only models.
   neither a test nor a reason (runs/2026-12-22-mutants.rst).
 - The sign-off DRC samples 66 of the die's 330 windows. More draws were run on release 1.0
   only.
-- The rtl check rests on random cycles for 374 of 22,811 compare points on release 1.2.
+- The rtl check rests on random cycles for 374 of 22,811 compare points on release 1.3.
 - The Chien region holds only part of the Chien unit's cells, and the south corridor is
   nearly empty (runs/layout.png).
 - Release 1.1's layout (32fa9ad) keeps the weaknesses listed for it: its ECO route
